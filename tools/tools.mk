@@ -1,0 +1,43 @@
+# Tool commands of Gazania-RPE
+
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+
+# Versions, for the run records
+tool-versions:
+	@$(SYNTH) --version
+	@$(PNR) --version
+	@$(SIM) --version
+	@$(EQUIV) --version
+
+.PHONY: tool-versions
+
+# Synthesis
+# The script reads its inputs from the SYNTH_* variables, which the caller exports.
+SYNTH_COMMAND = $(SYNTH) --no-guess tools/synth.tcl
+
+# Place and route, with OpenROAD's command line
+PNR_COMMAND = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+
+# Four-state simulation of a file list: $(call SIM_COMMAND,FILE_LIST,TOP)
+SIM_COMMAND = $(SIM) sim --timescale 1ns/1ps --threads $(THREADS) -f $(1) --top $(2)
+
+# Equivalence of a netlist with the RTL reference
+# The checker refuses inputs in its working folder and paths through links, so it runs in the
+# real path of $(1), with its inputs copied one folder below: $(call EQUIV_RECIPE,FOLDER,NETLIST,REFERENCE,STAGES)
+define EQUIV_RECIPE
+rm -rf $(1)
+mkdir -p $(1)/inputs
+cp $(2) $(1)/inputs/netlist.v
+cp $(3) $(1)/inputs/reference.v
+cp $(3).boxes $(1)/inputs/reference.v.boxes
+cp -r $(4) $(1)/inputs/stages
+sed -e 's|@TOP@|$(SYNTH_TOP)|g' \
+    -e 's|@LIBS@|$(foreach lib,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS),'"'"'$(lib)'"'"',)|' \
+    -e 's|,\]|]|' \
+    -e 's|@THREADS@|$(THREADS)|' \
+    tools/eqcheck.yaml > $(1)/inputs/job.yaml
+cd $$(realpath $(1)) && $(EQUIV) --config inputs/job.yaml
+endef
