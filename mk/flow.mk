@@ -1,0 +1,67 @@
+# Layout flow through placement
+
+THREADS ?= 4
+FLOW_BUILD ?= build/rpe
+FLOW_NETLIST ?= build/rpe/synth/rpe.v
+FLOW_SDC ?= constraints/rpe_func.sdc
+export FLOW_BUILD FLOW_NETLIST FLOW_SDC
+
+FLOW_COMMON = flow/open.tcl flow/settings.tcl
+FLOW_IMAGE ?= doc/images/placed.png
+FLOW_EARLY_DIR ?= build/signoff-early
+KLAYOUT ?= klayout
+PYTHON ?= python3
+
+# One stage: $(call FLOW_STAGE,SCRIPT,TARGET,INPUTS)
+# The router runs flow/SCRIPT.tcl on the previous stage's database; its log and
+# exit status stay beside the new database.
+define FLOW_STAGE
+$(FLOW_BUILD)/$(1)/rpe.odb: $(3) flow/$(1).tcl $(FLOW_COMMON)
+	@mkdir -p $(FLOW_BUILD)/$(1)
+	@echo "flow: $(1)"
+	@( $(PNR_COMMAND) flow/$(1).tcl; echo $$$$? > $(FLOW_BUILD)/$(1)/status ) 2>&1 | tee $(FLOW_BUILD)/$(1)/$(1).log
+	@exit $$$$(cat $(FLOW_BUILD)/$(1)/status)
+
+$(2): $(FLOW_BUILD)/$(1)/rpe.odb
+
+.PHONY: $(2)
+endef
+
+$(eval $(call FLOW_STAGE,floorplan,floorplan,$(FLOW_NETLIST)))
+$(eval $(call FLOW_STAGE,macros,macros,$(FLOW_BUILD)/floorplan/rpe.odb))
+$(eval $(call FLOW_STAGE,pins,pins,$(FLOW_BUILD)/macros/rpe.odb flow/transmit_pin_order.txt))
+$(eval $(call FLOW_STAGE,power_grid,power-grid,$(FLOW_BUILD)/pins/rpe.odb))
+$(eval $(call FLOW_STAGE,scan_swap,scan-swap,$(FLOW_BUILD)/power_grid/rpe.odb))
+$(eval $(call FLOW_STAGE,global_place,global-place,$(FLOW_BUILD)/scan_swap/rpe.odb $(wildcard constraints/*.sdc)))
+$(eval $(call FLOW_STAGE,scan_stitch,scan-stitch,$(FLOW_BUILD)/global_place/rpe.odb))
+$(eval $(call FLOW_STAGE,place,place,$(FLOW_BUILD)/scan_stitch/rpe.odb $(wildcard constraints/*.sdc)))
+
+# Density by floorplan region
+density: $(FLOW_BUILD)/place/density.txt
+
+$(FLOW_BUILD)/place/density.txt: $(FLOW_BUILD)/place/rpe.odb flow/density.tcl
+	@echo "flow: density"
+	@( $(PNR_COMMAND) flow/density.tcl; echo $$? > $(FLOW_BUILD)/place/density.status ) 2>&1 | tee $(FLOW_BUILD)/place/density.log
+	@exit $$(cat $(FLOW_BUILD)/place/density.status)
+
+# Picture of the placed block
+placed-picture: $(FLOW_IMAGE)
+
+$(FLOW_IMAGE): $(FLOW_BUILD)/place/rpe.odb flow/picture.py
+	@mkdir -p $(dir $@)
+	$(KLAYOUT) -zz -rd def_file=$(FLOW_BUILD)/place/rpe.def -rd image_file=$@ -r flow/picture.py
+
+# Floorplan, pin, layer and scan targets of the placed design
+check-floorplan: $(FLOW_BUILD)/place/rpe.odb
+	$(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/place/rpe.def
+
+# Early sign-off on the placed DEF
+place-early-signoff: $(FLOW_BUILD)/place/rpe.odb
+	signoff run signoff/rpe.toml -j $(THREADS) --early $(FLOW_BUILD)/place/rpe.def --out $(FLOW_EARLY_DIR)
+
+flow: place density check-floorplan
+
+flow-clean:
+	rm -rf $(addprefix $(FLOW_BUILD)/,floorplan macros pins power_grid scan_swap global_place scan_stitch place)
+
+.PHONY: density placed-picture check-floorplan place-early-signoff flow flow-clean
