@@ -477,9 +477,9 @@ message's class, so over an interval in which several messages always have
 puts ready, their bytes are issued in proportion to their quanta. The order of
 puts between messages is otherwise free.
 
-The engine has SLOTS message slots (64 in this build). Each message with
+The engine has SLOTS message slots (32 in this build). Each message with
 granted bytes not yet put out holds a slot, and each slot queues up to
-512/SLOTS windows (8 in this build) beside the one being put out. A CTS that
+512/SLOTS windows (16 in this build) beside the one being put out. A CTS that
 needs a slot when none is free, or a queue entry when its message's queue is
 full, waits at the ingress, and so does every packet behind it. Slots free up
 as their puts go out, without any new input.
