@@ -41,3 +41,24 @@ sed -e 's|@TOP@|$(SYNTH_TOP)|g' \
     tools/eqcheck.yaml > $(1)/inputs/job.yaml
 cd $$(realpath $(1)) && $(EQUIV) --config inputs/job.yaml
 endef
+
+# Equivalence of a netlist with stitched scan chains with the RTL
+# The reference is written from the RTL without the scan output bus, which a copy of the
+# netlist turns into a plain wire, and the scan enable is held at 0, so the scan flops are
+# compared in functional mode: $(call EQUIV_SCAN_RECIPE,FOLDER,NETLIST,STAGES,SCAN_OUTPUT,SCAN_ENABLE)
+define EQUIV_SCAN_RECIPE
+rm -rf $(1)
+mkdir -p $(1)/inputs
+perl -0pe 's/,(\s*)$(4)(?=\s*[,)])//; s/^(\s*)output(\s+(\[\d+:\d+\]\s+)?$(4);)$$/$$1wire$$2/m' $(2) > $(1)/inputs/netlist.v
+grep -qE '^\s*wire\s+(\[[0-9]+:[0-9]+\]\s+)?$(4);' $(1)/inputs/netlist.v || { echo "equiv: $(2) has no output $(4)"; exit 1; }
+$(SYNTH) ref --top $(SYNTH_TOP) $(addprefix -G ,$(SYNTH_PARAMETERS)) $(addprefix --lib ,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)) \
+    --remove-port $(4) --findings $(1)/reference_findings.txt -o $(1)/inputs/reference.v $(SYNTH_FILES)
+cp -r $(3) $(1)/inputs/stages
+sed -e 's|@TOP@|$(SYNTH_TOP)|g' \
+    -e 's|@LIBS@|$(foreach lib,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS),'"'"'$(lib)'"'"',)|' \
+    -e 's|,\]|]|' \
+    -e 's|@HELD@|$(5): 0|' \
+    -e 's|@THREADS@|$(THREADS)|' \
+    tools/eqcheck_scan.yaml > $(1)/inputs/job.yaml
+cd $$(realpath $(1)) && $(EQUIV) --config inputs/job.yaml
+endef
