@@ -402,6 +402,11 @@ The counters at 0x010 to 0x015 are 16 bits wide, stop at 65,535 and read 0 in
 bits [31:16]. A CFG_WR of any value to a counter clears it (it does not count
 as an unmapped access).
 
+A counter counts a packet a few cycles after the packet is accepted. A CFG_RD
+accepted 8 or more cycles after a counted packet returns a count that
+includes it, and one accepted earlier may or may not. When a clearing CFG_WR
+and an increment meet, the clear wins.
+
 A disabled class only refuses new SEND commands. Messages that are already
 open in that class keep receiving CTS windows and issuing puts, so that their
 slots drain.
@@ -439,7 +444,11 @@ RTS
 
 Every RTS gets exactly one CTS, and CTS packets leave in the order of their
 RTS packets. The receive side never repeats a CTS. A sender whose RTS got a
-short or empty window sends another RTS for the remainder.
+short or empty window sends another RTS for the remainder, at a time of its
+own choosing, because nothing in the engine prompts it. A message therefore
+finishes only once the receiving host has posted buffers and returned credit
+that cover it. A correct peer never asks for 0 bytes, so ZERO_ASK marks a
+faulty peer.
 
 Send side
 ---------
@@ -452,6 +461,12 @@ SEND
   Rejected with ZERO_LENGTH if the length is 0, with CONTEXT_OPEN if the
   context is open, and with CLASS_DISABLED if its class is disabled, checked
   in that order. Otherwise it opens the context with 0 bytes granted.
+
+A SEND takes effect within 20 cycles of its acceptance on ``cmd_in`` when no
+other command waits ahead of it. The host sends the message's RTS only after
+that, so that the CTS that answers it finds the context open. A CTS that
+arrives before its SEND has taken effect is counted as for a closed context,
+and the message then waits for the host to send its RTS again.
 
 CTS (on ``pkt_in``)
   A CTS for a context that is not open is dropped and counts in

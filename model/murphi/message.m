@@ -29,7 +29,7 @@ type
   Total : 0..REGIONS + BUFFER_MAX;
 
   -- OK in a GRANT completion reads as PARTIAL
-  Status : enum { OK, NO_BUFFER, NO_CREDIT, ZERO_ASK };
+  Status : enum { OK, NO_BUFFER, NO_CREDIT };
 
   Buffer : record
     posted : boolean;
@@ -218,6 +218,11 @@ end;
 
 -- Receiving host
 
+-- Post buffers and return credit only while they fall short of the bytes of
+-- the messages sent so far. This bounds the state and still lets every
+-- message complete. A POST that finds both buffers posted is rejected with
+-- BUFFERS_FULL and changes nothing.
+
 ruleset n : BufferLength do
   rule "host POST"
     posted_total < sent_total() & next_region < REGIONS
@@ -226,8 +231,6 @@ ruleset n : BufferLength do
   begin
     side := receive.current;
     if receive.buffer[side].posted then side := 1 - side; end;
-
-    -- reject BUFFERS_FULL without a change
     if !receive.buffer[side].posted then
       receive.buffer[side].posted := true;
       receive.buffer[side].region := next_region;
@@ -257,12 +260,10 @@ ruleset m : Message do
   var window : WindowBytes;
   begin
     assert !cts[m].valid "second CTS for one message";
+    assert rts[m].asked > 0 "RTS for no bytes";
     alias current : receive.buffer[receive.current] do
       cts[m].valid := true;
-      if rts[m].asked = 0 then
-        window := 0;
-        cts[m].status := ZERO_ASK;
-      elsif !current.posted then
+      if !current.posted then
         window := 0;
         cts[m].status := NO_BUFFER;
       elsif receive.credit = 0 then
@@ -317,6 +318,8 @@ ruleset m : Message do
     command[m] := false;
   end;
 
+  -- A CTS that CTS_CLOSED or CTS_OVERRUN would count is an error here,
+  -- because no correct peer sends one.
   rule "engine takes CTS"
     cts[m].valid
   ==>
@@ -403,6 +406,7 @@ ruleset m : Message do
   end;
 end;
 
+-- Keep the final state enabled, so that only a state stuck before it is a deadlock
 rule "all messages finished"
   forall m : Message do phase[m] = FINISHED end
 ==>

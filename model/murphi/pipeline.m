@@ -10,7 +10,9 @@
 -- Sizes are cut to keep the run short: every RTS asks for more than a buffer
 -- holds, every POST brings a buffer of BUFFER_MAX bytes, every CREDIT returns
 -- one byte, and every SEND is LENGTH_MAX bytes long. Bytes asked, ZERO_ASK,
--- window 0 and buffers of other lengths are left to the message model.
+-- window 0 and buffers of other lengths are left to the message model. The
+-- grant-queue ring, its prefetch and the reads in flight form one queue in
+-- front of the head, and the arbiter may pick any slot with a head, or none.
 
 const
   CONTEXTS : 2;
@@ -283,7 +285,9 @@ begin
     clear_receive_stage(entering);
   end;
 
-  -- read at edge 2, left unknown where a newer row is in flight
+  -- read at edge 2
+  -- The data is left undefined where a newer row is in flight, because
+  -- forwarding must replace it, so a missed forward reads an undefined value.
   if entering.valid then
     alias context : entering.op.context do
       if receive_stage2.valid & receive_stage2.op.context = context
@@ -335,6 +339,19 @@ procedure clear_send_stage(var stage : SendStage);
 begin
   undefine stage;
   stage.valid := false;
+end;
+
+function reservations_in_flight(s : Slot) : Occupancy;
+var count : Occupancy;
+begin
+  count := 0;
+  if send_stage3.valid & send_stage3.op.kind = CTS then
+    if send_stage3.op.slot = s then count := count + 1; end;
+  end;
+  if send_stage4.valid & send_stage4.op.kind = CTS then
+    if send_stage4.op.slot = s then count := count + 1; end;
+  end;
+  return count;
 end;
 
 function slot_room(s : Slot) : boolean;
@@ -408,20 +425,21 @@ var row : SendRow;
     writes : boolean;
     window : Window;
     open : array [Context] of boolean;
-    advance : boolean;
-    needs_slot : boolean;
+    room : boolean;
     hit : boolean;
     chosen : Slot;
     forced : boolean;
+    take_cts : boolean;
+    take_send : boolean;
+    entering : SendStage;
 begin
   open := send_open;
 
-  -- look up and allocate for the entry at edge 3
-  advance := send_entry.valid;
-  needs_slot := send_entry.valid & send_entry.op.kind = CTS;
+  -- look up and allocate for the CTS at the entry
   hit := false;
+  room := false;
   undefine chosen;
-  if needs_slot then
+  if send_entry.valid then
     for s : Slot do
       if slot[s].valid & slot[s].tag = send_entry.op.context then
         hit := true;
@@ -429,17 +447,21 @@ begin
       end;
     end;
     if hit then
-      advance := slot_room(chosen);
+      room := slot_room(chosen);
     else
-      advance := false;
       for s : Slot do
-        if !slot[s].valid & !advance then
-          advance := true;
+        if !slot[s].valid & !room then
+          room := true;
           chosen := s;
         end;
       end;
     end;
   end;
+
+  -- choose the operation for edge 3, a CTS before a SEND unless the SEND is forced
+  forced := send_command.valid & send_command.waited = WAIT_LIMIT;
+  take_cts := send_entry.valid & room & !forced;
+  take_send := send_command.valid & !take_cts;
 
   -- put out one piece of the picked slot
   if pick.valid then
@@ -477,6 +499,7 @@ begin
         end;
         if !open[op.context] | op.amount > row.length - row.granted then
           -- CTS_CLOSED or CTS_OVERRUN gives the reservation back
+          assert slot[op.slot].valid "reservation returned to a free slot";
           slot[op.slot].reserved := slot[op.slot].reserved - 1;
         else
           window.offset := row.granted;
@@ -491,8 +514,9 @@ begin
     end;
   end;
 
-  -- reserve a ring entry for the entry
-  if advance & needs_slot then
+  -- take the operation, with a ring entry reserved for a CTS
+  clear_send_stage(entering);
+  if take_cts then
     if !hit then
       slot[chosen].valid := true;
       slot[chosen].tag := send_entry.op.context;
@@ -501,20 +525,30 @@ begin
       slot[chosen].count := 0;
     end;
     slot[chosen].reserved := slot[chosen].reserved + 1;
-    send_entry.op.slot := chosen;
+    entering := send_entry;
+    entering.op.slot := chosen;
+    clear_send_stage(send_entry);
+  end;
+  if take_send then
+    entering.valid := true;
+    entering.op := send_command.op;
+    undefine send_command;
+    send_command.valid := false;
+  elsif send_command.valid then
+    send_command.waited := send_command.waited + 1;
   end;
 
   for s : Slot do
     release_if_empty(s);
   end;
 
-  -- read at edge 3, skipped for a closed context and unknown on a write
-  if advance then
-    alias context : send_entry.op.context do
+  -- read at edge 3, skipped for a closed context and undefined on a write
+  if entering.valid then
+    alias context : entering.op.context do
       if !open[context] | writes & send_stage4.op.context = context then
-        undefine send_entry.row;
+        undefine entering.row;
       else
-        send_entry.row := send_memory[context];
+        entering.row := send_memory[context];
       end;
     end;
   end;
@@ -533,29 +567,11 @@ begin
     send_stage5.row := row;
   end;
   send_stage4 := send_stage3;
-  if advance then
-    send_stage3 := send_entry;
-    clear_send_stage(send_entry);
-  else
-    clear_send_stage(send_stage3);
-  end;
+  send_stage3 := entering;
 
-  -- fill the entry, a waiting SEND first once it is forced
-  forced := send_command.valid & send_command.waited = WAIT_LIMIT;
-  if send_entry.valid then
-    if send_command.valid & !forced then
-      send_command.waited := send_command.waited + 1;
-    end;
-  elsif packet.valid & !forced then
+  -- accept a packet, except in a forced cycle
+  if !send_entry.valid & packet.valid & !forced then
     send_entry := packet;
-    if send_command.valid then
-      send_command.waited := send_command.waited + 1;
-    end;
-  elsif send_command.valid then
-    send_entry.valid := true;
-    send_entry.op := send_command.op;
-    undefine send_command;
-    send_command.valid := false;
   end;
 end;
 
@@ -760,6 +776,10 @@ invariant "one slot for each message"
     forall s : Slot do forall t : Slot do
       (s != t & slot[s].valid & slot[t].valid) -> slot[s].tag != slot[t].tag
     end end;
+
+invariant "every reservation belongs to a CTS in flight"
+  pipeline = SEND_PIPELINE ->
+    forall s : Slot do slot[s].valid -> slot[s].reserved = reservations_in_flight(s) end;
 
 invariant "an empty head means an empty ring"
   pipeline = SEND_PIPELINE ->
