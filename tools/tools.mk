@@ -62,3 +62,6 @@ sed -e 's|@TOP@|$(SYNTH_TOP)|g' \
     tools/eqcheck_scan.yaml > $(1)/inputs/job.yaml
 cd $$(realpath $(1)) && $(EQUIV) --config inputs/job.yaml
 endef
+
+# Hooks of the layout stages
+export PRE_CLOCK_TREE_TCL ?= tools/clock_tree.tcl
