@@ -32,6 +32,7 @@ proc save_stage {stage} {
   file mkdir $build_dir/$stage
   write_db $build_dir/$stage/rpe.odb
   write_def $build_dir/$stage/rpe.def
+  write_verilog $build_dir/$stage/rpe.v
   puts "Saved $build_dir/$stage/rpe.odb and rpe.def"
 }
 

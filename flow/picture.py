@@ -13,6 +13,10 @@ lef_files = [os.path.join(platform, name) for name in (
 palette = ["#e6194b", "#3cb44b", "#4363d8", "#f58231", "#911eb4", "#42d4f4",
            "#f032e6", "#9a6324", "#469990", "#808000", "#000075", "#ffe119"]
 other_colour = "#b0b0b0"
+# Signal wires by layer, drawn over the cells of a routed design
+routed = bool(globals().get("routed"))
+wire_layers = [("M2", "#4363d8"), ("M3", "#3cb44b"), ("M4", "#f58231"),
+               ("M5", "#911eb4"), ("M6", "#e6194b"), ("M7", "#808000")]
 
 # Read cell sizes from the LEFs
 sizes = {}
@@ -39,6 +43,7 @@ config.produce_pins = True
 for kind in ("regions", "via_geometry", "routing", "special_routing", "lef_pins",
              "obstructions", "blockages", "fills", "labels"):
     setattr(config, "produce_" + kind, False)
+config.produce_routing = routed
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
@@ -109,9 +114,22 @@ def add_layer(label, region, fill, frame, pattern=0):
     view.insert_layer(view.end_layers(), properties)
     return layer
 
-for module, colour in zip(shown, palette):
-    add_layer(module, modules[module].sized(gap).sized(-gap // 2), colour, colour)
-add_layer("other", rest.sized(gap).sized(-gap // 2), other_colour, other_colour)
+if routed:
+    # Cells in grey under the wires
+    placed = rest
+    for module in shown:
+        placed += modules[module]
+    add_layer("cells", placed.sized(gap).sized(-gap // 2), "#d8d8d8", "#d8d8d8")
+    for name, colour in wire_layers:
+        index_of = layout.find_layer(pya.LayerInfo(name))
+        if index_of is not None:
+            add_layer(name, pya.Region(top.begin_shapes_rec(index_of)), colour, colour)
+    keys = wire_layers
+else:
+    for module, colour in zip(shown, palette):
+        add_layer(module, modules[module].sized(gap).sized(-gap // 2), colour, colour)
+    add_layer("other", rest.sized(gap).sized(-gap // 2), other_colour, other_colour)
+    keys = list(zip(shown, palette)) + [("other", other_colour)]
 
 # Macros, soft blockages and pins
 add_layer("macros", macros, "#f0f0d0", "#404040")
@@ -134,7 +152,7 @@ text_layer = add_layer("legend", pya.Region(), "#000000", "#000000")
 x = die.left + round(0.64 * die.width())
 y = die.top - round(0.06 * die.height())
 step = round(0.032 * die.height())
-for module, colour in list(zip(shown, palette)) + [("other", other_colour)]:
+for module, colour in keys:
     swatch = pya.Region(pya.Box(x, y, x + step // 2, y + step // 2))
     add_layer("key " + module, swatch, colour, colour)
     picture.shapes(text_layer).insert(pya.Text(module, pya.Trans(x + step, y)))

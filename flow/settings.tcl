@@ -150,6 +150,9 @@ foreach {corner process} {typical TT fast FF} {
 set corners {slow typical fast}
 set rc_rules $platform_dir/rcx_patterns.rules
 
+# Buffer at each port that meets logic
+set port_buffer BUFx4_ASAP7_75t_L
+
 # Clock tree
 # Clock wires are estimated on M5 and the trunk is routed on M5 to M7, since
 # the platform's default clock wire (51 ohm/um) is well above M5's 19.
@@ -157,6 +160,8 @@ set clock_wire_layer M5
 set clock_routing_layers M5-M7
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
+# Skew bound and slew aim of the tree, and the clock slew limit at typical, in ps.
+# The router takes the bound and the aim as options of its own, given by a hook.
 set clock_max_skew 40
 set clock_max_slew 60
 set clock_slew_limit 60
@@ -170,6 +175,10 @@ set setup_margin 0
 # Global routing
 # Share of each layer's tracks kept back from the global router
 set routing_adjustments {M2 0.50 M3 0.35 M4 0.25 M5 0.20 M6 0.20 M7 0.20}
+# M5 obstruction over the macro pin edges, inside and outside the macro
+set pin_edge_layer M5
+set pin_edge_inside 0.100
+set pin_edge_outside 0.060
 
 # Filler
-set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -16,7 +16,7 @@ PYTHON ?= python3
 # The router runs flow/SCRIPT.tcl on the previous stage's database; its log and
 # exit status stay beside the new database.
 define FLOW_STAGE
-$(FLOW_BUILD)/$(1)/rpe.odb: $(3) flow/$(1).tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/$(1)/rpe.odb: $(3) $(call stamp,flow-$(1),flow/$(1).tcl $(FLOW_COMMON))
 	@mkdir -p $(FLOW_BUILD)/$(1)
 	@echo "flow: $(1)"
 	@( $(PNR_COMMAND) flow/$(1).tcl; echo $$$$? > $(FLOW_BUILD)/$(1)/status ) 2>&1 | tee $(FLOW_BUILD)/$(1)/$(1).log
@@ -29,17 +29,17 @@ endef
 
 $(eval $(call FLOW_STAGE,floorplan,floorplan,$(FLOW_NETLIST)))
 $(eval $(call FLOW_STAGE,macros,macros,$(FLOW_BUILD)/floorplan/rpe.odb))
-$(eval $(call FLOW_STAGE,pins,pins,$(FLOW_BUILD)/macros/rpe.odb flow/transmit_pin_order.txt))
+$(eval $(call FLOW_STAGE,pins,pins,$(FLOW_BUILD)/macros/rpe.odb $(call stamp,pin-order,flow/transmit_pin_order.txt)))
 $(eval $(call FLOW_STAGE,power_grid,power-grid,$(FLOW_BUILD)/pins/rpe.odb))
 $(eval $(call FLOW_STAGE,scan_swap,scan-swap,$(FLOW_BUILD)/power_grid/rpe.odb))
-$(eval $(call FLOW_STAGE,global_place,global-place,$(FLOW_BUILD)/scan_swap/rpe.odb $(wildcard constraints/*.sdc)))
+$(eval $(call FLOW_STAGE,global_place,global-place,$(FLOW_BUILD)/scan_swap/rpe.odb $(call stamp,constraints,$(wildcard constraints/*.sdc))))
 $(eval $(call FLOW_STAGE,scan_stitch,scan-stitch,$(FLOW_BUILD)/global_place/rpe.odb))
-$(eval $(call FLOW_STAGE,place,place,$(FLOW_BUILD)/scan_stitch/rpe.odb $(wildcard constraints/*.sdc)))
+$(eval $(call FLOW_STAGE,place,place,$(FLOW_BUILD)/scan_stitch/rpe.odb $(call stamp,constraints,$(wildcard constraints/*.sdc))))
 
 # Density by floorplan region
 density: $(FLOW_BUILD)/place/density.txt
 
-$(FLOW_BUILD)/place/density.txt: $(FLOW_BUILD)/place/rpe.odb flow/density.tcl
+$(FLOW_BUILD)/place/density.txt: $(FLOW_BUILD)/place/rpe.odb $(call stamp,flow-density,flow/density.tcl)
 	@echo "flow: density"
 	@( $(PNR_COMMAND) flow/density.tcl; echo $$? > $(FLOW_BUILD)/place/density.status ) 2>&1 | tee $(FLOW_BUILD)/place/density.log
 	@exit $$(cat $(FLOW_BUILD)/place/density.status)
@@ -47,7 +47,7 @@ $(FLOW_BUILD)/place/density.txt: $(FLOW_BUILD)/place/rpe.odb flow/density.tcl
 # Picture of the placed block
 placed-picture: $(FLOW_IMAGE)
 
-$(FLOW_IMAGE): $(FLOW_BUILD)/place/rpe.odb flow/picture.py
+$(FLOW_IMAGE): $(FLOW_BUILD)/place/rpe.odb $(call stamp,flow-picture,flow/picture.py)
 	@mkdir -p $(dir $@)
 	$(KLAYOUT) -zz -rd def_file=$(FLOW_BUILD)/place/rpe.def -rd image_file=$@ -r flow/picture.py
 
@@ -65,3 +65,45 @@ flow-clean:
 	rm -rf $(addprefix $(FLOW_BUILD)/,floorplan macros pins power_grid scan_swap global_place scan_stitch place)
 
 .PHONY: density placed-picture check-floorplan place-early-signoff flow flow-clean
+
+# Clock tree, routing and hand-off
+
+$(eval $(call FLOW_STAGE,clock_tree,clock-tree,$(FLOW_BUILD)/place/rpe.odb $(call stamp,constraints,$(wildcard constraints/*.sdc)) $(call stamp,clock-tree-hook,$(PRE_CLOCK_TREE_TCL))))
+$(eval $(call FLOW_STAGE,global_route,global-route,$(FLOW_BUILD)/clock_tree/rpe.odb))
+$(eval $(call FLOW_STAGE,detail_route,detail-route,$(FLOW_BUILD)/global_route/rpe.odb))
+$(eval $(call FLOW_STAGE,final,final,$(FLOW_BUILD)/detail_route/rpe.odb))
+
+route: detail-route
+
+# GDS, cells streamed in from the kit; the SRAMs stay black boxes
+gds: $(FLOW_BUILD)/final/rpe.gds
+
+$(FLOW_BUILD)/final/rpe.gds: $(FLOW_BUILD)/final/rpe.odb $(call stamp,flow-merge-gds,flow/merge_gds.py)
+	@echo "flow: gds"
+	$(KLAYOUT) -zz -rd def_file=$(FLOW_BUILD)/final/rpe.def -rd gds_file=$@ -r flow/merge_gds.py
+
+# Timing models, one session for each corner
+VIEW_DIR = $(FLOW_BUILD)/views
+VIEW_CORNERS = slow fast
+
+$(VIEW_DIR)/rpe_%.lib: $(FLOW_BUILD)/final/rpe.odb $(call stamp,flow-views,flow/views.tcl $(FLOW_COMMON))
+	@mkdir -p $(VIEW_DIR)
+	@echo "flow: timing model at $*"
+	@( VIEW_CORNER=$* $(PNR_COMMAND) flow/views.tcl; echo $$? > $(VIEW_DIR)/rpe_$*.status ) 2>&1 | tee $(VIEW_DIR)/rpe_$*.log
+	@exit $$(cat $(VIEW_DIR)/rpe_$*.status)
+
+views: final gds $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/rpe_$(corner).lib)
+
+# Picture of the routed block
+ROUTED_IMAGE ?= doc/images/routed.png
+
+routed-picture: $(ROUTED_IMAGE)
+
+$(ROUTED_IMAGE): $(FLOW_BUILD)/final/rpe.odb $(call stamp,flow-picture,flow/picture.py)
+	@mkdir -p $(dir $@)
+	$(KLAYOUT) -zz -rd def_file=$(FLOW_BUILD)/final/rpe.def -rd image_file=$@ -rd routed=1 -r flow/picture.py
+
+back-end-clean:
+	rm -rf $(addprefix $(FLOW_BUILD)/,clock_tree global_route detail_route final) $(VIEW_DIR)
+
+.PHONY: route gds views routed-picture back-end-clean

@@ -1,6 +1,6 @@
 # Synthesis and equivalence rules
 
-SLOTS ?= 64
+SLOTS ?= 32
 THREADS ?= 4
 SYNTH_DIR ?= build/rpe/synth
 RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -32,7 +32,7 @@ export SYNTH_DONT_USE = DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* *x1p*_ASAP7* 
 
 synth: $(SYNTH_DIR)/$(SYNTH_TOP).v
 
-$(SYNTH_DIR)/$(SYNTH_TOP).v: $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl mk/synth.mk
+$(SYNTH_DIR)/$(SYNTH_TOP).v: $(call stamp,synth,$(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl mk/synth.mk)
 	@mkdir -p $(SYNTH_DIR)
 	@rm -f $@
 	@echo "synth: $(SYNTH_TOP) at SLOTS=$(SLOTS), $(words $(RTL_FILES)) RTL files, $(THREADS) threads"

@@ -1,0 +1,101 @@
+# Global routing and timing repair on the routes
+
+source flow/open.tcl
+set_thread_count $back_end_thread_count
+
+# Read the corners and the clock tree stage
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [set ${corner}_libs] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $build_dir/clock_tree/rpe.odb
+set_dont_use $dont_use_cells
+
+set ::clock_tree_built 1
+read_constraints
+check_endpoints
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+
+# Keep M5 off the pin edge of each macro
+# The macro pins are 24 nm squares on M4 at the edge. Where an M5 track
+# crosses them, as at every R0 macro, the detailed router drops vias straight
+# onto the pins and jams the M5 tracks along the edge. With the strip blocked
+# the pins leave on M4 into the street.
+set block [ord::get_db_block]
+set edge_layer [[[ord::get_db] getTech] findLayer $pin_edge_layer]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set x0 [expr {[$box xMax] - [dbu $pin_edge_inside]}]
+    set x1 [expr {[$box xMax] + [dbu $pin_edge_outside]}]
+  } else {
+    set x0 [expr {[$box xMin] - [dbu $pin_edge_outside]}]
+    set x1 [expr {[$box xMin] + [dbu $pin_edge_inside]}]
+  }
+  odb::dbObstruction_create $block $edge_layer $x0 [$box yMin] $x1 [$box yMax]
+}
+
+# Keep back part of each layer for the detailed router
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+run_hook PRE_GLOBAL_ROUTE_TCL
+
+# Route every net; overflow stops the stage
+file mkdir $build_dir/global_route
+global_route -congestion_report_file $build_dir/global_route/congestion.rpt -verbose
+
+# Report timing by corner
+proc report_corner_slack {corner side} {
+  set worst [get_property [lindex [find_timing_paths -path_delay $side -scenes $corner] 0] slack]
+  set total 0.0
+  set count 0
+  foreach path [find_timing_paths -path_delay $side -scenes $corner -slack_max 0 \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set total [expr {$total + [get_property $path slack]}]
+    incr count
+  }
+  puts [format "Slack %s %s: worst %.1f ps, total %.1f ps over %d endpoints" $side $corner $worst $total $count]
+}
+estimate_parasitics -global_routing
+puts "Global routes before repair"
+foreach corner $corners {
+  report_corner_slack $corner max
+  report_corner_slack $corner min
+}
+
+# Repair on the routes, then route the changed nets again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+global_connect
+
+# Report timing, limits and wire
+estimate_parasitics -global_routing
+puts "Global routes after repair"
+report_design_area
+foreach corner $corners {
+  report_corner_slack $corner max
+  report_corner_slack $corner min
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -format full_clock_expanded -scenes slow > $build_dir/global_route/timing.rpt
+report_checks -path_delay min -format full_clock_expanded -scenes fast >> $build_dir/global_route/timing.rpt
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end >> $build_dir/global_route/timing.rpt
+report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -format end >> $build_dir/global_route/timing.rpt
+report_wire_length -summary -global_route
+
+run_hook POST_GLOBAL_ROUTE_TCL
+save_stage global_route
