@@ -4,14 +4,7 @@ source flow/open.tcl
 set_thread_count $back_end_thread_count
 
 # Read the corners and the global routes
-define_corners {*}$corners
-foreach corner $corners {
-  foreach lib [set ${corner}_libs] {
-    read_liberty -corner $corner $lib
-  }
-}
-read_db $build_dir/global_route/rpe.odb
-set_dont_use $dont_use_cells
+load_corners global_route
 
 set ::clock_tree_built 1
 read_constraints
@@ -40,26 +33,12 @@ run_hook POST_DETAIL_ROUTE_TCL
 save_stage detail_route
 
 # Report timing on extracted wires
-proc report_corner_slack {corner side} {
-  set worst [get_property [lindex [find_timing_paths -path_delay $side -scenes $corner] 0] slack]
-  set total 0.0
-  set count 0
-  foreach path [find_timing_paths -path_delay $side -scenes $corner -slack_max 0 \
-                  -group_path_count 100000 -endpoint_path_count 1] {
-    set total [expr {$total + [get_property $path slack]}]
-    incr count
-  }
-  puts [format "Slack %s %s: worst %.1f ps, total %.1f ps over %d endpoints" $side $corner $worst $total $count]
-}
 extract_parasitics -ext_model_file $rc_rules
 write_spef $build_dir/detail_route/rpe.spef
 read_spef $build_dir/detail_route/rpe.spef
 puts "Detailed routes"
 report_design_area
-foreach corner $corners {
-  report_corner_slack $corner max
-  report_corner_slack $corner min
-}
+report_slack_by_corner
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -format full_clock_expanded -scenes slow > $build_dir/detail_route/timing.rpt
 report_checks -path_delay min -format full_clock_expanded -scenes fast >> $build_dir/detail_route/timing.rpt

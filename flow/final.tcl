@@ -4,14 +4,7 @@ source flow/open.tcl
 set_thread_count $back_end_thread_count
 
 # Read the corners and the routed design
-define_corners {*}$corners
-foreach corner $corners {
-  foreach lib [set ${corner}_libs] {
-    read_liberty -corner $corner $lib
-  }
-}
-read_db $build_dir/detail_route/rpe.odb
-set_dont_use $dont_use_cells
+load_corners detail_route
 
 set ::clock_tree_built 1
 read_constraints
@@ -35,22 +28,8 @@ read_spef $view_dir/rpe.spef
 puts "Wrote $view_dir/rpe.spef"
 
 # Report the final timing by corner
-proc report_corner_slack {corner side} {
-  set worst [get_property [lindex [find_timing_paths -path_delay $side -scenes $corner] 0] slack]
-  set total 0.0
-  set count 0
-  foreach path [find_timing_paths -path_delay $side -scenes $corner -slack_max 0 \
-                  -group_path_count 100000 -endpoint_path_count 1] {
-    set total [expr {$total + [get_property $path slack]}]
-    incr count
-  }
-  puts [format "Slack %s %s: worst %.1f ps, total %.1f ps over %d endpoints" $side $corner $worst $total $count]
-}
 report_design_area
-foreach corner $corners {
-  report_corner_slack $corner max
-  report_corner_slack $corner min
-}
+report_slack_by_corner
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -format full_clock_expanded -scenes slow > $build_dir/final/timing.rpt
 report_checks -path_delay min -format full_clock_expanded -scenes fast >> $build_dir/final/timing.rpt

@@ -4,14 +4,7 @@ source flow/open.tcl
 set_thread_count $back_end_thread_count
 
 # Read the corners and the clock tree stage
-define_corners {*}$corners
-foreach corner $corners {
-  foreach lib [set ${corner}_libs] {
-    read_liberty -corner $corner $lib
-  }
-}
-read_db $build_dir/clock_tree/rpe.odb
-set_dont_use $dont_use_cells
+load_corners clock_tree
 
 set ::clock_tree_built 1
 read_constraints
@@ -54,23 +47,9 @@ file mkdir $build_dir/global_route
 global_route -congestion_report_file $build_dir/global_route/congestion.rpt -verbose
 
 # Report timing by corner
-proc report_corner_slack {corner side} {
-  set worst [get_property [lindex [find_timing_paths -path_delay $side -scenes $corner] 0] slack]
-  set total 0.0
-  set count 0
-  foreach path [find_timing_paths -path_delay $side -scenes $corner -slack_max 0 \
-                  -group_path_count 100000 -endpoint_path_count 1] {
-    set total [expr {$total + [get_property $path slack]}]
-    incr count
-  }
-  puts [format "Slack %s %s: worst %.1f ps, total %.1f ps over %d endpoints" $side $corner $worst $total $count]
-}
 estimate_parasitics -global_routing
 puts "Global routes before repair"
-foreach corner $corners {
-  report_corner_slack $corner max
-  report_corner_slack $corner min
-}
+report_slack_by_corner
 
 # Repair on the routes, then route the changed nets again
 global_route -start_incremental
@@ -86,10 +65,7 @@ global_connect
 estimate_parasitics -global_routing
 puts "Global routes after repair"
 report_design_area
-foreach corner $corners {
-  report_corner_slack $corner max
-  report_corner_slack $corner min
-}
+report_slack_by_corner
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -format full_clock_expanded -scenes slow > $build_dir/global_route/timing.rpt
 report_checks -path_delay min -format full_clock_expanded -scenes fast >> $build_dir/global_route/timing.rpt

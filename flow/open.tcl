@@ -26,6 +26,37 @@ proc load_stage {stage} {
   set_dont_use $dont_use_cells
 }
 
+# Read the libraries of every corner and a saved stage
+proc load_corners {stage} {
+  global corners build_dir dont_use_cells
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [set ::${corner}_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $build_dir/$stage/rpe.odb
+  set_dont_use $dont_use_cells
+}
+
+# Report the worst and the total negative slack of each corner
+proc report_slack_by_corner {} {
+  global corners
+  foreach corner $corners {
+    foreach side {max min} {
+      set worst [get_property [lindex [find_timing_paths -path_delay $side -scenes $corner] 0] slack]
+      set total 0.0
+      set count 0
+      foreach path [find_timing_paths -path_delay $side -scenes $corner -slack_max 0 \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        set total [expr {$total + [get_property $path slack]}]
+        incr count
+      }
+      puts [format "Slack %s %s: worst %.1f ps, total %.1f ps over %d endpoints" $side $corner $worst $total $count]
+    }
+  }
+}
+
 # Save a stage as database and DEF
 proc save_stage {stage} {
   global build_dir
