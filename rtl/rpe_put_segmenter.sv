@@ -73,6 +73,10 @@ module rpe_put_segmenter #(
   localparam logic [23:0] TWO_PUTS = 24'd8192;
   localparam logic [23:0] THREE_PUTS = 24'd12288;
   localparam logic [23:0] FOUR_PUTS = 24'd16384;
+  localparam logic [HELD_BITS-1:0] VISIT_AHEAD_OF_ONE = HELD_BITS'(6);
+  localparam logic [HELD_BITS-1:0] VISIT_AHEAD_OF_TWO = HELD_BITS'(4);
+  localparam logic [HELD_BITS-1:0] WAIT_AHEAD_OF_ONE = HELD_BITS'(3);
+  localparam logic [HELD_BITS-1:0] WAIT_AHEAD_OF_TWO = HELD_BITS'(2);
 
   // Head window and message fields of each slot
   logic [38:0]          head_offset [SLOTS];
@@ -149,7 +153,16 @@ module rpe_put_segmenter #(
   logic [SLOTS-1:0]     local_write;
 
   // Prefetch scheduler
+  logic [HELD_BITS-1:0] ahead_limit [SLOTS];
+  logic [SLOTS-1:0]     room;
   logic [SLOTS-1:0]     want;
+  logic [SLOTS-1:0]     visit_slot;
+  logic [SLOTS-1:0]     focus;
+  logic [SLOTS-1:0]     want_focus;
+  logic [SLOTS-1:0]     starved;
+  logic [SLOTS-1:0]     starved_above;
+  logic [SLOTS-1:0]     first_starved_above;
+  logic [SLOTS-1:0]     first_starved;
   logic [SLOTS-1:0]     want_above;
   logic [SLOTS-1:0]     above_pointer;
   logic [SLOTS-1:0]     first_above;
@@ -406,19 +419,55 @@ module rpe_put_segmenter #(
     end
   end
 
-  // Choose a slot to prefetch for, round robin
+  // Choose a slot to prefetch for
   // A slot reads one window ahead, and keeps reading while its head holds three puts
-  // or fewer, so that short windows of a lone message cover the whole read loop.
+  // or fewer. The slot under visit reads far enough ahead that short windows of a lone
+  // message cover the whole read loop. A waiting slot reads only enough to start its
+  // next visit, so that it does not hold the entries that the visited slot needs.
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      want[slot] = unread_any[slot] & (none_held[slot] | ~head_fourth[slot]);
+      ahead_limit[slot] = focus[slot] ? (head_second[slot] ? VISIT_AHEAD_OF_TWO : VISIT_AHEAD_OF_ONE)
+                                      : (head_second[slot] ? WAIT_AHEAD_OF_TWO : WAIT_AHEAD_OF_ONE);
+      room[slot] = none_held[slot] | (~head_fourth[slot] & (held[slot] < ahead_limit[slot]));
+      want[slot] = unread_any[slot] & room[slot];
+      starved[slot] = unread_any[slot] & none_held[slot] & ~head_valid[slot];
     end
   end
 
+  // Serve slots with nothing loaded first, then the slot under visit, the others round robin
+  // Reads shared by window count would give a slot of short windows as many windows as
+  // one of long windows, and so far fewer bytes than its deficit allows. The slot that
+  // the arbiter serves refills the entries that its puts free, and keeps its visit. A
+  // slot with nothing loaded comes first because the arbiter passes it over.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      visit_slot <= '0;
+    end else if (grant_valid) begin
+      visit_slot <= grant_onehot;
+    end
+  end
+
+  assign focus = grant_valid ? grant_onehot : visit_slot;
+  assign want_focus = want & focus;
   assign want_above = want & above_pointer;
   assign first_above = want_above & (~want_above + 1'b1);
   assign first_any = want & (~want + 1'b1);
-  assign want_onehot = (want_above != '0) ? first_above : first_any;
+  assign starved_above = starved & above_pointer;
+  assign first_starved_above = starved_above & (~starved_above + 1'b1);
+  assign first_starved = (starved_above != '0) ? first_starved_above : (starved & (~starved + 1'b1));
+
+  always_comb begin
+    if (starved != '0) begin
+      want_onehot = first_starved;
+    end else if (want_focus != '0) begin
+      want_onehot = want_focus;
+    end else if (want_above != '0) begin
+      want_onehot = first_above;
+    end else begin
+      want_onehot = first_any;
+    end
+  end
+
   assign entry_free = ~entry_valid;
   assign free_onehot = entry_free & (~entry_free + 1'b1);
   assign read_valid = (want != '0) & (entry_free != '0);
@@ -439,7 +488,7 @@ module rpe_put_segmenter #(
   always_ff @(posedge clk) begin
     if (rst) begin
       above_pointer <= '1;
-    end else if (read_valid) begin
+    end else if (read_valid & ((starved != '0) | (want_focus == '0))) begin
       above_pointer <= ~(want_onehot | (want_onehot - 1'b1));
     end
   end
@@ -456,7 +505,7 @@ module rpe_put_segmenter #(
       query_fetching |= entry_valid[entry] & ~entry_arrived[entry] & (entry_slot[entry] == stash_query);
     end
     for (int slot = 0; slot < SLOTS; slot++) begin
-      query_room |= (stash_query == SLOT_BITS'(slot)) & (none_held[slot] | ~head_fourth[slot]);
+      query_room |= (stash_query == SLOT_BITS'(slot)) & room[slot];
     end
   end
 
