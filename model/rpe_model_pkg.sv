@@ -6,22 +6,28 @@ package rpe_model_pkg;
   localparam int RX_CONTEXTS = 256;
   localparam int TX_CONTEXTS = 512;
   localparam int CLASSES = 8;
-  localparam int SLOTS = 64;
+  localparam int SLOTS = 32;
   localparam int RING_WINDOWS = 512 / SLOTS;
   localparam int PUT_BYTES = 4096;
   localparam int QUANTUM_FLOOR = 4096;
   localparam int QUANTUM_RESET = 8192;
 
-  // A command that has waited this many cycles takes the next one.
-  localparam int COMMAND_WAIT = 8;
+  // A POST or CREDIT accepted at edge c takes effect before every RTS accepted
+  // at edge c + COMMAND_WAIT + 1 or later, and a SEND within SEND_WAIT cycles,
+  // when no command waits ahead of it.
+  localparam int COMMAND_WAIT = 15;
+  localparam int SEND_WAIT = 20;
 
-  // Cycles within which a configuration write or a counted packet may or may not
-  // be seen by a later access on another path. The specification leaves that
-  // cycle free, and no test depends on a value inside this window.
+  // A CFG_RD this many cycles after a counted packet sees its count.
+  localparam int COUNTER_DELAY = 8;
+
+  // Cycles within which a write to CLASS_ENABLE may or may not be seen by a
+  // SEND. The specification leaves that cycle free, and no test depends on a
+  // value inside this window.
   localparam int SETTLE = 32;
 
   // Upper bound on outcomes kept at once, beyond which the bench gives up
-  localparam int MAX_WORLDS = 96;
+  localparam int MAX_WORLDS = 256;
 
   // Packet types
   localparam bit [3:0] PKT_RTS = 4'd1;
@@ -105,6 +111,7 @@ package rpe_model_pkg;
   typedef struct packed {
     bit [127:0] data;
     bit [31:0]  cycle;
+    bit [31:0]  deadline;
   } command_t;
 
   typedef struct packed {
@@ -126,6 +133,7 @@ package rpe_model_pkg;
     bit [31:0] low;
     bit [31:0] high;
     bit [31:0] cycle;
+    bit [31:0] deadline;
   } cpl_expect_t;
 
   typedef struct packed {
@@ -143,8 +151,11 @@ package rpe_model_pkg;
   } packet_note_t;
 
   // Packet and command builders
+  // The functions outside the classes are kept out of line for Verilator,
+  // because copies inlined at every call of the bench took minutes to compile.
 
   function automatic bit [255:0] make_rts(bit [7:0] rctx, bit [8:0] sctx, bit [31:0] asked);
+    /*verilator no_inline_task*/
     bit [255:0] packet = '0;
     packet[3:0] = PKT_RTS;
     packet[39:32] = rctx;
@@ -155,6 +166,7 @@ package rpe_model_pkg;
 
   function automatic bit [255:0] make_cts(bit [8:0] sctx, bit [23:0] window, bit [38:0] offset,
                                           bit [3:0] status = CTS_OK, bit [7:0] rctx = 8'd0);
+    /*verilator no_inline_task*/
     bit [255:0] packet = '0;
     packet[3:0] = PKT_CTS;
     packet[7:4] = status;
@@ -166,6 +178,7 @@ package rpe_model_pkg;
   endfunction
 
   function automatic bit [255:0] make_cfg_write(bit [11:0] address, bit [31:0] data);
+    /*verilator no_inline_task*/
     bit [255:0] packet = '0;
     packet[3:0] = PKT_CFG_WR;
     packet[43:32] = address;
@@ -174,6 +187,7 @@ package rpe_model_pkg;
   endfunction
 
   function automatic bit [255:0] make_cfg_read(bit [11:0] address, bit [11:0] tag);
+    /*verilator no_inline_task*/
     bit [255:0] packet = '0;
     packet[3:0] = PKT_CFG_RD;
     packet[43:32] = address;
@@ -183,6 +197,7 @@ package rpe_model_pkg;
 
   function automatic bit [127:0] make_send(bit [11:0] tag, bit [8:0] sctx, bit [2:0] traffic_class,
                                            bit [31:0] length, bit [47:0] source);
+    /*verilator no_inline_task*/
     bit [127:0] command = '0;
     command[3:0] = OP_SEND;
     command[15:4] = tag;
@@ -195,6 +210,7 @@ package rpe_model_pkg;
 
   function automatic bit [127:0] make_post(bit [11:0] tag, bit [7:0] rctx, bit [23:0] length,
                                            bit [38:0] base);
+    /*verilator no_inline_task*/
     bit [127:0] command = '0;
     command[3:0] = OP_POST;
     command[15:4] = tag;
@@ -205,6 +221,7 @@ package rpe_model_pkg;
   endfunction
 
   function automatic bit [127:0] make_credit(bit [11:0] tag, bit [7:0] rctx, bit [31:0] credit);
+    /*verilator no_inline_task*/
     bit [127:0] command = '0;
     command[3:0] = OP_CREDIT;
     command[15:4] = tag;
@@ -214,6 +231,7 @@ package rpe_model_pkg;
   endfunction
 
   function automatic bit [127:0] make_bad_command(bit [11:0] tag, bit [3:0] opcode);
+    /*verilator no_inline_task*/
     bit [127:0] command = '0;
     command[3:0] = opcode;
     command[15:4] = tag;
@@ -222,6 +240,7 @@ package rpe_model_pkg;
 
   function automatic bit [63:0] make_completion(bit [3:0] kind, bit [3:0] status, bit [11:0] index,
                                                 bit [11:0] tag, bit [31:0] data);
+    /*verilator no_inline_task*/
     bit [63:0] completion = '0;
     completion[3:0] = kind;
     completion[7:4] = status;
@@ -234,6 +253,7 @@ package rpe_model_pkg;
   function automatic bit [255:0] make_put(bit last, bit [2:0] traffic_class, bit [8:0] sctx,
                                           bit [11:0] tag, bit [12:0] length, bit [47:0] local_address,
                                           bit [38:0] remote);
+    /*verilator no_inline_task*/
     bit [255:0] put = '0;
     put[3:0] = 4'd1;
     put[4] = last;
@@ -248,7 +268,9 @@ package rpe_model_pkg;
 
   function automatic bit [255:0] make_cts_out(bit [3:0] status, bit [8:0] sctx, bit [7:0] rctx,
                                               bit [23:0] window, bit [38:0] offset);
+    /*verilator no_inline_task*/
     bit [255:0] cts = '0;
+    cts[3:0] = PKT_CTS;
     cts[7:4] = status;
     cts[24:16] = sctx;
     cts[39:32] = rctx;
@@ -260,6 +282,7 @@ package rpe_model_pkg;
   // Named bits of each input, for filling the others with noise
 
   function automatic bit [255:0] packet_named_bits(bit [3:0] packet_type);
+    /*verilator no_inline_task*/
     bit [255:0] mask = '0;
     mask[3:0] = '1;
     case (packet_type)
@@ -289,6 +312,7 @@ package rpe_model_pkg;
   endfunction
 
   function automatic bit [127:0] command_named_bits(bit [3:0] opcode);
+    /*verilator no_inline_task*/
     bit [127:0] mask = '0;
     mask[15:0] = '1;
     case (opcode)
@@ -313,6 +337,7 @@ package rpe_model_pkg;
   // Readable forms for messages
 
   function automatic string describe_packet(bit [255:0] packet);
+    /*verilator no_inline_task*/
     case (packet[3:0])
       PKT_RTS: return $sformatf("RTS rctx %0d sctx %0d asked %0d", packet[39:32], packet[56:48], packet[95:64]);
       PKT_CTS: return $sformatf("CTS sctx %0d window %0d offset 0x%0h status %0d", packet[24:16], packet[87:64],
@@ -324,6 +349,7 @@ package rpe_model_pkg;
   endfunction
 
   function automatic string describe_command(bit [127:0] command);
+    /*verilator no_inline_task*/
     case (command[3:0])
       OP_SEND: return $sformatf("SEND tag %0d sctx %0d class %0d length %0d source 0x%0h", command[15:4],
                                 command[24:16], command[27:25], command[63:32], command[111:64]);
@@ -336,6 +362,7 @@ package rpe_model_pkg;
   endfunction
 
   function automatic string describe_cts_out(bit [255:0] cts);
+    /*verilator no_inline_task*/
     bit [255:0] rest = cts;
     rest[166:128] = '0;
     rest[87:64] = '0;
@@ -347,6 +374,7 @@ package rpe_model_pkg;
   endfunction
 
   function automatic string describe_put(bit [255:0] put);
+    /*verilator no_inline_task*/
     bit [255:0] rest = put;
     rest[230:192] = '0;
     rest[175:128] = '0;
@@ -360,6 +388,7 @@ package rpe_model_pkg;
   endfunction
 
   function automatic string describe_completion(bit [63:0] completion);
+    /*verilator no_inline_task*/
     string kind;
     case (completion[3:0])
       CPL_MSG_DONE: kind = "MSG_DONE";
@@ -373,6 +402,7 @@ package rpe_model_pkg;
   endfunction
 
   function automatic string describe_expected_completion(cpl_expect_t expect_item);
+    /*verilator no_inline_task*/
     string text = describe_completion(expect_item.data);
     if (expect_item.has_alternative)
       text = {text, $sformatf(" or status %0d", expect_item.alternative_status)};
@@ -382,6 +412,7 @@ package rpe_model_pkg;
   endfunction
 
   function automatic bit [31:0] min3(bit [31:0] a, bit [31:0] b, bit [31:0] c);
+    /*verilator no_inline_task*/
     bit [31:0] m = a;
     if (b < m) m = b;
     if (c < m) m = c;
@@ -392,6 +423,7 @@ package rpe_model_pkg;
   // Over an interval in which every message has puts ready, a message is given
   // bytes in proportion to the quantum of its class.
   function automatic real drr_share(int unsigned quantum, longint unsigned quantum_sum);
+    /*verilator no_inline_task*/
     return real'(quantum) / real'(quantum_sum);
   endfunction
 
@@ -401,6 +433,7 @@ package rpe_model_pkg;
   // is not yet returned. The total that the share is taken of carries the same
   // error once more, hence the factor of two.
   function automatic longint unsigned drr_tolerance(int unsigned largest_quantum);
+    /*verilator no_inline_task*/
     return 2 * (longint'(largest_quantum) + 5 * PUT_BYTES);
   endfunction
 
@@ -421,9 +454,12 @@ package rpe_model_pkg;
     command_t       rx_pending[$];
     command_t       tx_pending[$];
 
-    bit [31:0]      counter_events[COUNTERS][$];
-    bit [31:0]      counter_clear_cycle[COUNTERS];
-    bit             counter_cleared[COUNTERS];
+    // The counter arrays have a power-of-two size, because Verilator loses
+    // queue pushes into arrays of queues of other sizes.
+    bit [31:0]      counter_events[8][$];
+    bit [31:0]      counter_visible[8][$];
+    bit [31:0]      counter_clear_cycle[8];
+    bit             counter_cleared[8];
 
     cts_expect_t    cts_queue[$];
     put_expect_t    put_queue[TX_CONTEXTS][$];
@@ -433,6 +469,8 @@ package rpe_model_pkg;
     cpl_expect_t    command_error_queue[$];
     cpl_expect_t    config_queue[$];
     cpl_expect_t    done_queue[$];
+
+    int             counter_delay = COUNTER_DELAY;
 
     // Choices of the step under way, as a count in [7:0] and one byte each above
     bit [63:0]      forced;
@@ -460,11 +498,13 @@ package rpe_model_pkg;
       twin.rx = rx;
       twin.tx = tx;
       twin.quantum = quantum;
+      twin.counter_delay = counter_delay;
       twin.class_enable = class_enable;
       twin.enable_changes = enable_changes;
       twin.rx_pending = rx_pending;
       twin.tx_pending = tx_pending;
       twin.counter_events = counter_events;
+      twin.counter_visible = counter_visible;
       twin.counter_clear_cycle = counter_clear_cycle;
       twin.counter_cleared = counter_cleared;
       twin.cts_queue = cts_queue;
@@ -554,14 +594,55 @@ package rpe_model_pkg;
       return text == "" ? " nothing" : text;
     endfunction
 
+    // Queues are compared element by element, because Verilator's queue
+    // equality also compares storage that pop_front leaves behind.
+    function bit same_completions(cpl_expect_t a[$], cpl_expect_t b[$]);
+      if (a.size() != b.size()) return 0;
+      foreach (a[i])
+        if (a[i] != b[i]) return 0;
+      return 1;
+    endfunction
+
+    function bit same_cts(cts_expect_t a[$], cts_expect_t b[$]);
+      if (a.size() != b.size()) return 0;
+      foreach (a[i])
+        if (a[i] != b[i]) return 0;
+      return 1;
+    endfunction
+
+    function bit same_puts(put_expect_t a[$], put_expect_t b[$]);
+      if (a.size() != b.size()) return 0;
+      foreach (a[i])
+        if (a[i] != b[i]) return 0;
+      return 1;
+    endfunction
+
+    function bit same_commands(command_t a[$], command_t b[$]);
+      if (a.size() != b.size()) return 0;
+      foreach (a[i])
+        if (a[i] != b[i]) return 0;
+      return 1;
+    endfunction
+
+    function bit same_cycles(bit [31:0] a[$], bit [31:0] b[$]);
+      if (a.size() != b.size()) return 0;
+      foreach (a[i])
+        if (a[i] != b[i]) return 0;
+      return 1;
+    endfunction
+
     // Two worlds that agree in every state and every debt stay one
     function bit same_as(rpe_world other);
       if (puts_outstanding != other.puts_outstanding || class_enable != other.class_enable) return 0;
-      if (rx_pending != other.rx_pending || tx_pending != other.tx_pending) return 0;
-      if (cts_queue != other.cts_queue || grant_queue != other.grant_queue) return 0;
-      if (send_error_queue != other.send_error_queue || command_error_queue != other.command_error_queue) return 0;
-      if (config_queue != other.config_queue || done_queue != other.done_queue) return 0;
-      if (enable_changes != other.enable_changes) return 0;
+      if (enable_changes.size() != other.enable_changes.size()) return 0;
+      foreach (enable_changes[i])
+        if (enable_changes[i] != other.enable_changes[i]) return 0;
+      if (!same_commands(rx_pending, other.rx_pending) || !same_commands(tx_pending, other.tx_pending)) return 0;
+      if (!same_cts(cts_queue, other.cts_queue) || !same_completions(grant_queue, other.grant_queue)) return 0;
+      if (!same_completions(send_error_queue, other.send_error_queue)) return 0;
+      if (!same_completions(command_error_queue, other.command_error_queue)) return 0;
+      if (!same_completions(config_queue, other.config_queue) || !same_completions(done_queue, other.done_queue))
+        return 0;
       foreach (quantum[i])
         if (quantum[i] != other.quantum[i]) return 0;
       foreach (rx[i])
@@ -569,59 +650,87 @@ package rpe_model_pkg;
       foreach (tx[i])
         if (tx[i] != other.tx[i]) return 0;
       foreach (put_queue[i])
-        if (put_queue[i] != other.put_queue[i]) return 0;
+        if (!same_puts(put_queue[i], other.put_queue[i])) return 0;
       foreach (counter_events[i])
-        if (counter_events[i] != other.counter_events[i] || counter_clear_cycle[i] != other.counter_clear_cycle[i] ||
-            counter_cleared[i] != other.counter_cleared[i])
+        if (!same_cycles(counter_events[i], other.counter_events[i]) ||
+            !same_cycles(counter_visible[i], other.counter_visible[i]) ||
+            counter_clear_cycle[i] != other.counter_clear_cycle[i] || counter_cleared[i] != other.counter_cleared[i])
           return 0;
       return 1;
     endfunction
 
     // Counters
 
-    function void count(int index, bit [31:0] cycle);
-      counter_events[index].push_back(cycle);
+    function void count(int which, bit [31:0] cycle);
+      counter_events[which].push_back(cycle);
+      counter_visible[which].push_back(cycle + 32'(counter_delay));
     endfunction
 
-    function void clear_counter(int index, bit [31:0] cycle);
-      while (counter_events[index].size() != 0 && counter_events[index][0] + SETTLE < cycle)
-        void'(counter_events[index].pop_front());
-      counter_clear_cycle[index] = cycle;
-      counter_cleared[index] = 1;
+    function void clear_counter(int which, bit [31:0] cycle);
+      while (counter_visible[which].size() != 0 && counter_visible[which][0] < cycle) begin
+        void'(counter_events[which].pop_front());
+        void'(counter_visible[which].pop_front());
+      end
+      counter_clear_cycle[which] = cycle;
+      counter_cleared[which] = 1;
     endfunction
 
-    // A packet counted well before the read shows in it, one counted just
-    // before may not, and one just before a clear may survive the clear.
-    function void counter_range(int index, bit [31:0] cycle, output bit [31:0] low, output bit [31:0] high);
-      bit [31:0] events[$] = counter_events[index];
+    // A packet counted 8 cycles or more before the read shows in it, one
+    // counted later may not, and one just before a clear may land after it.
+    function void counter_range(int which, bit [31:0] cycle, output bit [31:0] low, output bit [31:0] high);
+      bit [31:0] events[$] = counter_events[which];
+      bit [31:0] visible[$] = counter_visible[which];
       int unsigned sure = 0;
       int unsigned maybe = 0;
       foreach (events[i]) begin
-        bit [31:0] at = events[i];
-        if (at >= cycle) continue;
-        if (counter_cleared[index] && at + SETTLE < counter_clear_cycle[index]) continue;
-        if (counter_cleared[index] && at <= counter_clear_cycle[index]) begin
+        if (events[i] >= cycle) continue;
+        if (counter_cleared[which] && visible[i] <= counter_clear_cycle[which]) continue;
+        if (counter_cleared[which] && events[i] <= counter_clear_cycle[which]) begin
           maybe++;
           continue;
         end
-        if (at + SETTLE < cycle) sure++;
+        if (visible[i] <= cycle) sure++;
         else maybe++;
       end
       low = sure > COUNTER_MAX ? COUNTER_MAX : sure;
       high = sure + maybe > COUNTER_MAX ? COUNTER_MAX : sure + maybe;
     endfunction
 
+    // A held output can stall the pipelines, and the specification's bounds on
+    // when a command takes effect and when a counter shows a packet then count
+    // from the end of the stall.
+    function void stall(bit [31:0] cycle, int rx_wait, int send_wait);
+      bit [31:0] floor_deadline = 0;
+      foreach (rx_pending[i]) begin
+        bit [31:0] late = cycle + 32'(rx_wait);
+        if (rx_pending[i].deadline < late) rx_pending[i].deadline = late;
+        if (rx_pending[i].deadline < floor_deadline) rx_pending[i].deadline = floor_deadline;
+        floor_deadline = rx_pending[i].deadline;
+      end
+      floor_deadline = 0;
+      foreach (tx_pending[i]) begin
+        bit [31:0] late = cycle + 32'(send_wait);
+        if (tx_pending[i].deadline < late) tx_pending[i].deadline = late;
+        if (tx_pending[i].deadline < floor_deadline) tx_pending[i].deadline = floor_deadline;
+        floor_deadline = tx_pending[i].deadline;
+      end
+      foreach (counter_visible[k])
+        foreach (counter_visible[k][i])
+          if (counter_visible[k][i] > cycle && counter_visible[k][i] < cycle + 32'(counter_delay))
+            counter_visible[k][i] = cycle + 32'(counter_delay);
+    endfunction
+
     // Class enables as a SEND accepted at a cycle may see them
-    function bit [1:0] class_options(bit [2:0] traffic_class, bit [31:0] cycle);
+    function bit [1:0] class_options(bit [2:0] traffic_class, bit [31:0] cycle, bit [31:0] deadline);
       bit [7:0] settled = 8'hFF;
       bit [1:0] options = '0;
       foreach (enable_changes[i])
         if (cycle >= enable_changes[i].cycle + SETTLE) settled = enable_changes[i].new_value;
       options[settled[traffic_class]] = 1'b1;
-      // A SEND enters its pipeline at most COMMAND_WAIT + 1 cycles after it is
-      // taken, so one taken earlier than that before the write sees the old value.
+      // A SEND takes effect by its deadline, so one whose deadline falls well
+      // before the write sees the old value.
       foreach (enable_changes[i])
-        if (cycle + COMMAND_WAIT + 4 >= enable_changes[i].cycle && cycle < enable_changes[i].cycle + SETTLE) begin
+        if (deadline + 4 >= enable_changes[i].cycle && cycle < enable_changes[i].cycle + SETTLE) begin
           options[enable_changes[i].old_value[traffic_class]] = 1'b1;
           options[enable_changes[i].new_value[traffic_class]] = 1'b1;
         end
@@ -629,8 +738,8 @@ package rpe_model_pkg;
     endfunction
 
     // Whether a SEND accepted at the cycle finds its class enabled
-    function bit class_enabled(bit [2:0] traffic_class, bit [31:0] cycle);
-      bit [1:0] options = class_options(traffic_class, cycle);
+    function bit class_enabled(bit [2:0] traffic_class, bit [31:0] cycle, bit [31:0] deadline);
+      bit [1:0] options = class_options(traffic_class, cycle, deadline);
       if (options == 2'b11) return choose(2) == 0;
       return options[1];
     endfunction
@@ -727,10 +836,11 @@ package rpe_model_pkg;
 
     // Send side
 
-    function void send_error(bit [127:0] command, bit [3:0] status, bit [31:0] cycle);
+    function void send_error(bit [127:0] command, bit [3:0] status, bit [31:0] cycle, bit [31:0] deadline);
       cpl_expect_t error_item = '0;
       error_item.data = make_completion(CPL_CMD_ERROR, status, {3'd0, command[24:16]}, command[15:4], 0);
       error_item.cycle = cycle;
+      error_item.deadline = deadline;
       send_error_queue.push_back(error_item);
     endfunction
 
@@ -747,7 +857,7 @@ package rpe_model_pkg;
     function void apply_send(command_t item);
       bit [127:0] command = item.data;
       bit [8:0] s = command[24:16];
-      if (command[63:32] == 0) send_error(command, ERR_ZERO_LENGTH, item.cycle);
+      if (command[63:32] == 0) send_error(command, ERR_ZERO_LENGTH, item.cycle, item.deadline);
       else if (tx[s].open) begin
         // A message that needs no more input may finish first, and the SEND
         // then takes effect after its MSG_DONE.
@@ -755,12 +865,12 @@ package rpe_model_pkg;
           tx[s].deferred = 1;
           tx[s].deferred_command = command;
           tx[s].deferred_cycle = item.cycle;
-          tx[s].deferred_opens = class_enabled(command[27:25], item.cycle);
+          tx[s].deferred_opens = class_enabled(command[27:25], item.cycle, item.deadline);
         end
-        else send_error(command, ERR_CONTEXT_OPEN, item.cycle);
+        else send_error(command, ERR_CONTEXT_OPEN, item.cycle, item.deadline);
       end
-      else if (class_enabled(command[27:25], item.cycle)) open_context(command);
-      else send_error(command, ERR_CLASS_DISABLED, item.cycle);
+      else if (class_enabled(command[27:25], item.cycle, item.deadline)) open_context(command);
+      else send_error(command, ERR_CLASS_DISABLED, item.cycle, item.deadline);
     endfunction
 
     function void cts_open(bit [255:0] packet, bit [31:0] cycle, bit give_grant);
@@ -826,8 +936,11 @@ package rpe_model_pkg;
       int cuts[$];
       int choice;
       cuts.push_back(0);
-      foreach (tx_pending[i])
-        if (tx_pending[i].data[24:16] == s) cuts.push_back(i + 1);
+      // While the context is open a SEND for it cannot change what the CTS
+      // finds, so only a closed context makes its SEND commands choices.
+      if (!tx[s].open)
+        foreach (tx_pending[i])
+          if (tx_pending[i].data[24:16] == s) cuts.push_back(i + 1);
       choice = choose(cuts.size());
       repeat (cuts[choice]) apply_send(tx_pending.pop_front());
       cts_now(packet, cycle);
@@ -883,7 +996,7 @@ package rpe_model_pkg;
 
     // Whether a step can offer a choice, so that the scoreboard keeps a copy
     function bit tick_may_branch(bit [31:0] cycle);
-      return tx_pending.size() != 0 && tx_pending[0].cycle + COMMAND_WAIT < cycle;
+      return tx_pending.size() != 0 && tx_pending[0].deadline < cycle;
     endfunction
 
     function bit packet_may_branch(bit [255:0] data);
@@ -896,8 +1009,9 @@ package rpe_model_pkg;
         PKT_CTS: begin
           bit [8:0] s = data[24:16];
           if (tx[s].closing || (tx[s].open && tx[s].granted == tx[s].length)) return 1;
-          foreach (tx_pending[i])
-            if (tx_pending[i].data[24:16] == s) return 1;
+          if (!tx[s].open)
+            foreach (tx_pending[i])
+              if (tx_pending[i].data[24:16] == s) return 1;
           return 0;
         end
         default: return 0;
@@ -913,18 +1027,19 @@ package rpe_model_pkg;
         while (send_error_queue.size() == 0 && tx_pending.size() != 0) apply_send(tx_pending.pop_front());
     endfunction
 
-    // Commands past their wait take effect before any packet of this cycle
+    // Commands past their deadline take effect before any packet of this cycle
     function void tick(bit [31:0] cycle);
-      while (rx_pending.size() != 0 && rx_pending[0].cycle + COMMAND_WAIT < cycle)
+      while (rx_pending.size() != 0 && rx_pending[0].deadline < cycle)
         apply_rx_command(rx_pending.pop_front());
-      while (tx_pending.size() != 0 && tx_pending[0].cycle + COMMAND_WAIT < cycle)
+      while (tx_pending.size() != 0 && tx_pending[0].deadline < cycle)
         apply_send(tx_pending.pop_front());
     endfunction
 
-    function void command(bit [127:0] data, bit [31:0] cycle);
+    function void command(bit [127:0] data, bit [31:0] cycle, bit [31:0] deadline);
       command_t item;
       item.data = data;
       item.cycle = cycle;
+      item.deadline = deadline;
       if (data[3:0] == OP_SEND) tx_pending.push_back(item);
       else rx_pending.push_back(item);
     endfunction
@@ -942,15 +1057,11 @@ package rpe_model_pkg;
     // Outputs
 
     function bit take_cts_out(bit [255:0] data);
-      bit [255:0] seen = data;
       if (cts_queue.size() == 0) begin
         why = "no CTS is owed";
         return 0;
       end
-      // The type nibble of an outgoing CTS is either left low or carries the
-      // CTS packet type.
-      if (seen[3:0] == PKT_CTS) seen[3:0] = 0;
-      if (seen != cts_queue[0].data) begin
+      if (data != cts_queue[0].data) begin
         why = $sformatf("expected %s", describe_cts_out(cts_queue[0].data));
         return 0;
       end
@@ -1014,23 +1125,18 @@ package rpe_model_pkg;
           if (tx[s].deferred) begin
             tx[s].deferred = 0;
             if (tx[s].deferred_opens) open_context(tx[s].deferred_command);
-            else send_error(tx[s].deferred_command, ERR_CLASS_DISABLED, tx[s].deferred_cycle);
+            else send_error(tx[s].deferred_command, ERR_CLASS_DISABLED, tx[s].deferred_cycle, tx[s].deferred_cycle);
           end
         end
+        // GRANT completions and SEND errors share a source, but a SEND may
+        // pass a CTS that waits for a slot and may itself wait behind other
+        // commands without bound, so only the order within each is fixed.
         SRC_GRANT: begin
           if (!take_from(grant_queue, data, "GRANT")) return 0;
-          if (send_error_queue.size() != 0 && grant_queue[0].cycle > send_error_queue[0].cycle + COMMAND_WAIT) begin
-            why = {"the SEND error ", describe_expected_completion(send_error_queue[0]), " is due first"};
-            return 0;
-          end
           void'(grant_queue.pop_front());
         end
         SRC_SEND_ERROR: begin
           if (!take_from(send_error_queue, data, "SEND error")) return 0;
-          if (grant_queue.size() != 0 && grant_queue[0].cycle < send_error_queue[0].cycle) begin
-            why = {"the GRANT ", describe_expected_completion(grant_queue[0]), " is due first"};
-            return 0;
-          end
           void'(send_error_queue.pop_front());
         end
         SRC_COMMAND_ERROR: begin
@@ -1055,6 +1161,9 @@ package rpe_model_pkg;
     int         errors;
     string      message;
     int         most_worlds;
+    bit [31:0]  last_deadline;
+    int         rx_wait = COMMAND_WAIT;
+    int         send_wait = SEND_WAIT;
 
     localparam int STEP_TICK = 0;
     localparam int STEP_COMMAND = 1;
@@ -1073,6 +1182,7 @@ package rpe_model_pkg;
       worlds.delete();
       worlds.push_back(fresh);
       foreach (tag_opcode[i]) tag_opcode[i] = 0;
+      last_deadline = 0;
     endfunction
 
     function void fail(string text);
@@ -1083,7 +1193,7 @@ package rpe_model_pkg;
     function void run_step(rpe_world world, int step, bit [255:0] data, bit [31:0] cycle);
       case (step)
         STEP_TICK: world.tick(cycle);
-        STEP_COMMAND: world.command(data[127:0], cycle);
+        STEP_COMMAND: world.command(data[127:0], cycle, data[159:128]);
         STEP_CATCH_UP: world.catch_up(int'(data[3:0]));
         default: world.packet(data, cycle);
       endcase
@@ -1119,9 +1229,11 @@ package rpe_model_pkg;
           next.push_back(twin);
         end
       end
-      worlds = next;
-      if (worlds.size() > 1) merge();
-      if (worlds.size() > 8 && worlds.size() > most_worlds) $display("DEBUG worlds %0d after step %0d at %0d: %s", worlds.size(), step_kind, cycle, step_kind == STEP_PACKET ? describe_packet(data) : "");
+      if (next.size() > worlds.size()) begin
+        worlds = next;
+        merge();
+      end
+      else worlds = next;
       if (worlds.size() > most_worlds) most_worlds = worlds.size();
       if (worlds.size() > MAX_WORLDS) begin
         fail($sformatf("cycle %0d: more than %0d allowed orders are open at once", cycle, MAX_WORLDS));
@@ -1147,9 +1259,22 @@ package rpe_model_pkg;
       step(STEP_TICK, '0, cycle);
     endfunction
 
+    function void stall(bit [31:0] cycle);
+      bit pending = 0;
+      foreach (worlds[i]) begin
+        if (worlds[i].rx_pending.size() != 0 || worlds[i].tx_pending.size() != 0) pending = 1;
+        worlds[i].stall(cycle, rx_wait, send_wait);
+      end
+      if (pending && last_deadline < cycle + 32'(send_wait)) last_deadline = cycle + 32'(send_wait);
+    endfunction
+
+    // Commands are served in order, so one waits for those ahead of it too
     function void command(bit [127:0] data, bit [31:0] cycle);
+      int wait_cycles = data[3:0] == OP_SEND ? send_wait : rx_wait;
+      bit [31:0] start = last_deadline > cycle ? last_deadline : cycle;
+      last_deadline = start + 32'(wait_cycles);
       tag_opcode[data[15:4]] = data[3:0];
-      step(STEP_COMMAND, {128'd0, data}, cycle);
+      step(STEP_COMMAND, {96'd0, last_deadline, data}, cycle);
     endfunction
 
     function packet_note_t packet(bit [255:0] data, bit [31:0] cycle);
@@ -1242,6 +1367,25 @@ package rpe_model_pkg;
 
     function int outstanding_puts(bit [8:0] sctx);
       return worlds[0].put_queue[sctx].size();
+    endfunction
+
+    // Whether some history still holds a SEND for the context
+    function bit send_pending(bit [8:0] sctx);
+      foreach (worlds[w])
+        foreach (worlds[w].tx_pending[i])
+          if (worlds[w].tx_pending[i].data[24:16] == sctx) return 1;
+      return 0;
+    endfunction
+
+    // Whether a receive context has a command waiting or an RTS not yet answered
+    function bit receive_busy(bit [7:0] rctx);
+      foreach (worlds[w]) begin
+        foreach (worlds[w].rx_pending[i])
+          if (worlds[w].rx_pending[i].data[23:16] == rctx) return 1;
+        foreach (worlds[w].cts_queue[i])
+          if (worlds[w].cts_queue[i].data[39:32] == rctx) return 1;
+      end
+      return 0;
     endfunction
 
   endclass
