@@ -160,6 +160,9 @@ Packets on ``pkt_in``
    * - Bits
      - Field
      - Meaning
+   * - [3:0]
+     - type
+     - 2, so that a CTS from ``cts_out`` can enter a peer's ``pkt_in`` as it is
    * - [7:4]
      - status
      - 0 OK, 1 NO_BUFFER, 2 NO_CREDIT, 3 ZERO_ASK
@@ -509,16 +512,19 @@ Where requests meet
    * - Case
      - Outcome
    * - Packets and commands on one receive context
-     - Served in the order the block takes them. A POST or CREDIT is taken in
-       a cycle in which no RTS enters the receive pipeline, or, when it has
-       waited 8 cycles, in the next cycle, during which ``pkt_in_ready`` is low.
-       An RTS that is accepted before the POST or CREDIT sees the old
-       state. The order between a command and packets that arrive within
-       those 8 cycles is free, but every packet and command takes effect
-       exactly once.
+     - Served in the order the block takes them. A POST or CREDIT waits at
+       the head of the receive pipeline for a cycle in which no RTS enters it.
+       Once it has waited 8 cycles there it takes the next cycle, and the
+       ingress holds for that cycle. At the ports this means: a POST or
+       CREDIT accepted on ``cmd_in`` at edge c, with no other command waiting
+       ahead of it, takes effect after every RTS accepted on ``pkt_in``
+       before edge c and before every RTS accepted at edge c + 16 or later.
+       The order between the command and the RTS packets accepted in between
+       is free, but every packet and command takes effect exactly once.
    * - SEND and CTS on one send context
-     - Likewise through the send pipeline. A CTS taken before the SEND that
-       opens its context counts in ``CTS_CLOSED``.
+     - Likewise through the send pipeline, with the bound of 20 cycles given
+       under Send side. A CTS taken before the SEND that opens its context
+       counts in ``CTS_CLOSED``.
    * - SEND for a context whose MSG_DONE is waiting in the block
      - Either rejected with CONTEXT_OPEN or accepted after the MSG_DONE;
        the order is free. A SEND that arrives after the MSG_DONE has left
