@@ -1,0 +1,25 @@
+# Gazania-RPE build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+THREADS ?= 4
+SLOTS ?= 32
+
+include mk/stamp.mk
+include tools/tools.mk
+include mk/synth.mk
+include mk/flow.mk
+include mk/sim.mk
+include mk/model.mk
+include mk/signoff.mk
+
+help:
+	@echo "make sim        run every testbench run in the simulator and in Verilator"
+	@echo "make synth      synthesize the block (SLOTS=$(SLOTS))"
+	@echo "make place      floorplan, macros, pins, grid, scan and placement"
+	@echo "make equiv      prove the last netlist equal to the RTL"
+	@echo "make ci         the checks that run on every landing"
+	@echo "make model      model-check the message protocol and the context pipelines"
+	@echo "make signoff    rebuild everything and run the sign-off"
+
+.PHONY: help

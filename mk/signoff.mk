@@ -1,0 +1,135 @@
+# Checks of every landing and the full sign-off
+
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG ?= signoff/rpe.toml
+SIGNOFF_JOBS ?= 4
+SIGNOFF_DIR ?= build/signoff/rpe
+PLACED_DEF = $(FLOW_BUILD)/place/rpe.def
+TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+
+# Run make goals in order as steps, each with its log, time and verdict, then print the
+# count: $(call RUN_STEPS,LOG_FOLDER,GOALS,MAKE_ARGUMENTS)
+# A goal runs only when every goal in its NEEDS_<goal> passed; otherwise it fails unrun,
+# because a check that can't run is a failed check.
+define RUN_STEPS
+@rm -rf $(1); mkdir -p $(1); \
+declare -A needs result seconds; \
+$(foreach goal,$(2),needs[$(goal)]="$(NEEDS_$(goal))";) \
+passed=0; failed=0; begin=$$(date +%s); count=$(words $(2)); index=0; \
+for goal in $(2); do \
+  index=$$((index + 1)); \
+  missing=""; \
+  for need in $${needs[$$goal]}; do \
+    [ "$${result[$$need]:-}" = PASS ] || missing="$$missing $$need"; \
+  done; \
+  if [ -n "$$missing" ]; then \
+    result[$$goal]=FAIL; seconds[$$goal]=0; failed=$$((failed + 1)); \
+    echo "FAIL $$goal: not run, because$$missing failed"; \
+    continue; \
+  fi; \
+  echo "== [$$index/$$count] $$goal ($$(date +%H:%M:%S)), log $(1)/$$goal.log"; \
+  start=$$(date +%s); \
+  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $$goal $(3) 2>&1 | tee $(1)/$$goal.log; \
+  status=$${PIPESTATUS[0]}; \
+  seconds[$$goal]=$$(( $$(date +%s) - start )); \
+  if [ $$status -eq 0 ]; then \
+    result[$$goal]=PASS; passed=$$((passed + 1)); \
+  else \
+    result[$$goal]=FAIL; failed=$$((failed + 1)); \
+  fi; \
+  echo "$${result[$$goal]} $$goal ($${seconds[$$goal]} s)"; \
+done; \
+echo; \
+echo "Steps:"; \
+for goal in $(2); do \
+  printf '  %-4s %-20s %6d s\n' $${result[$$goal]} $$goal $${seconds[$$goal]}; \
+done; \
+echo "  total $$(( $$(date +%s) - begin )) s"; \
+echo "$$passed passed, $$failed failed"; \
+[ $$failed -eq 0 ]
+endef
+
+# Equivalence of the placed netlist, scan chains and repair buffers included, with the RTL
+EQUIV_PLACED_NETLIST ?= $(FLOW_BUILD)/place/rpe.v
+EQUIV_PLACED_DIR ?= $(FLOW_BUILD)/place/equiv
+
+equiv-placed: $(FLOW_BUILD)/place/rpe.odb
+	@echo "equiv-placed: $(EQUIV_PLACED_NETLIST) against the RTL, with scan_en held low"
+	$(call EQUIV_SCAN_RECIPE,$(EQUIV_PLACED_DIR),$(EQUIV_PLACED_NETLIST),$(SYNTH_DIR)/stages,scan_out,scan_en)
+
+.PHONY: equiv-placed
+
+# Checks of every landing
+CI_DIR ?= build/ci
+CI_THREADS ?= 8
+CI_SIGNOFF_CHECKS ?= lock,design,bench
+CI_STEPS = ci-function ci-synth ci-place ci-equiv ci-early ci-floorplan
+
+NEEDS_ci-place = ci-synth
+NEEDS_ci-equiv = ci-place
+NEEDS_ci-early = ci-place
+NEEDS_ci-floorplan = ci-place
+
+ci:
+	$(call RUN_STEPS,$(CI_DIR)/logs,$(CI_STEPS),THREADS=$(CI_THREADS))
+
+# Design, testbench and the lock
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/function -j $(SIGNOFF_JOBS)
+
+ci-synth: synth
+
+# Placement stops on unconstrained endpoints, SDC patterns that match nothing, illegal
+# macros or cells, and unconnected supplies
+ci-place: place
+
+ci-equiv: equiv-placed
+
+# Check the constraints and taps of the placed DEF, for which SIGNOFF PARTIAL is the best verdict
+ci-early: $(FLOW_BUILD)/place/rpe.odb
+	@mkdir -p $(CI_DIR)
+	set -o pipefail; $(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/early -j $(SIGNOFF_JOBS) \
+	    | tee $(CI_DIR)/early.txt
+	@tail -n 1 $(CI_DIR)/early.txt | grep -q '^SIGNOFF PARTIAL ' \
+	    || { echo "ci-early: the early sign-off did not end with SIGNOFF PARTIAL"; exit 1; }
+	@! grep -qE '^(FAIL|ERROR)' $(CI_DIR)/early.txt \
+	    || { echo "ci-early: the early sign-off has failing checks"; exit 1; }
+
+ci-floorplan: check-floorplan
+
+.PHONY: ci $(CI_STEPS)
+
+# Clean rebuild to GDS, the whole sign-off and the project's own checks
+SIGNOFF_THREADS ?= 8
+SIGNOFF_FLOW_GOALS = synth place route gds views
+OWN_CHECKS ?= check-floorplan
+SIGNOFF_STEPS = signoff-targets signoff-clean $(SIGNOFF_FLOW_GOALS) signoff-run $(OWN_CHECKS)
+
+NEEDS_signoff-clean = signoff-targets
+NEEDS_synth = signoff-clean
+NEEDS_place = synth
+NEEDS_route = place
+NEEDS_gds = route
+NEEDS_views = gds
+NEEDS_signoff-run = route gds
+$(foreach check,$(OWN_CHECKS),$(eval NEEDS_$(check) = place))
+
+signoff:
+	$(call RUN_STEPS,build/signoff/logs,$(SIGNOFF_STEPS),THREADS=$(SIGNOFF_THREADS))
+
+# Stop before the clean when the flow lacks a stage that the sign-off needs
+signoff-targets:
+	@mkdir -p build/signoff
+	@for goal in $(SIGNOFF_FLOW_GOALS) $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) -n $$goal > /dev/null 2> build/signoff/targets.err \
+	    || { echo "signoff: make cannot build '$$goal' yet:"; cat build/signoff/targets.err; exit 1; }; \
+	  echo "signoff: '$$goal' can be built"; \
+	done
+
+signoff-clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_BUILD) $(SIGNOFF_DIR)
+
+signoff-run:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS)
+
+.PHONY: signoff signoff-targets signoff-clean signoff-run
