@@ -50,6 +50,9 @@ module rpe
   logic [7:0]  rts_rctx;
   logic [8:0]  rts_sctx;
   logic [31:0] rts_asked;
+  logic [3:0]  op_order;
+  logic [1:0]  rts_wait_valid;
+  logic [1:0][3:0] rts_wait_order;
   logic        forced;
   logic        forced_next;
   logic        cts_return;
@@ -152,6 +155,9 @@ module rpe
     .forced         (forced),
     .forced_next    (forced_next),
     .cts_return     (cts_return),
+    .op_order       (op_order),
+    .rts_wait_valid (rts_wait_valid),
+    .rts_wait_order (rts_wait_order),
     .cts_space      (cts_space),
     .cts_valid      (ingress_cts_valid),
     .cts_sctx       (ingress_cts_data[75:67]),
@@ -233,7 +239,8 @@ module rpe
     .op_data      (command_op),
     .op_return    (op_return),
     .error_return (error_return),
-    .post_release (post_release)
+    .post_release (post_release),
+    .op_order     (op_order)
   );
 
   // Carry host operations across the inner corner
@@ -252,24 +259,26 @@ module rpe
   rpe_receive_pipe #(
     .OP_DEPTH (OP_DEPTH)
   ) u_receive (
-    .clk           (clk),
-    .rst           (unit_reset[RESET_RECEIVE]),
-    .scan_en       (scan_en),
-    .rts_take      (rts_take),
-    .rts_rctx      (rts_rctx),
-    .rts_sctx      (rts_sctx),
-    .rts_asked     (rts_asked),
-    .op_in_valid   (station_op_valid),
-    .op_in_data    (station_op),
-    .op_return     (op_return),
-    .forced        (forced),
-    .forced_next   (forced_next),
-    .cts_valid     (receive_cts_valid),
-    .cts_data      (receive_cts),
-    .error_push    (error_push),
-    .error_entry   (error_entry),
-    .post_release  (post_release),
-    .rts_no_window (rts_no_window)
+    .clk            (clk),
+    .rst            (unit_reset[RESET_RECEIVE]),
+    .scan_en        (scan_en),
+    .rts_take       (rts_take),
+    .rts_rctx       (rts_rctx),
+    .rts_sctx       (rts_sctx),
+    .rts_asked      (rts_asked),
+    .rts_wait_valid (rts_wait_valid),
+    .rts_wait_order (rts_wait_order),
+    .op_in_valid    (station_op_valid),
+    .op_in_data     (station_op),
+    .op_return      (op_return),
+    .forced         (forced),
+    .forced_next    (forced_next),
+    .cts_valid      (receive_cts_valid),
+    .cts_data       (receive_cts),
+    .error_push     (error_push),
+    .error_entry    (error_entry),
+    .post_release   (post_release),
+    .rts_no_window  (rts_no_window)
   );
 
   // Carry CTS packets to the west arm

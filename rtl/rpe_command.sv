@@ -29,7 +29,10 @@ module rpe_command
   output receive_op_t  op_data,
   input  logic         op_return,
   input  logic         error_return,
-  input  logic         post_release
+  input  logic         post_release,
+
+  // Host operations accepted so far, for ordering against RTS packets
+  output logic [3:0]   op_order
 );
 
   typedef struct packed {
@@ -61,6 +64,17 @@ module rpe_command
     in_command.context_fields = cmd_in_data[27:16];
     in_command.amount = cmd_in_data[63:32];
     in_command.address = cmd_in_data[111:64];
+  end
+
+  // Count the operations accepted at the port
+  // The count wraps, which is safe because fewer than eight accepted
+  // operations can wait for one RTS.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      op_order <= '0;
+    end else if (cmd_in_valid & cmd_in_ready & ~in_command.send) begin
+      op_order <= op_order + 1'b1;
+    end
   end
 
   rpe_skid_buffer #(

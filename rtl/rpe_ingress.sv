@@ -22,6 +22,11 @@ module rpe_ingress #(
   input  logic         forced_next,
   input  logic         cts_return,
 
+  // Order of RTS packets still waiting here against host operations
+  input  logic [3:0]   op_order,
+  output logic [1:0]   rts_wait_valid,
+  output logic [1:0][3:0] rts_wait_order,
+
   // CTS towards the send engine
   input  logic         cts_space,
   output logic         cts_valid,
@@ -63,6 +68,10 @@ module rpe_ingress #(
   logic    config_credit;
   logic    config_read_take;
   logic    space;
+  logic    rts_accept;
+  logic [3:0] op_order_seen;
+  logic [1:0] wait_valid_popped;
+  logic [1:0][3:0] wait_order_popped;
 
   // Decode the type on the way in and keep only the fields in use
   always_comb begin
@@ -121,6 +130,41 @@ module rpe_ingress #(
     .give_second (1'b0),
     .available   (config_credit)
   );
+
+  // Stamp each accepted RTS with the operations accepted before it
+  // The skid buffer holds at most two packets, so two stamps cover every RTS
+  // that is accepted but not yet taken. The operation count arrives one edge
+  // late, which only makes an operation wait for an RTS of the edge after it.
+  assign rts_accept = pkt_in_valid & pkt_in_ready & in_packet.rts;
+
+  always_comb begin
+    wait_valid_popped = rts_wait_valid;
+    wait_order_popped = rts_wait_order;
+    if (rts_take) begin
+      wait_valid_popped = {1'b0, rts_wait_valid[1]};
+      wait_order_popped[0] = rts_wait_order[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      op_order_seen <= '0;
+      rts_wait_valid <= '0;
+    end else begin
+      op_order_seen <= op_order;
+      rts_wait_valid <= wait_valid_popped;
+      if (rts_accept) begin
+        rts_wait_valid[wait_valid_popped[0]] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rts_wait_order <= wait_order_popped;
+    if (rts_accept) begin
+      rts_wait_order[wait_valid_popped[0]] <= op_order_seen;
+    end
+  end
 
   // Steer RTS fields straight into the receive pipeline
   assign rts_rctx = head.context_fields[7:0];

@@ -14,6 +14,8 @@ module rpe_receive_pipe
   input  logic [7:0]  rts_rctx,
   input  logic [8:0]  rts_sctx,
   input  logic [31:0] rts_asked,
+  input  logic [1:0]  rts_wait_valid,
+  input  logic [1:0][3:0] rts_wait_order,
 
   // Host operations from the command station
   input  logic        op_in_valid,
@@ -39,6 +41,10 @@ module rpe_receive_pipe
   receive_op_t      op_head;
   logic             op_take;
   logic [2:0]       wait_count;
+  logic [3:0]       op_order;
+  logic [3:0]       order_distance [2];
+  logic [1:0]       rts_older;
+  logic             older_after;
 
   // Stage registers, named by the edge that loads them
   logic             r1_valid;
@@ -114,21 +120,40 @@ module rpe_receive_pipe
     .head_data (op_head)
   );
 
-  // Let an operation in when no RTS enters
+  // Find the waiting RTS packets accepted before the head operation
+  // Operations enter in order, so the head is numbered by the count of those
+  // taken. An RTS stamped with a count not above that number came first.
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      order_distance[i] = op_order - rts_wait_order[i];
+      rts_older[i] = rts_wait_valid[i] & ~order_distance[i][3];
+    end
+  end
+
+  assign older_after = rts_take ? rts_older[1] : rts_older[0];
+
+  // Let an operation in when no RTS enters and no older RTS waits
   // After eight cycles of waiting the operation is forced in and the ingress
-  // holds its RTS for that cycle.
-  assign op_take = ~op_empty & ~rts_take;
-  assign forced_next = ~op_empty & ~op_take & (wait_count == 3'd7);
+  // holds its RTS for that cycle. The force waits until the older RTS packets
+  // have entered, so it only ever passes newer ones.
+  assign op_take = ~op_empty & ~rts_take & ~rts_older[0];
+  assign forced_next = ~op_empty & ~op_take & (wait_count == 3'd7) & ~older_after;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       wait_count <= '0;
       forced <= 1'b0;
       op_return <= 1'b0;
+      op_order <= '0;
     end else begin
-      wait_count <= (op_empty | op_take) ? '0 : wait_count + 1'b1;
+      if (op_empty | op_take) begin
+        wait_count <= '0;
+      end else if (wait_count != 3'd7) begin
+        wait_count <= wait_count + 1'b1;
+      end
       forced <= forced_next;
       op_return <= op_take;
+      op_order <= op_order + 4'(op_take);
     end
   end
 
