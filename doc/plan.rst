@@ -1,0 +1,366 @@
+Gazania-RPE plan
+================
+
+Gazania-RPE is the rendezvous protocol engine of an 800 Gb/s HPC NIC. It is one
+flat ASAP7 block, level ``rpe``, clocked at 937.5 MHz, with 20 two-port SRAM
+macros in an L-shaped outline. The NIC's host-interface controller fills the
+notch in the north-east corner. This page is the specification of how the
+block is built: its units, pipelines, memories, floorplan, clocking, power
+grid and scan. What is seen at the ports is in the interface specification
+(``interface.rst``), and the test of each finding of the design review is in
+``design_review.rst``.
+
+Data flow
+---------
+
+Packets from the packet parser enter at the south-east corner. An RTS goes to
+the CTS generator in the south arm, which answers it on ``cts_out`` at the
+north edge of the west arm. A CTS for one of the NIC's own sends goes round
+the inner corner of the L to the send-context pipeline and the slot table,
+and its window is cut into puts that leave on ``put_out``, also on the north
+edge of the west arm. Host commands enter on the notch's west edge and
+completions leave on the notch's south edge.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - Unit
+     - Module
+     - Job
+   * - Ingress classifier
+     - ``rpe_ingress``
+     - registers ``pkt_in`` (with a skid entry behind a registered ready),
+       decodes the type and steers each packet
+   * - Configuration registers
+     - ``rpe_config``
+     - quanta, class enables, error counters and read responses
+   * - Host command unit
+     - ``rpe_command``
+     - registers ``cmd_in``, sends SEND to the send pipeline and POST,
+       CREDIT and unknown opcodes to the receive pipeline
+   * - CTS generator
+     - ``rpe_receive_pipe``, ``rpe_receive_update``, ``rpe_cts_egress``
+     - the receive-context read-modify-write pipeline, window and offset,
+       the CTS output queue and port register
+   * - Send engine
+     - ``rpe_send_engine``
+     - send-context pipeline (``rpe_send_pipe``), slot table
+       (``rpe_slot_table``), grant queue (``rpe_grant_queue``), grant
+       arbiter (``rpe_grant_arbiter``), put segmenter
+       (``rpe_put_segmenter``) and put egress (``rpe_put_egress``)
+   * - Completion queue
+     - ``rpe_completion``, ``rpe_completion_link``
+     - four source queues, round robin onto ``cpl_out``
+   * - Bus stations
+     - ``rpe_station``
+     - one register stage each, named ``u_station_<bus>_<n>`` so that the
+       floorplan places them by query
+
+SLOTS, the number of message slots, sets the size. The first synthesis at
+SLOTS = 64 gave 74,185 logic cells, about 560 cells and 175 flops for each
+slot and 39,000 cells that do not depend on SLOTS (see the run record
+``runs/001_trial_synthesis.rst``). SLOTS = 32, the least of the accepted range,
+comes nearest the planned 50,000 cells, with 56,628. Each slot's ring in the
+grant queue then holds 512 / 32 = 16 windows.
+
+Clocking and reset
+------------------
+
+``clk`` is the only clock. The functional period is 1066.6 ps, 937.5 MHz
+rounded down to 0.1 ps, and the scan shift mode runs the same clock at 10 ns.
+Every SRAM clock pin is driven by its own clock gate, enabled by the macro's
+read or write enable, so the macro's clock energy follows its accesses. Slot
+state and pipeline groups sit behind clock gates of the kit's ICG family, whose
+test enable is ``scan_en``.
+
+``rst_n`` is registered at the port (``rpe_reset_pipe``), and that register's
+output forces every ready and valid port low at once. Each unit gets its own
+reset from a short chain behind the port register, so that no reset net
+crosses the block in one cycle. Control flops reset synchronously. Datapath
+registers that are loaded together with a valid flag, such as queue entries,
+per-slot windows and addresses, have no reset, because their valid flag is
+reset and nothing reads them without it. The sequence at the ports is in the
+interface specification.
+
+Timing budget
+-------------
+
+The derivation below sets how much logic a stage can hold. Figures for cells
+come from the slow-corner Liberty at 0.63 V and 100 C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 34
+
+   * - Item
+     - ps
+     - Source
+   * - Period
+     - 1066.6
+     - 937.5 MHz
+   * - Setup uncertainty
+     - 35
+     - specification
+   * - Clock-to-output and setup of a DFFHQN flop at SS
+     - about 90
+     - Liberty, at typical loads
+   * - Late derate of 5% on the remaining path
+     - about 45
+     - sign-off rule
+   * - Left for logic and wire in one stage
+     - about 895
+     -
+
+The SRAM read is the longest fixed item: 218 ps of access at the typical view,
+240 ps with the 10% derate that its typical-only view carries, so a stage that
+reads an SRAM leaves its data in a register before any decision on it.
+
+Port budgets count from the mean clock arrival at the registers. An input of
+the packet parser arrives 400 ps into the cycle, which leaves about 600 ps to
+the first register, and the ingress register sits under the pins. The transmit
+pipeline's outputs must leave the block 560 ps before the next edge, so the
+``cts_out`` and ``put_out`` registers sit under their pins on the north edge.
+The host controller abuts the notch, and its 380 ps budget leaves the same
+room as the packet parser's.
+
+A wire that is repeated costs about 0.7 ps/um at the slow corner. The corner
+crossing from the ingress to the slot table is about 160 um and the crossing
+from the CTS generator to the north edge about 140 um, so 110 to 120 ps of
+wire in a stage. Long buses are therefore given a station at the inner
+corner and use M5 to M7. The figure is checked against the placed design in
+the run record of the first placement. This follows the early wire-delay
+budgeting described in *Timing closure margins in large designs*, in its
+section on signal velocity.
+
+Pipelines
+---------
+
+Edges count from the edge at which a packet is accepted at ``pkt_in`` (edge
+0) to the edge at which the output is first presented at its port.
+
+.. list-table:: RTS to CTS (bound 10, achieved 7)
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Step
+   * - 0
+     - ``pkt_in`` register
+   * - 1
+     - classified, receive-context and offset-map addresses driven
+   * - 2
+     - RC and OM reads issued; the context's valid flag sampled
+   * - 3
+     - read data decoded; forwarding from the stages two and three ahead
+       chosen
+   * - 4
+     - forwarding from the stage one ahead; window, offset and new context
+   * - 5
+     - write-back of RC (and OM for a POST); CTS assembled
+   * - 6
+     - ``u_station_ctsout_0`` in the west arm
+   * - 7
+     - ``cts_out`` register
+
+.. list-table:: Grant return (bound 12, achieved 9)
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Step
+   * - 0
+     - ``pkt_in`` register
+   * - 1
+     - classified CTS register
+   * - 2
+     - ``u_station_cts_0`` at the inner corner
+   * - 3
+     - slot lookup and allocation in one cycle; send-context read issued
+   * - 4
+     - send-context data registered
+   * - 5
+     - forwarding, checks, write-back; the window goes into an idle head, a
+       prefetch entry or the ring; the slot becomes eligible
+   * - 6
+     - arbiter grant registered
+   * - 7
+     - put assembled; head window and deficit charge updated
+   * - 8
+     - ``u_station_put_0`` in the west arm
+   * - 9
+     - ``put_out`` register
+
+Both context pipelines forward from every later stage up to and including the
+write edge, and keep a write shadow of the row written on the read edge, so a
+read never waits for a write. POST, CREDIT and SEND enter their pipeline in a
+cycle that no packet uses. After 8 cycles of waiting an operation takes the
+next cycle, and the ingress holds for it. Each RTS carries the count of POST
+and CREDIT commands accepted before it, and a command enters the receive
+pipeline, forced or not, only when no RTS accepted before it still waits in
+the ingress, for example behind a held ``cts_out``.
+
+The grant arbiter keeps one deficit for each slot. Its pick in a cycle uses
+only the slots' loaded-put flags, the visit pointer and a stay flag registered
+in the previous cycle, and the charge of 4096 bytes for each grant is made in
+the following cycle. The segmenter returns the unused part of that charge two
+edges later. A shared prefetch buffer of 8 windows, tagged by slot, reads the
+grant queue ahead of use. The slot under visit reads first, then slots whose
+head is empty, then the others in turn, and each slot may hold only a few
+windows read ahead (6 for the slot under visit behind a one-put head, 3 for
+a waiting one). Without that order, a slot of large windows held most of the
+buffer and a slot of one-put windows could not spend its deficit.
+
+Slot rules
+~~~~~~~~~~
+
+The slot table and the pipelines follow these rules, which the pipeline model
+of ``model_checking.rst`` checks.
+
+* A CTS with a window reserves a ring entry at its lookup, even when the
+  context check two edges later rejects it. The rejection returns the
+  reservation, and the slot is released if it is then empty.
+* Release is decided after the edge's pushes, puts and reservations, so a
+  lookup that hits a slot in the cycle of its last put keeps the slot.
+* The ring count used for room and release includes the prefetch entries
+  and the grant-queue reads in flight, and counts a window between the ring
+  and the head once.
+* A CTS that waits for a slot or a ring entry does not enter the pipeline, so
+  a SEND can take that cycle and pass it. A SEND that has waited 8 cycles
+  takes the next cycle even from a CTS that could enter.
+* The send pipeline forwards only rows that were written. A rejected CTS or
+  SEND writes nothing, and a CTS for a closed context reads no row.
+* A context closes when its message's last put is issued.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 12 28 28
+
+   * - Memory
+     - Size
+     - Macros
+     - Arrangement
+     - Instances
+   * - Send contexts
+     - 512 x 128
+     - SC0-SC7
+     - 4 row banks x 2 halves
+     - ``sc_bank<b>_half<h>``
+   * - Receive contexts
+     - 256 x 128
+     - RC0-RC3
+     - 2 row banks x 2 halves
+     - ``rc_bank<b>_half<h>``
+   * - Grant queue
+     - 512 x 64
+     - GQ0-GQ3
+     - one ring of 16 windows per slot
+     - ``gq_ram<i>``
+   * - Offset map
+     - 512 x 64
+     - OM0-OM3
+     - buffer 0 in OM0 and OM1, buffer 1 in OM2 and OM3
+     - ``om_ram<i>``
+
+Every macro is a fakeregfile_128x64 behind the ``rpe_sram_128x64`` wrapper.
+Its Liberty view is typical only, so every timing figure through a macro is an
+estimate. The macros' contents are undefined after reset, and validity is held
+in flops (512 send-context flags, 256 receive-context flags and the ring
+counts), so no initialization sweep is needed. A receive context's first write
+after reset fills both of its offset-map rows, so no unwritten row is ever
+read.
+
+Floorplan
+---------
+
+The die is an L: a bounding box W x H less the north-east notch of 0.40 W by
+0.45 H. The core is the same L inset by one outline grid step, and standard
+cells (with the area of their scan flops) and macros fill 52% of it. The
+outline is derived in ``flow/floorplan.tcl`` from the netlist and frozen at
+RTL freeze in ``flow/settings.tcl``.
+
+.. list-table:: Outline of the SLOTS = 32 netlist (run R003)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - Standard cells at synthesis
+     - 9,001 um2
+   * - Macros, 20 x 8.36 x 33.6 um with their halos
+     - 5,504 um2 without halos
+   * - Core needed at 52%, scan flop area included
+     - 30,348 um2
+   * - Bounding box W x H, snapped to 2.16 um
+     - 198.72 x 198.72 um
+   * - Notch
+     - 79.92 x 88.56 um (0.402 W x 0.446 H)
+   * - L-shaped die
+     - 32,412 um2
+   * - L-shaped core
+     - 30,714 um2, 51.4% used at the start
+
+The 2.16 um outline grid is 40 placement sites by 8 rows, so the notch
+fractions differ from 0.40 and 0.45 by the snapping.
+
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Region
+     - Contents
+   * - South-east
+     - ingress, configuration registers, completion queue beside the
+       ``cpl_out`` pins on the notch's south edge
+   * - South arm, west of centre
+     - RC0-RC3 and OM0-OM3 as pairs of macro columns facing each other across
+       a datapath street, CTS generator north of them
+   * - South arm, below the inner corner
+     - GQ0-GQ3 as a facing pair
+   * - West edge, full height
+     - SC0-SC7 in two columns facing each other across a street, one bank a
+       row
+   * - West arm, middle and east
+     - slot table, per-slot state and arbiter
+   * - West arm, north
+     - put segmenter, CTS and put egress registers under their pins
+   * - Inner corner
+     - bus stations, host command unit beside the ``cmd_in`` pins
+
+Macros stand upright (R0 or MY) with their pins facing the logic that uses
+them, as *Macro placement with PlanDesign constraints* recommends in its
+section 1.1 on placement rules (macros near the ports they serve, pins towards
+the logic, channels between macros covered by soft blockages). The street
+between two facing columns leaves room for the pin escape and about five hold
+buffers on each timed input. No macro sits in the inner corner.
+
+The north edge of the west arm carries the transmit pipeline's pins in the
+order of ``flow/transmit_pin_order.txt``: the CTS bus on the east half, the put
+bus on the west half starting east of the send-context strip, so that the put
+registers sit under their pins.
+
+Power grid
+----------
+
+M1 and M2 carry the rails, M5 and M6 the straps, and M7 straps are the
+block's supply pins. M8 and M9 belong to the NIC's grid and stay empty. The NIC
+feeds the block where its M8 straps cross the M7 pins. The static drop limit
+is 3% on each rail, at the workload's power plus 2 mW for each SRAM. That SRAM
+figure rests on an abstract model and is an estimate.
+
+Scan
+----
+
+Every flop is swapped for an SDFH scan flop after the floorplan. SDFH has only
+an inverted output, so each chain inverts at every stage. Twelve balanced
+chains are stitched by location after a first global placement, with
+``scan_in`` and ``scan_out`` on the west edge, and shift runs at 100 MHz.
+
+Vt
+--
+
+LVT is the base. SLVT is used where slack needs it, for at most 35% of the
+cells.

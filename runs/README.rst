@@ -1,0 +1,68 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off that decided something. A
+record of the run, with the report lines behind its figures, stands beside
+this table. Slacks are at the slow corner in ps. Area is standard-cell area
+in um2, macros aside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 18 10 10 10 8 8 8 8
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area
+   * - R001
+     - a4d08c2
+     - synthesis, SLOTS=64
+     - -101
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 74,962
+     - 12,170
+   * - R002
+     - a4d08c2
+     - synthesis, SLOTS=32
+     - -83
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 57,342
+     - 9,001
+   * - R003
+     - 7ad30a1
+     - detailed placement, SLOTS=32
+     - -58.6
+     - -58.6
+     - not run
+     - n/a
+     - n/a
+     - 57,342 + repair
+     - 10,834
+   * - R004
+     - ab9e743
+     - detailed route, GDS, whole sign-off
+     - +72.2
+     - 0
+     - +3.7 (FF)
+     - 19 tracks on 18 edges
+     - 0
+     - 70,069
+     - 11,309
+
+Synthesis slacks are the synthesis tool's own report with ideal clocks and
+wires estimated by fan-out. Placement slacks use wires estimated from the
+placement, with ideal clocks and no hold repair. From R004 on, slacks are the
+sign-off's, on extracted parasitics with propagated clocks, and DRC is the
+sign-off's count.
