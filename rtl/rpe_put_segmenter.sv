@@ -90,11 +90,14 @@ module rpe_put_segmenter #(
   logic [11:0]          message_tag [SLOTS];
   logic [HELD_BITS-1:0] held [SLOTS];
   logic [SLOTS-1:0]     stashed;
+  logic [SLOTS-1:0]     stash_ready;
   logic [SLOTS-1:0]     none_held;
 
   // Prefetch entries, with an age matrix: older[a][b] when a was taken before b
   logic [BUFFER-1:0]    entry_valid;
   logic [BUFFER-1:0]    entry_arrived;
+  logic [BUFFER-1:0]    entry_parked;
+  logic [ENTRY_BITS-1:0] entry_wait [BUFFER];
   logic [SLOT_BITS-1:0] entry_slot [BUFFER];
   logic [63:0]          entry_window [BUFFER];
   logic [BUFFER-1:0]    older [BUFFER];
@@ -179,8 +182,13 @@ module rpe_put_segmenter #(
   logic [BUFFER-1:0]    last_free;
   logic [BUFFER-1:0]    stash_entry;
   logic [BUFFER-1:0]    taken;
+  logic [BUFFER-1:0]    query_flight;
+  logic [BUFFER-1:0]    query_youngest;
   logic                 query_fetching;
+  logic [ENTRY_BITS-1:0] query_wait;
   logic                 query_room;
+  logic [BUFFER-1:0]    returned;
+  logic [SLOTS-1:0]     release_onehot;
 
   // Export the slot state
   // A slot whose last loaded put is cut in this cycle counts as empty, so that a
@@ -189,7 +197,7 @@ module rpe_put_segmenter #(
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       none_held[slot] = (held[slot] == '0) & ~stashed[slot];
-      head_deep[slot] = head_second[slot] | (head_valid[slot] & (prefetched[slot] | stashed[slot]));
+      head_deep[slot] = head_second[slot] | (head_valid[slot] & (prefetched[slot] | stash_ready[slot]));
       slot_start[slot] = none_held[slot] & (~head_valid[slot] | (granted[slot] & ~granted_second));
       slot_idle[slot] = none_held[slot] & ((~head_valid[slot] & ~fetch_into_head) | (granted[slot] & ~granted_second));
       slot_class[3*slot +: 3] = message_class[slot];
@@ -389,12 +397,13 @@ module rpe_put_segmenter #(
         head_valid[slot] <= new_valid;
         head_second[slot] <= new_second;
         head_fourth[slot] <= new_fourth;
-        prefetched[slot] <= new_prefetched;
+        prefetched[slot] <= new_prefetched | release_onehot[slot];
       end else if (fill_onehot[slot]) begin
         head_valid[slot] <= 1'b1;
         head_second[slot] <= fill_window[24:1] > PUT_BYTES;
         head_fourth[slot] <= fill_window[24:1] > THREE_PUTS;
-      end else if ((fetch_into_buffer & fetch_onehot[slot]) | stashed[slot]) begin
+        prefetched[slot] <= prefetched[slot] | release_onehot[slot] | stash_ready[slot];
+      end else if ((fetch_into_buffer & fetch_onehot[slot]) | stash_ready[slot] | release_onehot[slot]) begin
         prefetched[slot] <= 1'b1;
       end
     end
@@ -494,15 +503,29 @@ module rpe_put_segmenter #(
   end
 
   // Stash into the last free entry, leaving the first one to the scheduler
-  // A stash needs two free entries and no read in flight for its slot, so that the
-  // slot's arrived entries stay its oldest. Like a prefetch, it keeps one window ahead
-  // of a head of four puts or more.
+  // A stash needs two free entries and, like a prefetch, keeps one window ahead of a
+  // head of four puts or more. A stash behind reads still in flight for its slot is
+  // parked until the youngest of them returns, so that the slot's arrived entries stay
+  // its oldest. A read that returns in the stash cycle no longer counts.
   always_comb begin
     query_fetching = 1'b0;
     query_room = 1'b0;
     for (int entry = 0; entry < BUFFER; entry++) begin
       reversed_free[entry] = entry_free[BUFFER-1-entry];
-      query_fetching |= entry_valid[entry] & ~entry_arrived[entry] & (entry_slot[entry] == stash_query);
+      query_flight[entry] = entry_valid[entry] & ~entry_arrived[entry] & ~entry_parked[entry]
+                          & (entry_slot[entry] == stash_query)
+                          & ~(fetch_valid & (fetch_entry == ENTRY_BITS'(entry)));
+      query_fetching |= query_flight[entry];
+    end
+    for (int entry = 0; entry < BUFFER; entry++) begin
+      query_youngest[entry] = query_flight[entry];
+      for (int other = 0; other < BUFFER; other++) begin
+        query_youngest[entry] &= ~(query_flight[other] & older[entry][other]);
+      end
+    end
+    query_wait = '0;
+    for (int entry = 0; entry < BUFFER; entry++) begin
+      query_wait |= query_youngest[entry] ? ENTRY_BITS'(entry) : '0;
     end
     for (int slot = 0; slot < SLOTS; slot++) begin
       query_room |= (stash_query == SLOT_BITS'(slot)) & room[slot];
@@ -517,9 +540,20 @@ module rpe_put_segmenter #(
     end
   end
 
-  assign stash_ok = ~query_fetching & query_room & (last_free != free_onehot);
+  assign stash_ok = query_room & (last_free != free_onehot);
   assign stash_entry = stash_valid ? last_free : '0;
   assign taken = allocate | stash_entry;
+
+  // Release a parked stash when the read it waits for returns
+  always_comb begin
+    release_onehot = '0;
+    for (int entry = 0; entry < BUFFER; entry++) begin
+      returned[entry] = entry_parked[entry] & fetch_valid & (fetch_entry == entry_wait[entry]);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        release_onehot[slot] |= returned[entry] & (entry_slot[entry] == SLOT_BITS'(slot));
+      end
+    end
+  end
 
   // Count the prefetch entries of each slot
   // A stash is decided late in its cycle, so it reaches the count one edge later and the
@@ -529,9 +563,11 @@ module rpe_put_segmenter #(
       if (rst) begin
         held[slot] <= '0;
         stashed[slot] <= 1'b0;
+        stash_ready[slot] <= 1'b0;
       end else begin
         held[slot] <= held[slot] + HELD_BITS'(read_onehot[slot]) + HELD_BITS'(stashed[slot]) - HELD_BITS'(dequeue[slot]);
         stashed[slot] <= stash_onehot[slot];
+        stash_ready[slot] <= stash_onehot[slot] & ~query_fetching;
       end
     end
   end
@@ -542,18 +578,24 @@ module rpe_put_segmenter #(
       if (rst) begin
         entry_valid[entry] <= 1'b0;
         entry_arrived[entry] <= 1'b0;
+        entry_parked[entry] <= 1'b0;
       end else if (allocate[entry]) begin
         entry_valid[entry] <= 1'b1;
         entry_arrived[entry] <= 1'b0;
+        entry_parked[entry] <= 1'b0;
       end else if (stash_entry[entry]) begin
         entry_valid[entry] <= 1'b1;
-        entry_arrived[entry] <= 1'b1;
+        entry_arrived[entry] <= ~query_fetching;
+        entry_parked[entry] <= query_fetching;
       end else if (fetch_valid & (fetch_entry == ENTRY_BITS'(entry))) begin
         entry_valid[entry] <= fetch_into_buffer;
         entry_arrived[entry] <= fetch_into_buffer;
       end else if (pull & from_buffer & oldest[entry]) begin
         entry_valid[entry] <= 1'b0;
         entry_arrived[entry] <= 1'b0;
+      end else if (returned[entry]) begin
+        entry_arrived[entry] <= 1'b1;
+        entry_parked[entry] <= 1'b0;
       end
     end
   end
@@ -566,6 +608,7 @@ module rpe_put_segmenter #(
         entry_slot[entry] <= read_slot;
       end else if (last_free[entry]) begin
         entry_slot[entry] <= stash_slot;
+        entry_wait[entry] <= query_wait;
       end
       if (fetch_valid & (fetch_entry == ENTRY_BITS'(entry))) begin
         entry_window[entry] <= fetch_window;
