@@ -992,7 +992,8 @@
     rate = close_rate_window();
     note($sformatf("%0s: %0.2f%% (%0d of %0d cycles with bytes remaining)", label, rate, rate_served_at_last,
                    rate_remaining_at_last));
-    if (rate_remaining_at_last < windows / 2)
+    // Count at least the held backlog, whose bytes all remain when put_out opens
+    if (rate_remaining_at_last < RING_WINDOWS + 1)
       misses = {misses, $sformatf("%0s: only %0d cycles had bytes remaining; ", label, rate_remaining_at_last)};
     if (rate_served_at_last != rate_remaining_at_last)
       misses = {misses, $sformatf("%0s: put rate %0.2f%% misses the target of 100%%; ", label, rate)};
