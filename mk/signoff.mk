@@ -62,7 +62,7 @@ equiv-placed: $(FLOW_BUILD)/place/rpe.odb
 # Checks of every landing
 CI_DIR ?= build/ci
 CI_THREADS ?= 8
-CI_SIGNOFF_CHECKS ?= lock,design,bench
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
 CI_STEPS = ci-function ci-synth ci-place ci-equiv ci-early ci-floorplan
 
 NEEDS_ci-place = ci-synth
