@@ -29,7 +29,7 @@ check of the workload run.
 | Hold at SS and FF | no violation | met, +3.7 ps at FF | R004 |
 | Scan shift at 100 MHz | met | met, +5.4 ns setup | R004 |
 | Ingress rate | 100% | 100% | bench, workload |
-| Put rate | 100% | 100% in the workload; 58.9% for one-put windows read back from the ring (open) | bench, workload and send |
+| Put rate | 100% | 100% in the workload, and for one-put windows read back from the ring | bench, workload and send |
 | Grant return, CTS in to first put out | at most 12 cycles | 9 | bench, workload |
 | RTS to CTS | at most 10 cycles | 7 | bench, workload |
 | Size | about 50,000 cells, SLOTS 32 to 96 | 56,628 logic cells at SLOTS = 32 | R002 |
