@@ -128,8 +128,8 @@ A wire that is repeated costs about 0.7 ps/um at the slow corner. The corner
 crossing from the ingress to the slot table is about 160 um and the crossing
 from the CTS generator to the north edge about 140 um, so 110 to 120 ps of
 wire in a stage. Long buses are therefore given a station at the inner
-corner and use M5 to M7. The figure is checked against the placed design in
-the run record of the first placement. This follows the early wire-delay
+corner and use M5 to M7. The 0.7 ps/um is the design review's
+estimate, and measuring it on the placed design is still open. This follows the early wire-delay
 budgeting described in *Timing closure margins in large designs*, in its
 section on signal velocity.
 
