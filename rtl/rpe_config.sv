@@ -71,17 +71,21 @@ module rpe_config (
   // A quantum below 4096 bytes is stored as 4096.
   assign floored = (access_data[16:0] < 17'd4096) ? 17'd4096 : access_data[16:0];
 
+  for (genvar class_index = 0; class_index < 8; class_index++) begin : g_quantum
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        quantum[17*class_index +: 17] <= 17'd8192;
+      end else if (write & (access_address == 12'(class_index))) begin
+        quantum[17*class_index +: 17] <= floored;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      quantum <= {8{17'd8192}};
       class_enable <= 8'hff;
-    end else if (write) begin
-      if (access_address < 12'h008) begin
-        quantum[17*access_address[2:0] +: 17] <= floored;
-      end
-      if (access_address == 12'h008) begin
-        class_enable <= access_data[7:0];
-      end
+    end else if (write & (access_address == 12'h008)) begin
+      class_enable <= access_data[7:0];
     end
   end
 
