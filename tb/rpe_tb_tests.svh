@@ -1146,6 +1146,40 @@
     end_test();
   endtask
 
+  // Fill every slot with a message, half of them in classes 4 to 7 whose quanta
+  // differ from those of classes 0 to 3, then swap the halves, so that each slot
+  // carries a high class once and its class, deficit and grant decode all count.
+  task automatic test_drr_all_slots();
+    int unsigned senders[$];
+    bit [23:0] windows[$];
+    longint unsigned bytes[$];
+    int starved;
+    string misses = "";
+    begin_test("sr5_drr_all_slots");
+    wait_drained();
+    for (int c = 0; c < 4; c++) config_write(12'(c), 32'd4096);
+    for (int c = 4; c < 8; c++) config_write(12'(c), 32'd12288);
+    for (int phase = 0; phase < 2 && !test_failed; phase++) begin
+      senders.delete();
+      windows.delete();
+      for (int i = 0; i < SLOTS; i++) begin
+        int unsigned context_index = 200 + 40 * phase + i;
+        bit high = ((i % 2) == phase);
+        open_message(9'(context_index), 32'hF000_0000, high ? 3'(4 + (i / 2) % 4) : 3'((i / 2) % 4));
+        senders.push_back(context_index);
+        windows.push_back(24'd8192);
+      end
+      settle();
+      wait_cycles(SETTLE);
+      note($sformatf("phase %0d: %0d messages, quanta 4096 in classes 0 to 3 and 12288 in 4 to 7", phase, SLOTS));
+      measure_shares(senders, windows, 400, 3000, 50, bytes, starved);
+      judge_shares($sformatf("all slots, phase %0d", phase), senders, bytes, starved, misses);
+      wait_drained();
+    end
+    check(misses == "", misses);
+    end_test();
+  endtask
+
   task automatic test_class_disable();
     begin_test("sr6_class_disable");
     open_message(9'd130, 32'hF000_0000, 3'd3);
@@ -1514,6 +1548,7 @@
       "drr": begin
         test_drr_shares();
         test_class_disable();
+        test_drr_all_slots();
       end
       "model": begin
         test_mc1_early_cts();
