@@ -60,6 +60,26 @@ in um2, macros aside.
      - 0
      - 70,069
      - 11,309
+   * - R005
+     - e7022db
+     - detailed route, GDS, whole sign-off
+     - +58.9
+     - 0
+     - +5.5 (FF)
+     - not recorded
+     - see record
+     - 57,231 at synthesis
+     - n/a
+   * - R006
+     - bb11392
+     - mutant campaign alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Synthesis slacks are the synthesis tool's own report with ideal clocks and
 wires estimated by fan-out. Placement slacks use wires estimated from the

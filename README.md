@@ -13,9 +13,9 @@ The picture shows the routed block of run R004 (`runs/r004_first_signoff.rst`),
 wires coloured by layer. `doc/images/placed.png` shows the placed cells by unit.
 
 **Status: not signed off.** The block is routed to a GDS that passes the
-sign-off's timing, layout, DRC, LVS, power and IR checks (run R004), but the
-sign-off as a whole fails on coverage and mutants, and the RTL is not frozen.
-See the open items below.
+sign-off's timing, layout, DRC, LVS, power and IR checks (runs R004 and
+R005), but one testbench run fails and the mutant campaign is short, and the
+RTL is not frozen. See the open items below.
 
 ## Targets and results
 
@@ -25,14 +25,14 @@ check of the workload run.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 937.5 MHz (1066.6 ps) | met, +72.2 ps worst slack | R004 |
-| Hold at SS and FF | no violation | met, +3.7 ps at FF | R004 |
+| Core clock, setup at SS with OCV | 937.5 MHz (1066.6 ps) | met, +58.9 ps worst slack | R005 |
+| Hold at SS and FF | no violation | met, +5.5 ps at FF | R005 |
 | Scan shift at 100 MHz | met | met, +5.4 ns setup | R004 |
 | Ingress rate | 100% | 100% | bench, workload |
 | Put rate | 100% | 100% in the workload, and for one-put windows read back from the ring | bench, workload and send |
 | Grant return, CTS in to first put out | at most 12 cycles | 9 | bench, workload |
 | RTS to CTS | at most 10 cycles | 7 | bench, workload |
-| Size | about 50,000 cells, SLOTS 32 to 96 | 56,628 logic cells at SLOTS = 32 | R002 |
+| Size | about 50,000 cells, SLOTS 32 to 96 | 57,231 logic cells at SLOTS = 32 | R005 |
 | Starting utilization | 52% of the L-shaped core | 51.4% (198.72 um square less the notch) | R003 |
 | SLVT share | at most 35% of cells | 1.2% routed | R004 |
 | Static IR drop | at most 3% per rail | 0.79% VDD, 1.13% VSS | R004 |
@@ -71,25 +71,26 @@ changes.
 ## Open items
 
 Closed: the specification, the review table, the protocol models, the
-reference model, the RTL of every unit at SLOTS = 32, the testbench (all 11
-runs pass), synthesis, the flow from floorplan to GDS and hand-off views, and
-the sign-off's timing, layout, DRC, LVS, power and IR checks on the routed
-block of run R004.
+reference model, the RTL of every unit at SLOTS = 32, the testbench, synthesis,
+the flow from floorplan to GDS and hand-off views, and the sign-off's timing,
+layout, DRC, LVS, power and IR checks on the routed block (runs R004 and R005).
 
 Open:
 
-- The whole sign-off on the final RTL (run R005) is the next record; until
-  it lands in `runs/`, R004 gives the layout figures, which came from the RTL
-  before the last three segmenter and receive fixes.
-- Coverage (branches 86% against 90% in R004, with the workload run alone)
-  and the mutant campaign (17 of 30 and 8 of 20 in R004) were measured
-  before the whole run list was in the bench. RTL freeze is not declared.
-- `make signoff` has not yet run from a clean checkout.
+- The drr run fails on `drr/sr5_drr_all_slots`: with all 32 slots in use,
+  messages of quantum 12288 get about 20% less than their share. Every other
+  run passes. This miss is in `signoff/pending`.
+- The mutant campaign cannot start while a run fails. With the run list before
+  that test (run R006) it caught 25 of 30 mutants, one short of the bar, and
+  passed in control logic. RTL freeze is not declared.
+- `make signoff` has not yet run from a clean checkout; R005 ran on the
+  working build.
 - The project's own scripts beyond the floorplan check and the four-state
   reset check are not written: the scan shift simulation through every
   chain, the SLVT share, and the latency and throughput targets against the
   workload's figures.
-- The bus plan (`doc/bus_plan.rst`) is not written.
+- The bus plan (`doc/bus_plan.rst`) is not written, and the wire delay per um
+  has not been measured on the placed design.
 - The router's own check ends with 392 markers where the `cmd_in` and
   `cpl_out` pins touch the notch; the sign-off's routing check counts none.
   Global routing leaves 18 gcell edges over their adjusted capacity at the
