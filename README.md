@@ -84,7 +84,9 @@ Open:
   that test (run R006) it caught 25 of 30 mutants, one short of the bar, and
   passed in control logic. RTL freeze is not declared.
 - `make signoff` has not yet run from a clean checkout; R005 ran on the
-  working build.
+  working build, and its run with `--record` had not finished when this
+  landed, so `runs/signoff.csv` is still missing. Its mutant check could
+  not start, as above.
 - The project's own scripts beyond the floorplan check and the four-state
   reset check are not written: the scan shift simulation through every
   chain, the SLVT share, and the latency and throughput targets against the
