@@ -204,12 +204,20 @@ The grant arbiter keeps one deficit for each slot. Its pick in a cycle uses
 only the slots' loaded-put flags, the visit pointer and a stay flag registered
 in the previous cycle, and the charge of 4096 bytes for each grant is made in
 the following cycle. The segmenter returns the unused part of that charge two
-edges later. A shared prefetch buffer of 8 windows, tagged by slot, reads the
-grant queue ahead of use. The slot under visit reads first, then slots whose
-head is empty, then the others in turn, and each slot may hold only a few
-windows read ahead (6 for the slot under visit behind a one-put head, 3 for
-a waiting one). Without that order, a slot of large windows held most of the
-buffer and a slot of one-put windows could not spend its deficit.
+edges later. A shared prefetch buffer of SLOTS / 2 windows (16 at 32 slots),
+tagged by slot, reads the grant queue ahead of use. Slots whose head is empty
+read first, then the slot under visit, then the others in the arbiter's order
+from the slot under visit, so the slots that the arbiter reaches next find
+their windows loaded. Each slot may hold only a few windows read ahead (6 for
+the slot under visit behind a one-put head, 4 behind a longer one, 3 and 2
+for a waiting slot). Once more than half the entries are taken, the buffer is
+crowded: the slot under visit keeps 6 behind a one-put head but only 1
+behind a longer one, and a waiting slot reads one window ahead only when its
+class's quantum covers more puts than its head holds. Without these rules a
+slot of large windows held most of the buffer, a slot of one-put windows
+could not spend its deficit, and with every slot in use the windows read
+ahead for past visits filled the buffer, so that messages of a large
+quantum lost about a fifth of their share (``drr/sr5_drr_all_slots``).
 
 Slot rules
 ~~~~~~~~~~

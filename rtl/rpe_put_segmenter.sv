@@ -48,8 +48,9 @@ module rpe_put_segmenter #(
   input  logic [ENTRY_BITS-1:0] fetch_entry,
   input  logic [63:0]           fetch_window,
 
-  // Send context of each slot
+  // Send context of each slot, and the quantum of class c at [17*c +: 17]
   input  logic [9*SLOTS-1:0]    slot_sctx,
+  input  logic [8*17-1:0]       quantum,
 
   // Slot state for the arbiter, the slot table and the write-back
   output logic [SLOTS-1:0]      head_valid,
@@ -77,6 +78,10 @@ module rpe_put_segmenter #(
   localparam logic [HELD_BITS-1:0] VISIT_AHEAD_OF_TWO = HELD_BITS'(4);
   localparam logic [HELD_BITS-1:0] WAIT_AHEAD_OF_ONE = HELD_BITS'(3);
   localparam logic [HELD_BITS-1:0] WAIT_AHEAD_OF_TWO = HELD_BITS'(2);
+  localparam logic [HELD_BITS-1:0] CROWDED_WAIT_AHEAD = HELD_BITS'(1);
+  localparam logic [HELD_BITS-1:0] CROWDED_AHEAD_OF_ONE = HELD_BITS'(6);
+  localparam logic [HELD_BITS-1:0] CROWDED_AHEAD_OF_TWO = HELD_BITS'(1);
+  localparam int                   CROWDED_FREE = BUFFER / 2;
 
   // Head window and message fields of each slot
   logic [38:0]          head_offset [SLOTS];
@@ -167,7 +172,11 @@ module rpe_put_segmenter #(
   logic [SLOTS-1:0]     first_starved_above;
   logic [SLOTS-1:0]     first_starved;
   logic [SLOTS-1:0]     want_above;
-  logic [SLOTS-1:0]     above_pointer;
+  logic [SLOTS-1:0]     above_focus;
+  logic [7:0]           class_over_one;
+  logic [7:0]           class_over_two;
+  logic [SLOTS-1:0]     visit_over_head;
+  logic                 crowded;
   logic [SLOTS-1:0]     first_above;
   logic [SLOTS-1:0]     first_any;
   logic [SLOTS-1:0]     want_onehot;
@@ -429,21 +438,41 @@ module rpe_put_segmenter #(
   end
 
   // Choose a slot to prefetch for
-  // A slot reads one window ahead, and keeps reading while its head holds three puts
-  // or fewer. The slot under visit reads far enough ahead that short windows of a lone
-  // message cover the whole read loop. A waiting slot reads only enough to start its
-  // next visit, so that it does not hold the entries that the visited slot needs.
+  // The slot under visit reads far enough ahead that short windows of a lone message
+  // cover the whole read loop, and a waiting slot enough to start its next visit. Once
+  // half the entries are taken, every slot reads less, and a waiting slot reads one
+  // window ahead only when its class's quantum covers more puts than its head holds,
+  // because an entry that its next visit cannot use stays taken for a whole round.
+  always_comb begin
+    for (int class_index = 0; class_index < 8; class_index++) begin
+      class_over_one[class_index] = quantum[17*class_index +: 17] > 17'd4096;
+      class_over_two[class_index] = quantum[17*class_index +: 17] > 17'd8192;
+    end
+  end
+
+  assign crowded = $countones(entry_valid) > (BUFFER - CROWDED_FREE);
+
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      ahead_limit[slot] = focus[slot] ? (head_second[slot] ? VISIT_AHEAD_OF_TWO : VISIT_AHEAD_OF_ONE)
-                                      : (head_second[slot] ? WAIT_AHEAD_OF_TWO : WAIT_AHEAD_OF_ONE);
+      visit_over_head[slot] = head_second[slot] ? class_over_two[message_class[slot]]
+                                                : class_over_one[message_class[slot]];
+      if (focus[slot] & ~crowded) begin
+        ahead_limit[slot] = head_second[slot] ? VISIT_AHEAD_OF_TWO : VISIT_AHEAD_OF_ONE;
+      end else if (focus[slot]) begin
+        ahead_limit[slot] = head_second[slot] ? CROWDED_AHEAD_OF_TWO : CROWDED_AHEAD_OF_ONE;
+      end else if (~crowded) begin
+        ahead_limit[slot] = head_second[slot] ? WAIT_AHEAD_OF_TWO : WAIT_AHEAD_OF_ONE;
+      end else begin
+        ahead_limit[slot] = visit_over_head[slot] ? CROWDED_WAIT_AHEAD : '0;
+      end
       room[slot] = none_held[slot] | (~head_fourth[slot] & (held[slot] < ahead_limit[slot]));
       want[slot] = unread_any[slot] & room[slot];
       starved[slot] = unread_any[slot] & none_held[slot] & ~head_valid[slot];
     end
   end
 
-  // Serve slots with nothing loaded first, then the slot under visit, the others round robin
+  // Serve slots with nothing loaded first, then the slot under visit, then the others
+  // in the arbiter's order from the slot under visit
   // Reads shared by window count would give a slot of short windows as many windows as
   // one of long windows, and so far fewer bytes than its deficit allows. The slot that
   // the arbiter serves refills the entries that its puts free, and keeps its visit. A
@@ -457,11 +486,12 @@ module rpe_put_segmenter #(
   end
 
   assign focus = grant_valid ? grant_onehot : visit_slot;
+  assign above_focus = ~(focus | (focus - 1'b1));
   assign want_focus = want & focus;
-  assign want_above = want & above_pointer;
+  assign want_above = want & above_focus;
   assign first_above = want_above & (~want_above + 1'b1);
   assign first_any = want & (~want + 1'b1);
-  assign starved_above = starved & above_pointer;
+  assign starved_above = starved & above_focus;
   assign first_starved_above = starved_above & (~starved_above + 1'b1);
   assign first_starved = (starved_above != '0) ? first_starved_above : (starved & (~starved + 1'b1));
 
@@ -494,13 +524,6 @@ module rpe_put_segmenter #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      above_pointer <= '1;
-    end else if (read_valid & ((starved != '0) | (want_focus == '0))) begin
-      above_pointer <= ~(want_onehot | (want_onehot - 1'b1));
-    end
-  end
 
   // Stash into the last free entry, leaving the first one to the scheduler
   // A stash needs two free entries and, like a prefetch, keeps one window ahead of a

@@ -50,7 +50,7 @@ module rpe_send_engine #(
   // Ring depth is 512 / SLOTS rounded down to a power of two.
   localparam int SLOT_BITS = $clog2(SLOTS);
   localparam int RING = 1 << (9 - SLOT_BITS);
-  localparam int BUFFER = 8;
+  localparam int BUFFER = SLOTS / 2;
   localparam int ENTRY_BITS = $clog2(BUFFER);
   localparam int PUT_BITS = 125;
 
@@ -283,6 +283,7 @@ module rpe_send_engine #(
     .fetch_entry  (fetch_entry),
     .fetch_window (fetch_window),
     .slot_sctx    (slot_sctx),
+    .quantum      (quantum),
     .head_valid   (head_valid),
     .head_deep    (head_deep),
     .slot_class   (slot_class),
