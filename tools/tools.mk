@@ -65,3 +65,7 @@ endef
 
 # Hooks of the layout stages
 export PRE_CLOCK_TREE_TCL ?= tools/clock_tree.tcl
+
+# Gate-level simulation of a routed netlist with the kit's cell models, without their
+# timing: $(call SIM_GATE_COMMAND,FILE_LIST,TOP)
+SIM_GATE_COMMAND = $(call SIM_COMMAND,$(1),$(2)) -nospecify
