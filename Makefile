@@ -11,6 +11,9 @@ include mk/synth.mk
 include mk/flow.mk
 include mk/sim.mk
 include mk/model.mk
+include mk/checks.mk
+include mk/scan.mk
+include mk/bus.mk
 include mk/signoff.mk
 
 help:
@@ -20,6 +23,8 @@ help:
 	@echo "make equiv      prove the last netlist equal to the RTL"
 	@echo "make ci         the checks that run on every landing"
 	@echo "make model      model-check the message protocol and the context pipelines"
-	@echo "make signoff    rebuild everything and run the sign-off"
+	@echo "make signoff    rebuild everything, run the sign-off and the own checks"
+	@echo "make scan-shift shift through every scan chain of the final netlist"
+	@echo "make check-routed  floorplan, Vt, scan and layer targets of the routed design"
 
 .PHONY: help

@@ -102,7 +102,8 @@ ci-floorplan: check-floorplan
 # Clean rebuild to GDS, the whole sign-off and the project's own checks
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLOW_GOALS = synth place route gds views
-OWN_CHECKS ?= check-floorplan
+SIGNOFF_RUN_FLAGS ?=
+OWN_CHECKS ?= xcheck check-floorplan check-routed scan-shift check-bus-stations bus-slack
 SIGNOFF_STEPS = signoff-targets signoff-clean $(SIGNOFF_FLOW_GOALS) signoff-run $(OWN_CHECKS)
 
 NEEDS_signoff-clean = signoff-targets
@@ -112,7 +113,12 @@ NEEDS_route = place
 NEEDS_gds = route
 NEEDS_views = gds
 NEEDS_signoff-run = route gds
-$(foreach check,$(OWN_CHECKS),$(eval NEEDS_$(check) = place))
+NEEDS_xcheck = signoff-clean
+NEEDS_check-floorplan = place
+NEEDS_check-routed = gds
+NEEDS_scan-shift = gds
+NEEDS_check-bus-stations = signoff-clean
+NEEDS_bus-slack = views
 
 signoff:
 	$(call RUN_STEPS,build/signoff/logs,$(SIGNOFF_STEPS),THREADS=$(SIGNOFF_THREADS))
@@ -130,6 +136,6 @@ signoff-clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_BUILD) $(SIGNOFF_DIR)
 
 signoff-run:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS)
 
 .PHONY: signoff signoff-targets signoff-clean signoff-run

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check of a placed DEF."""
+"""Floorplan, Vt and scan check of a placed or routed DEF."""
 
 import argparse
 import os
@@ -11,6 +11,8 @@ from collections import defaultdict
 UTILIZATION = 0.52
 NOTCH = (0.40, 0.45)
 TOP_LAYER = 7
+SLVT_SHARE = 0.35
+VT_SUFFIXES = (("_SL", "SLVT"), ("_R", "RVT"), ("_L", "LVT"))
 SCAN_CHAINS = 12
 ORIENTATIONS = {"N", "FN"}
 PASS_THROUGH = ("BUF", "INV", "HB")
@@ -19,6 +21,7 @@ results = []
 
 
 def check(name, ok, detail):
+    ok = bool(ok)
     results.append(ok)
     print("%s %s: %s" % ("PASS" if ok else "FAIL", name, detail), flush=True)
 
@@ -34,23 +37,40 @@ def read_settings(path):
     return values, lefs
 
 
-def read_sizes(lefs):
-    sizes = {}
+def read_lefs(lefs):
+    kit = {"sizes": {}, "classes": {}, "layers": [], "vias": {}}
     for path in lefs:
-        macro = None
-        for line in open(path):
-            words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                macro = words[1]
-            elif macro and len(words) >= 4 and words[0] == "SIZE":
-                sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
+        text = open(path).read()
+        kit["layers"] += re.findall(r"^LAYER (\S+)\s*\n\s*TYPE ROUTING", text, re.M)
+        for match in re.finditer(r"^VIA (\S+)(.*?)^END \1\b", text, re.M | re.S):
+            kit["vias"][match.group(1)] = re.findall(r"LAYER (\S+) ;", match.group(2))
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1\b", text, re.M | re.S):
+            size = re.search(r"^\s*SIZE (\S+) BY (\S+)", match.group(2), re.M)
+            kind = re.search(r"^\s*CLASS ([^;]+);", match.group(2), re.M)
+            if size:
+                kit["sizes"][match.group(1)] = (float(size.group(1)), float(size.group(2)))
+            kit["classes"][match.group(1)] = " ".join(kind.group(1).split()) if kind else "CORE"
+    return kit
+
+
+def kind_of(master, kit):
+    """Sort a master into macro, tap, fill, decap or logic by its LEF class."""
+    kind = kit["classes"].get(master)
+    if kind is None:
+        return None
+    if kind.startswith("BLOCK"):
+        return "macro"
+    if kind == "CORE WELLTAP":
+        return "tap"
+    if kind == "CORE SPACER":
+        return "decap" if master.startswith("DECAP") else "fill"
+    return "logic"
 
 
 def sections(text):
     found = {}
     for match in re.finditer(r"^(\w+) (\d+) ;\n(.*?)^END \1", text, re.M | re.S):
-        found[match.group(1)] = [s.strip() for s in match.group(3).split(";") if s.strip()]
+        found[match.group(1)] = (int(match.group(2)), [s.strip() for s in match.group(3).split(";") if s.strip()])
     return found
 
 
@@ -58,19 +78,48 @@ def points(statement):
     return [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)]
 
 
-def read_def(path, sizes):
+def wiring(statement):
+    """Layer and via names of each wire of a net."""
+    start = re.search(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD)\b", statement)
+    if not start:
+        return None
+    found = []
+    for piece in re.split(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD)\b|\bNEW\b", statement[start.start():])[1:]:
+        piece = re.split(r"\+ (?!SHAPE\b|MASK\b)", piece)[0]
+        words = piece.split()
+        vias = [v for v in re.findall(r"\)\s*([A-Za-z_]\S*)", piece) if v not in ("RECT", "MASK", "VIRTUAL")]
+        found.append((words[0] if words else "", vias))
+    return found
+
+
+def read_def(path, kit, routed):
     text = open(path).read()
     unit = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
     die = [(x / unit, y / unit) for x, y in points(re.search(r"^DIEAREA(.*?);", text, re.M | re.S).group(1))]
     parts = sections(text)
-    design = {"die": die, "cells": {}, "pins": {}, "soft": [], "rows": [], "nets": {}, "layers": set()}
+    design = {"die": die, "cells": {}, "pins": {}, "soft": [], "rows": [], "nets": {}, "layers": set(),
+              "sections": {}, "unparsed": [], "wires": {"signal": {}, "clock": {}, "supply": {}}}
+
+    # Sections that must be there, each with as many statements as it declares
+    for key in ("COMPONENTS", "PINS", "NETS") + (("SPECIALNETS",) if routed else ()):
+        if key not in parts:
+            design["unparsed"].append("no %s section" % key)
+    for key, (declared, statements) in parts.items():
+        design["sections"][key] = len(statements)
+        if len(statements) != declared:
+            design["unparsed"].append("%s holds %d of %d" % (key, len(statements), declared))
+    parts = {key: statements for key, (_, statements) in parts.items()}
+
     for statement in parts.get("COMPONENTS", []):
         words = statement.split()
         place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", statement)
+        if len(words) < 3 or words[2] not in kit["sizes"] or kind_of(words[2], kit) is None:
+            design["unparsed"].append("component %s" % " ".join(words[1:3]))
+            continue
         if not place:
             design["cells"][words[1]] = (words[2], None)
             continue
-        width, height = sizes[words[2]]
+        width, height = kit["sizes"][words[2]]
         x, y, orient = int(place.group(2)) / unit, int(place.group(3)) / unit, place.group(4)
         if orient in ("W", "E", "FW", "FE"):
             width, height = height, width
@@ -99,6 +148,30 @@ def read_def(path, sizes):
     for key in ("NETS", "SPECIALNETS", "PINS"):
         for statement in parts.get(key, []):
             design["layers"].update(re.findall(r"\b(M\d+|Pad)\b", statement))
+    if not routed:
+        return design
+
+    # Routing layers of every wired net, a via by its metal layers
+    vias = dict(kit["vias"])
+    for statement in parts.get("VIAS", []):
+        generated = re.search(r"\+ LAYERS (\S+) \S+ (\S+)", statement)
+        vias[statement.split()[1]] = list(generated.groups()) if generated else re.findall(r"\+ RECT (\S+)", statement)
+    levels = {layer: index + 1 for index, layer in enumerate(kit["layers"])}
+    for key in ("NETS", "SPECIALNETS"):
+        for statement in parts.get(key, []):
+            name = statement.split()[1]
+            use = re.search(r"\+ USE (\w+)", statement)
+            group = "supply" if key == "SPECIALNETS" else "clock" if use and use.group(1) == "CLOCK" else "signal"
+            used = set()
+            for layer, names in wiring(statement) or []:
+                unknown = [v for v in names if v not in vias]
+                metals = [layer] + [m for v in names if v in vias for m in vias[v]]
+                strange = [m for m in metals if m not in levels and not re.match(r"V\d+$", m)]
+                if unknown or strange:
+                    design["unparsed"].append("net %s: %s" % (name, " ".join(unknown + strange)))
+                used.update(levels[m] for m in metals if m in levels)
+            if used:
+                design["wires"][group][name] = used
     return design
 
 
@@ -118,16 +191,36 @@ def covered(box, rectangles):
     return True
 
 
+def span(levels):
+    used = set().union(*levels) if levels else set()
+    return "M%d to M%d" % (min(used), max(used)) if used else "no layer"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--routed", action="store_true", help="also check the wiring layers of a routed DEF")
     args = parser.parse_args()
 
+    # Inputs
+    missing = [p for p in (args.def_file, args.settings) if not os.path.isfile(p)]
+    if missing:
+        check("inputs", False, "missing " + " ".join(missing))
+        return 1
     settings, lefs = read_settings(args.settings)
-    sizes = read_sizes(lefs)
-    design = read_def(args.def_file, sizes)
-    print("check_floorplan: %s, %d cells, %d pins" % (args.def_file, len(design["cells"]), len(design["pins"])))
+    missing = [p for p in lefs + [settings["pin_order_file"]] if not os.path.isfile(p)]
+    if missing:
+        check("inputs", False, "missing " + " ".join(missing))
+        return 1
+    print("check_floorplan: reading %d LEF files and %s" % (len(lefs), args.def_file), flush=True)
+    kit = read_lefs(lefs)
+    design = read_def(args.def_file, kit, args.routed)
+    print("check_floorplan: %s DEF, %d cells, %d pins, %d nets" % (
+        "routed" if args.routed else "placed", len(design["cells"]), len(design["pins"]), len(design["nets"])), flush=True)
+    unparsed = design["unparsed"]
+    check("parse", not unparsed, "%s%s" % (", ".join("%s %d" % s for s in sorted(design["sections"].items())),
+                                           (", unparsed: " + "; ".join(unparsed[:5])) if unparsed else ", all read"))
 
     # Flow settings against the targets
     check("settings", float(settings["core_utilization"]) == UTILIZATION
@@ -155,14 +248,31 @@ def main():
           "%.2f x %.2f um, notch %.3f W x %.3f H%s" % (width, height, fractions[0], fractions[1],
                                                      ", as frozen" if frozen and matches else ""))
 
-    # Utilization over the L-shaped core, taps left out
+    # Cells by kind, from the class of their master
+    kinds = defaultdict(list)
+    for master, _ in design["cells"].values():
+        kinds[kind_of(master, kit)].append(master)
+    print("cells: %d standard cells, %d macros, %d fill, %d decap, %d taps" % tuple(
+        len(kinds[k]) for k in ("logic", "macro", "fill", "decap", "tap")), flush=True)
+
+    # Utilization over the L-shaped core: standard cells and macros, without fill, decap and taps
     margin = float(settings["core_margin"])
     core = (width - 2 * margin) * (height - 2 * margin) - (width - corner_x) * (height - corner_y)
-    area = sum(sizes[m][0] * sizes[m][1] for m, _ in design["cells"].values() if not m.startswith("TAPCELL"))
+    area = sum(kit["sizes"][m][0] * kit["sizes"][m][1] for m in kinds["logic"] + kinds["macro"])
     utilization = area / core
     ceiling = float(settings["max_placed_utilization"])
     check("utilization", UTILIZATION - 0.01 <= utilization <= ceiling,
           "%.1f%% of %.0f um2 (start %.0f%%, ceiling %.0f%%)" % (100 * utilization, core, 100 * UTILIZATION, 100 * ceiling))
+
+    # Vt mix of the standard cells by master suffix, fill, decap and taps left out
+    counts = dict.fromkeys(["LVT", "RVT", "SLVT", "other"], 0)
+    for master in kinds["logic"]:
+        counts[next((vt for suffix, vt in VT_SUFFIXES if master.endswith(suffix)), "other")] += 1
+    share = counts["SLVT"] / max(len(kinds["logic"]), 1)
+    check("slvt share", kinds["logic"] and not counts["other"] and share <= SLVT_SHARE,
+          "%.1f%% of %d standard cells (limit %.0f%%), LVT %d, RVT %d, SLVT %d%s" % (
+              100 * share, len(kinds["logic"]), 100 * SLVT_SHARE, counts["LVT"], counts["RVT"], counts["SLVT"],
+              (", %d of no Vt" % counts["other"]) if counts["other"] else ""))
 
     # Nothing in the notch
     placed = {n: c for n, c in design["cells"].items() if c[1]}
@@ -231,6 +341,14 @@ def main():
     check("layers", not above and signal_layers and max(signal_layers) <= TOP_LAYER,
           "wires and pins on M%d to M%d, signal pins up to M%d%s" % (min(numbers), max(numbers), max(signal_layers),
                                                                   (", above M7: " + " ".join(above)) if above else ""))
+
+    # Routed wiring: signal and clock nets on M1 to M7, nothing at all above M7
+    if args.routed:
+        wires = design["wires"]
+        high = sorted(n for group in wires.values() for n, used in group.items() if max(used) > TOP_LAYER)
+        spans = ", ".join("%s %d nets on %s" % (group, len(wires[group]), span(wires[group].values())) for group in ("signal", "clock", "supply"))
+        check("routed layers", wires["signal"] and wires["clock"] and not high,
+              "%s, %d nets above M%d%s" % (spans, len(high), TOP_LAYER, (" (" + ", ".join(high[:5]) + ")") if high else ""))
 
     # Scan: every flop a scan flop, on one of the balanced chains
     flops = {n for n, c in design["cells"].items() if c[0].startswith("SDFH")}

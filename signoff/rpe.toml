@@ -217,3 +217,52 @@ names = [
   "cmd_in_data[125]", "cmd_in_data[126]", "cmd_in_data[127]"
 ]
 reason = "bits that the interface specification leaves unnamed are ignored on input"
+
+# Own checks, each planted with a fault that it must catch
+[[fault]]
+name = "scan_chain_broken"
+build = "python3 tests/faults/scan_chain_fault.py build/rpe/final/rpe.v build/rpe/scan_stitch/chains.txt build/scan/fault/rpe.v swap 5 400 900"
+command = "make scan-shift SCAN_NETLIST=build/scan/fault/rpe.v"
+says = "chain 5 FAIL"
+needs = ["build/rpe/final/rpe.v", "build/rpe/scan_stitch/chains.txt"]
+
+[[fault]]
+name = "macro_rotated"
+build = "python3 tests/faults/macro_rotated.py build/rpe/final/rpe.def"
+command = "make check-routed"
+says = "FAIL macros"
+needs = ["build/rpe/final/rpe.def"]
+
+[[fault]]
+name = "slvt_swap"
+build = "python3 tests/faults/slvt_swap.py build/rpe/final/rpe.def"
+command = "make check-routed"
+says = "FAIL slvt share"
+needs = ["build/rpe/final/rpe.def"]
+
+[[fault]]
+name = "slvt_swap_placed"
+build = "python3 tests/faults/slvt_swap.py build/rpe/place/rpe.def"
+command = "make check-placed"
+says = "FAIL slvt share"
+needs = ["build/rpe/place/rpe.def"]
+
+[[fault]]
+name = "pin_wrong_edge"
+build = "python3 tests/faults/pin_wrong_edge.py build/rpe/final/rpe.def"
+command = "make check-routed"
+says = "FAIL pin sides"
+needs = ["build/rpe/final/rpe.def"]
+
+[[fault]]
+name = "wire_on_m8"
+build = "python3 tests/faults/wire_on_m8.py build/rpe/final/rpe.def"
+command = "make check-routed"
+says = "FAIL routed layers"
+needs = ["build/rpe/final/rpe.def"]
+
+[[fault]]
+name = "bus_plan_drops_put_station"
+build = "python3 tests/faults/drop_bus_station.py"
+command = "python3 scripts/check_bus_stations doc/bus_plan.rst rtl"
+says = "u_send_engine.u_egress.u_station_put_0 listed on 0 buses"
