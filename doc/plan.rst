@@ -54,8 +54,10 @@ completions leave on the notch's south edge.
      - four source queues, round robin onto ``cpl_out``
    * - Bus stations
      - ``rpe_station``
-     - one register stage each, named ``u_station_<bus>_<n>`` so that the
-       floorplan places them by query
+     - one register stage each, named ``u_station_<bus>_<n>``. The flow
+       leaves them to the timing-driven placer, and every stage meets the
+       clock where they land. *Bus plan* (section Route and layers) gives
+       where they landed
 
 SLOTS, the number of message slots, sets the size. The first synthesis at
 SLOTS = 64 gave 74,185 logic cells, about 560 cells and 175 flops for each
@@ -124,14 +126,30 @@ pipeline's outputs must leave the block 560 ps before the next edge, so the
 The host controller abuts the notch, and its 380 ps budget leaves the same
 room as the packet parser's.
 
-A wire that is repeated costs about 0.7 ps/um at the slow corner. The corner
-crossing from the ingress to the slot table is about 160 um and the crossing
-from the CTS generator to the north edge about 140 um, so 110 to 120 ps of
-wire in a stage. Long buses are therefore given a station at the inner
-corner and use M5 to M7. The 0.7 ps/um is the design review's
-estimate, and measuring it on the placed design is still open. This follows the early wire-delay
-budgeting described in *Timing closure margins in large designs*, in its
-section on signal velocity.
+A repeated wire on the buses that cross the inner corner costs about 1.3
+ps/um at the slow corner, against the design review's estimate of 0.7 ps/um.
+The figure is the median over the paths of run R007 that run more than 100 um
+from a source register to its bus station, 42 of the host command bus and 2
+of the classified CTS bus. It is 1.36 ps/um on the placed design with the
+placer's estimated parasitics and 1.33 ps/um on the routed design with its
+extraction, and the single paths range from 0.5 to 1.5 and from 0.4 to 1.6
+ps/um. Each path's delay is taken from the output of the driving register to
+the data pin of the station, less the intrinsic delay of the station's reset
+gate, and divided by the Manhattan distance between the two pins, with the 5%
+late derate. The driving register's own delay, which also grows with the
+wire, is left out. ``make wire-delay`` repeats the measurement. Most repeaters
+on these paths are x1 inverters, which repair has no reason to upsize because
+the stage has more than 600 ps of slack.
+
+At the measured rate the corner crossing from the ingress to the slot table
+(about 160 um) costs about 210 ps and the crossing from the CTS generator to
+the north edge (about 140 um) about 190 ps, where the estimate gave 110 to 120
+ps. A stage that crosses still has about 700 ps of its 895 ps for logic. Long
+buses still get one station each, and the bus plan gives where the placer put
+them and the slack of each stage. The router is free to lay the buses on M2 to
+M7, and the bus plan also gives the layers that they took. This follows the
+early wire-delay budgeting described in *Timing closure margins in large
+designs*, in its section on signal velocity.
 
 Pipelines
 ---------
@@ -336,7 +354,9 @@ fractions differ from 0.40 and 0.45 by the snapping.
    * - West arm, north
      - put segmenter, CTS and put egress registers under their pins
    * - Inner corner
-     - bus stations, host command unit beside the ``cmd_in`` pins
+     - host command unit beside the ``cmd_in`` pins. The bus stations are
+       not placed here by the flow but by the timing-driven placer, and
+       *Bus plan* (section Route and layers) gives where they landed
 
 Macros stand upright (R0 or MY) with their pins facing the logic that uses
 them, as *Macro placement with PlanDesign constraints* recommends in its

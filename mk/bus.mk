@@ -14,8 +14,26 @@ $(BUS_SLACK_REPORT): $(FLOW_BUILD)/final/rpe.odb $(BUS_SLACK_SPEF) $(call stamp,
 	@( $(PNR_COMMAND) flow/bus_slack.tcl; echo $$? > $@.status ) 2>&1 | tee $(basename $@).log
 	@status=$$(cat $@.status); [ "$$status" = 0 ] || rm -f $@; exit $$status
 
+# Wire delay per um of the corner buses, placed and routed
+# The target reads the databases as they stand and never rebuilds them.
+WIRE_DELAY_SPEF ?= $(FLOW_BUILD)/views/rpe.spef
+export WIRE_DELAY_SPEF
+
+wire-delay:
+	@for file in $(FLOW_BUILD)/place/rpe.odb $(FLOW_BUILD)/final/rpe.odb $(WIRE_DELAY_SPEF); do \
+	  [ -f $$file ] || { echo "wire-delay: $$file is missing"; exit 1; }; \
+	done
+	@for stage in place final; do \
+	  echo "flow: wire delay, $$stage"; \
+	  rm -f $(FLOW_BUILD)/$$stage/wire_delay.txt; \
+	  ( WIRE_DELAY_STAGE=$$stage $(PNR_COMMAND) flow/wire_delay.tcl; echo $$? > $(FLOW_BUILD)/$$stage/wire_delay.status ) 2>&1 | \
+	    tee $(FLOW_BUILD)/$$stage/wire_delay.log; \
+	  status=$$(cat $(FLOW_BUILD)/$$stage/wire_delay.status); \
+	  [ "$$status" = 0 ] || { rm -f $(FLOW_BUILD)/$$stage/wire_delay.txt; exit $$status; }; \
+	done
+
 # Stations of the bus plan against the RTL
 check-bus-stations:
 	$(PYTHON) scripts/check_bus_stations doc/bus_plan.rst rtl
 
-.PHONY: bus-slack check-bus-stations
+.PHONY: bus-slack wire-delay check-bus-stations
