@@ -44,11 +44,12 @@ set core_margin 2.16
 set outline_grid 2.16
 
 # Outline in um, frozen at RTL freeze
-# Until then the floorplan derives it from the netlist and prints the derivation.
-set die_width {}
-set die_height {}
-set notch_x {}
-set notch_y {}
+# These are the values that the floorplan derived from the netlist of the frozen RTL
+# (run R007). Empty values make it derive the outline from the netlist again.
+set die_width 203.04
+set die_height 203.04
+set notch_x 120.96
+set notch_y 112.32
 
 # Macro grid: 8 sites by 9 M5 pitches in x, 8 rows by 45 M4 pitches in y
 set macro_grid_x 0.432
