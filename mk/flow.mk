@@ -86,6 +86,9 @@ $(FLOW_BUILD)/final/rpe.gds: $(FLOW_BUILD)/final/rpe.odb $(call stamp,flow-merge
 VIEW_DIR = $(FLOW_BUILD)/views
 VIEW_CORNERS = slow fast
 
+# The final stage writes the extracted parasitics beside the views
+$(VIEW_DIR)/rpe.spef: $(FLOW_BUILD)/final/rpe.odb ;
+
 $(VIEW_DIR)/rpe_%.lib: $(FLOW_BUILD)/final/rpe.odb $(call stamp,flow-views,flow/views.tcl $(FLOW_COMMON))
 	@mkdir -p $(VIEW_DIR)
 	@echo "flow: timing model at $*"
