@@ -132,13 +132,17 @@ Second review
      - serious
      - A shared, slot-tagged prefetch buffer covers the read loop, and only
        puts of loaded windows count as ready for the arbiter.
-     - ``send/sr4_put_rate``
+     - ``send/sr4_put_rate``, and ``send/sr4_put_rate_by_slot`` with the
+       message in each of the 32 slots
    * - SR-5
      - The arbiter charges every put alike, so short puts get a larger share.
      - serious
      - Each pick is charged 4096 bytes, and the unused part is returned to the
-       slot's deficit by a registered update a few cycles later.
-     - ``drr/sr5_drr_shares``
+       slot's deficit by a registered update a few cycles later. With every
+       slot in use, the prefetch buffer serves the slots in the arbiter's
+       order and a waiting slot reads ahead only what its quantum can use.
+     - ``drr/sr5_drr_shares``, and ``drr/sr5_drr_all_slots`` with all 32
+       slots in use, each message in a known slot
    * - SR-6
      - Disabling a traffic class can block the packet that would enable it
        again.

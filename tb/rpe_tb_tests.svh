@@ -1019,6 +1019,80 @@
     end_test();
   endtask
 
+  // A lone message of one-put windows in every slot position. Messages ahead
+  // of it take the lower slots while puts are held, each with a window of three
+  // puts, more than one visit takes at the reset quantum, so that the puts
+  // granted into the held queue free no slot. They stay
+  // open, so that no MSG_DONE completion competes for cpl_out, and a reset
+  // closes them before the next position.
+  task automatic test_put_rate_by_slot();
+    string misses = "";
+    begin_test("sr4_put_rate_by_slot");
+    for (int position = 0; position < SLOTS && !test_failed; position++) begin
+      real rate;
+      int sent = 0;
+      if (position != 0) apply_reset(2);
+      for (int j = 0; j < position; j++) open_message(9'(300 + j), 32'd4 * 12288, 3'(j % 8));
+      open_message(9'd299, 32'd24 * 4096, 3'(position % 8));
+      settle();
+      set_ready(100, 0, 100);
+      for (int j = 0; j < position; j++) send_cts(9'(300 + j), 24'd12288);
+      while (sent < RING_WINDOWS + 1) begin
+        send_cts(9'd299, 24'd4096);
+        sent++;
+      end
+      wait_inputs_taken();
+      wait_cycles(REMAINING_AFTER + 8);
+      open_rate_window();
+      set_ready(100, 100, 100);
+      while (!test_failed && sent < 24) begin
+        keep_offering(1);
+        send_cts(9'd299, 24'd4096);
+        sent++;
+      end
+      wait_puts_idle();
+      rate = close_rate_window();
+      if (rate_served_at_last != rate_remaining_at_last)
+        misses = {misses, $sformatf("slot %0d: put rate %0.2f%%; ", position, rate)};
+      wait_drained();
+    end
+    note($sformatf("lone message in each of %0d slot positions%0s", SLOTS, misses == "" ? ": 100%" : ""));
+    check(misses == "", misses);
+    end_test();
+  endtask
+
+  // Short windows to many messages at random, so that windows often arrive for
+  // a slot whose ring is empty and go straight into the prefetch buffer, some of
+  // them behind reads still in flight, at every fill level of the buffer
+  task automatic test_stash_stress();
+    int unsigned senders[$];
+    int unsigned open_from[TX_CONTEXTS];
+    begin_test("stash_stress");
+    foreach (open_from[i]) open_from[i] = 0;
+    for (int i = 0; i < 28; i++) begin
+      senders.push_back(330 + i);
+      open_message(9'(330 + i), 32'hF000_0000, 3'(generator.below(8)));
+    end
+    settle();
+    for (int t = 0; t < 3000 && !test_failed; t++) begin
+      if (t % 100 == 0) begin
+        int pick = generator.below(4);
+        set_ready(100, pick == 0 ? 30 : pick == 1 ? 70 : 100, 100);
+      end
+      if (packet_queue.size() < 2) begin
+        int s = pick_message(senders, open_from, RING_WINDOWS);
+        if (s >= 0) begin
+          send_cts(9'(s), 24'(1 + generator.below(PUT_BYTES)));
+          if (generator.below(2) == 0) send_cts(9'(s), 24'(1 + generator.below(2 * PUT_BYTES)));
+        end
+      end
+      @(stepped);
+    end
+    set_ready(100, 100, 100);
+    note($sformatf("%0d CTS, %0d puts", cts_seen, puts_seen));
+    end_test();
+  endtask
+
   task automatic test_grant_latency();
     int samples_before;
     begin_test("grant_latency");
@@ -1046,9 +1120,19 @@
   // message counts as starved in a cycle where none of its puts is 12 edges
   // old, the age from which the specification counts bytes as remaining.
   task automatic measure_shares(int unsigned senders[$], bit [23:0] window_of[$], int warm, int measured,
-                                int put_ready, output longint unsigned bytes[$], output int starved);
+                                int put_ready, output longint unsigned bytes[$], output int starved,
+                                input int fill_windows = 0);
     int turn = 0;
     starved = 0;
+
+    // Queue the first windows in sender order while puts are held, so that each
+    // sender takes the next slot and keeps it
+    if (fill_windows != 0) begin
+      set_ready(100, 0, 100);
+      foreach (senders[k])
+        for (int w = 0; w < fill_windows; w++) send_cts(9'(senders[k]), window_of[k]);
+      wait_inputs_taken();
+    end
     set_ready(100, put_ready, 100);
     bytes.delete();
     foreach (senders[i]) put_bytes[senders[i]] = 0;
@@ -1167,12 +1251,13 @@
         bit high = ((i % 2) == phase);
         open_message(9'(context_index), 32'hF000_0000, high ? 3'(4 + (i / 2) % 4) : 3'((i / 2) % 4));
         senders.push_back(context_index);
-        windows.push_back(24'd8192);
+        windows.push_back((i % 2) == 1 ? 24'd6000 : 24'd8192);
       end
       settle();
       wait_cycles(SETTLE);
-      note($sformatf("phase %0d: %0d messages, quanta 4096 in classes 0 to 3 and 12288 in 4 to 7", phase, SLOTS));
-      measure_shares(senders, windows, 400, 3000, 50, bytes, starved);
+      note($sformatf("phase %0d: %0d messages in slot order, quanta 4096 in classes 0 to 3 and 12288 in 4 to 7",
+                     phase, SLOTS));
+      measure_shares(senders, windows, 400, 6000, 50, bytes, starved, 3);
       judge_shares($sformatf("all slots, phase %0d", phase), senders, bytes, starved, misses);
       wait_drained();
     end
@@ -1543,6 +1628,8 @@
         test_send_forwarding();
         test_many_windows();
         test_put_rate();
+        test_put_rate_by_slot();
+        test_stash_stress();
         test_grant_latency();
       end
       "drr": begin
