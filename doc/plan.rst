@@ -229,13 +229,17 @@ from the slot under visit, so the slots that the arbiter reaches next find
 their windows loaded. Each slot may hold only a few windows read ahead (6 for
 the slot under visit behind a one-put head, 4 behind a longer one, 3 and 2
 for a waiting slot). Once more than half the entries are taken, the buffer is
-crowded: the slot under visit keeps 6 behind a one-put head but only 1
-behind a longer one, and a waiting slot reads one window ahead only when its
-class's quantum covers more puts than its head holds. Without these rules a
-slot of large windows held most of the buffer, a slot of one-put windows
-could not spend its deficit, and with every slot in use the windows read
-ahead for past visits filled the buffer, so that messages of a large
-quantum lost about a fifth of their share (``drr/sr5_drr_all_slots``).
+crowded. The slot under visit then keeps 6 only while its windows are of one
+put and otherwise reads 1 ahead, and a waiting slot reads up to 2 ahead only
+when its class's quantum covers more puts than its head holds, because an
+entry that its next visit cannot use stays taken for a whole round. Without
+these rules a slot of large windows held most of the buffer, a slot of
+one-put windows could not spend its deficit, and with every slot in use the
+windows read ahead for past visits filled the buffer, so that messages of a
+large quantum lost about a fifth of their share (``drr/sr5_drr_all_slots``).
+With 6000-byte windows on those messages, the tail of a window counted as a
+one-put head and read 6 ahead, which cost them up to 96,000 bytes of a
+474,000-byte share over 6000 cycles.
 
 Slot rules
 ~~~~~~~~~~

@@ -78,7 +78,7 @@ module rpe_put_segmenter #(
   localparam logic [HELD_BITS-1:0] VISIT_AHEAD_OF_TWO = HELD_BITS'(4);
   localparam logic [HELD_BITS-1:0] WAIT_AHEAD_OF_ONE = HELD_BITS'(3);
   localparam logic [HELD_BITS-1:0] WAIT_AHEAD_OF_TWO = HELD_BITS'(2);
-  localparam logic [HELD_BITS-1:0] CROWDED_WAIT_AHEAD = HELD_BITS'(1);
+  localparam logic [HELD_BITS-1:0] CROWDED_WAIT_AHEAD = HELD_BITS'(2);
   localparam logic [HELD_BITS-1:0] CROWDED_AHEAD_OF_ONE = HELD_BITS'(6);
   localparam logic [HELD_BITS-1:0] CROWDED_AHEAD_OF_TWO = HELD_BITS'(1);
   localparam int                   CROWDED_FREE = BUFFER / 2;
@@ -89,6 +89,7 @@ module rpe_put_segmenter #(
   logic [SLOTS-1:0]     head_last;
   logic [SLOTS-1:0]     head_second;
   logic [SLOTS-1:0]     head_fourth;
+  logic [SLOTS-1:0]     head_single;
   logic [SLOTS-1:0]     prefetched;
   logic [47:0]          local_address [SLOTS];
   logic [2:0]           message_class [SLOTS];
@@ -401,16 +402,19 @@ module rpe_put_segmenter #(
         head_valid[slot] <= 1'b0;
         head_second[slot] <= 1'b0;
         head_fourth[slot] <= 1'b0;
+        head_single[slot] <= 1'b0;
         prefetched[slot] <= 1'b0;
       end else if (granted[slot]) begin
         head_valid[slot] <= new_valid;
         head_second[slot] <= new_second;
         head_fourth[slot] <= new_fourth;
+        head_single[slot] <= granted_second ? head_single[slot] : ~new_second;
         prefetched[slot] <= new_prefetched | release_onehot[slot];
       end else if (fill_onehot[slot]) begin
         head_valid[slot] <= 1'b1;
         head_second[slot] <= fill_window[24:1] > PUT_BYTES;
         head_fourth[slot] <= fill_window[24:1] > THREE_PUTS;
+        head_single[slot] <= ~(fill_window[24:1] > PUT_BYTES);
         prefetched[slot] <= prefetched[slot] | release_onehot[slot] | stash_ready[slot];
       end else if ((fetch_into_buffer & fetch_onehot[slot]) | stash_ready[slot] | release_onehot[slot]) begin
         prefetched[slot] <= 1'b1;
@@ -440,9 +444,10 @@ module rpe_put_segmenter #(
   // Choose a slot to prefetch for
   // The slot under visit reads far enough ahead that short windows of a lone message
   // cover the whole read loop, and a waiting slot enough to start its next visit. Once
-  // half the entries are taken, every slot reads less, and a waiting slot reads one
-  // window ahead only when its class's quantum covers more puts than its head holds,
-  // because an entry that its next visit cannot use stays taken for a whole round.
+  // half the entries are taken, the slot under visit reads that far only while its
+  // windows are of one put, and a waiting slot reads ahead only when its class's quantum
+  // covers more puts than its head holds, because an entry that its next visit cannot
+  // use stays taken for a whole round.
   always_comb begin
     for (int class_index = 0; class_index < 8; class_index++) begin
       class_over_one[class_index] = quantum[17*class_index +: 17] > 17'd4096;
@@ -459,7 +464,7 @@ module rpe_put_segmenter #(
       if (focus[slot] & ~crowded) begin
         ahead_limit[slot] = head_second[slot] ? VISIT_AHEAD_OF_TWO : VISIT_AHEAD_OF_ONE;
       end else if (focus[slot]) begin
-        ahead_limit[slot] = head_second[slot] ? CROWDED_AHEAD_OF_TWO : CROWDED_AHEAD_OF_ONE;
+        ahead_limit[slot] = head_single[slot] ? CROWDED_AHEAD_OF_ONE : CROWDED_AHEAD_OF_TWO;
       end else if (~crowded) begin
         ahead_limit[slot] = head_second[slot] ? WAIT_AHEAD_OF_TWO : WAIT_AHEAD_OF_ONE;
       end else begin
