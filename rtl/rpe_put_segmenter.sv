@@ -176,6 +176,8 @@ module rpe_put_segmenter #(
   logic [SLOTS-1:0]     above_focus;
   logic [7:0]           class_over_one;
   logic [7:0]           class_over_two;
+  logic [SLOTS-1:0]     slot_over_one;
+  logic [SLOTS-1:0]     slot_over_two;
   logic [SLOTS-1:0]     visit_over_head;
   logic                 crowded;
   logic [SLOTS-1:0]     first_above;
@@ -448,6 +450,9 @@ module rpe_put_segmenter #(
   // windows are of one put, and a waiting slot reads ahead only when its class's quantum
   // covers more puts than its head holds, because an entry that its next visit cannot
   // use stays taken for a whole round.
+  // Register the quantum flags of each slot and the crowding of the buffer
+  // They only steer reads ahead, so a cycle of lag costs nothing, and the read
+  // choice stays off the paths from the quantum and class registers.
   always_comb begin
     for (int class_index = 0; class_index < 8; class_index++) begin
       class_over_one[class_index] = quantum[17*class_index +: 17] > 17'd4096;
@@ -455,12 +460,23 @@ module rpe_put_segmenter #(
     end
   end
 
-  assign crowded = $countones(entry_valid) > (BUFFER - CROWDED_FREE);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      crowded <= 1'b0;
+      slot_over_one <= '0;
+      slot_over_two <= '0;
+    end else begin
+      crowded <= $countones(entry_valid) > (BUFFER - CROWDED_FREE);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        slot_over_one[slot] <= class_over_one[message_class[slot]];
+        slot_over_two[slot] <= class_over_two[message_class[slot]];
+      end
+    end
+  end
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      visit_over_head[slot] = head_second[slot] ? class_over_two[message_class[slot]]
-                                                : class_over_one[message_class[slot]];
+      visit_over_head[slot] = head_second[slot] ? slot_over_two[slot] : slot_over_one[slot];
       if (focus[slot] & ~crowded) begin
         ahead_limit[slot] = head_second[slot] ? VISIT_AHEAD_OF_TWO : VISIT_AHEAD_OF_ONE;
       end else if (focus[slot]) begin
