@@ -60,10 +60,14 @@ equiv-placed: $(FLOW_BUILD)/place/rpe.odb
 .PHONY: equiv-placed
 
 # Checks of every landing
+# The sign-off's function checks and the flow run side by side, each as its own
+# list of steps, and ci fails when either list has a failed step.
 CI_DIR ?= build/ci
 CI_THREADS ?= 8
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
-CI_STEPS = ci-function ci-synth ci-place ci-equiv ci-early ci-floorplan
+CI_SIGNOFF_JOBS ?= 6
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
+CI_FUNCTION_STEPS = ci-function
+CI_FLOW_STEPS = ci-synth ci-place ci-equiv ci-early ci-floorplan
 
 NEEDS_ci-place = ci-synth
 NEEDS_ci-equiv = ci-place
@@ -71,11 +75,17 @@ NEEDS_ci-early = ci-place
 NEEDS_ci-floorplan = ci-place
 
 ci:
-	$(call RUN_STEPS,$(CI_DIR)/logs,$(CI_STEPS),THREADS=$(CI_THREADS))
+	@$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) -j 2 ci-function-steps ci-flow-steps
+
+ci-function-steps:
+	$(call RUN_STEPS,$(CI_DIR)/logs/function,$(CI_FUNCTION_STEPS),THREADS=$(CI_THREADS))
+
+ci-flow-steps:
+	$(call RUN_STEPS,$(CI_DIR)/logs/flow,$(CI_FLOW_STEPS),THREADS=$(CI_THREADS))
 
 # Design, testbench and the lock
 ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/function -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/function -j $(CI_SIGNOFF_JOBS)
 
 ci-synth: synth
 
@@ -97,7 +107,7 @@ ci-early: $(FLOW_BUILD)/place/rpe.odb
 
 ci-floorplan: check-floorplan
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci ci-function-steps ci-flow-steps $(CI_FUNCTION_STEPS) $(CI_FLOW_STEPS)
 
 # Clean rebuild to GDS, the whole sign-off and the project's own checks
 SIGNOFF_THREADS ?= 8
