@@ -1019,42 +1019,45 @@
     end_test();
   endtask
 
-  // A lone message of one-put windows in every slot position. Messages ahead
-  // of it take the lower slots while puts are held, each with a window of three
-  // puts, more than one visit takes at the reset quantum, so that the puts
-  // granted into the held queue free no slot. They stay
-  // open, so that no MSG_DONE completion competes for cpl_out, and a reset
-  // closes them before the next position.
+  // A lone message in every slot position, with windows of one put and then of
+  // five. Messages ahead of it take the lower slots while puts are held, each
+  // with a window of three puts, more than one visit takes at the reset quantum,
+  // so that the puts granted into the held queue free no slot. They stay open,
+  // so that no MSG_DONE completion competes for cpl_out, and a reset closes them
+  // before the next burst.
   task automatic test_put_rate_by_slot();
+    bit [23:0] sizes[2] = '{24'd4096, 24'd20000};
     string misses = "";
     begin_test("sr4_put_rate_by_slot");
     for (int position = 0; position < SLOTS && !test_failed; position++) begin
-      real rate;
-      int sent = 0;
-      if (position != 0) apply_reset(2);
-      for (int j = 0; j < position; j++) open_message(9'(300 + j), 32'd4 * 12288, 3'(j % 8));
-      open_message(9'd299, 32'd24 * 4096, 3'(position % 8));
-      settle();
-      set_ready(100, 0, 100);
-      for (int j = 0; j < position; j++) send_cts(9'(300 + j), 24'd12288);
-      while (sent < RING_WINDOWS + 1) begin
-        send_cts(9'd299, 24'd4096);
-        sent++;
+      foreach (sizes[k]) begin
+        real rate;
+        int sent = 0;
+        if (position != 0 || k != 0) apply_reset(2);
+        for (int j = 0; j < position; j++) open_message(9'(300 + j), 32'd4 * 12288, 3'(j % 8));
+        open_message(9'd299, 32'd24 * sizes[k], 3'(position % 8));
+        settle();
+        set_ready(100, 0, 100);
+        for (int j = 0; j < position; j++) send_cts(9'(300 + j), 24'd12288);
+        while (sent < RING_WINDOWS + 1) begin
+          send_cts(9'd299, sizes[k]);
+          sent++;
+        end
+        wait_inputs_taken();
+        wait_cycles(REMAINING_AFTER + 8);
+        open_rate_window();
+        set_ready(100, 100, 100);
+        while (!test_failed && sent < 24) begin
+          keep_offering(1);
+          send_cts(9'd299, sizes[k]);
+          sent++;
+        end
+        wait_puts_idle();
+        rate = close_rate_window();
+        if (rate_served_at_last != rate_remaining_at_last)
+          misses = {misses, $sformatf("slot %0d, windows of %0d bytes: put rate %0.2f%%; ", position, sizes[k], rate)};
+        wait_drained();
       end
-      wait_inputs_taken();
-      wait_cycles(REMAINING_AFTER + 8);
-      open_rate_window();
-      set_ready(100, 100, 100);
-      while (!test_failed && sent < 24) begin
-        keep_offering(1);
-        send_cts(9'd299, 24'd4096);
-        sent++;
-      end
-      wait_puts_idle();
-      rate = close_rate_window();
-      if (rate_served_at_last != rate_remaining_at_last)
-        misses = {misses, $sformatf("slot %0d: put rate %0.2f%%; ", position, rate)};
-      wait_drained();
     end
     note($sformatf("lone message in each of %0d slot positions%0s", SLOTS, misses == "" ? ": 100%" : ""));
     check(misses == "", misses);
@@ -1243,15 +1246,16 @@
     wait_drained();
     for (int c = 0; c < 4; c++) config_write(12'(c), 32'd4096);
     for (int c = 4; c < 8; c++) config_write(12'(c), 32'd12288);
-    for (int phase = 0; phase < 2 && !test_failed; phase++) begin
+    for (int phase = 0; phase < 3 && !test_failed; phase++) begin
       senders.delete();
       windows.delete();
       for (int i = 0; i < SLOTS; i++) begin
         int unsigned context_index = 200 + 40 * phase + i;
-        bit high = ((i % 2) == phase);
+        bit high = ((i % 2) == (phase % 2));
         open_message(9'(context_index), 32'hF000_0000, high ? 3'(4 + (i / 2) % 4) : 3'((i / 2) % 4));
         senders.push_back(context_index);
-        windows.push_back((i % 2) == 1 ? 24'd6000 : 24'd8192);
+        if (phase == 2) windows.push_back(24'd3000);
+        else windows.push_back((i % 2) == 1 ? 24'd6000 : 24'd8192);
       end
       settle();
       wait_cycles(SETTLE);
