@@ -229,17 +229,17 @@ from the slot under visit, so the slots that the arbiter reaches next find
 their windows loaded. Each slot may hold only a few windows read ahead (6 for
 the slot under visit behind a one-put head, 4 behind a longer one, 3 and 2
 for a waiting slot). Once more than half the entries are taken, the buffer is
-crowded. The slot under visit then keeps 6 only while its windows are of one
-put and otherwise reads 1 ahead, and a waiting slot reads up to 2 ahead only
-when its class's quantum covers more puts than its head holds, because an
-entry that its next visit cannot use stays taken for a whole round. Without
-these rules a slot of large windows held most of the buffer, a slot of
-one-put windows could not spend its deficit, and with every slot in use the
-windows read ahead for past visits filled the buffer, so that messages of a
-large quantum lost about a fifth of their share (``drr/sr5_drr_all_slots``).
-With 6000-byte windows on those messages, the tail of a window counted as a
-one-put head and read 6 ahead, which cost them up to 96,000 bytes of a
-474,000-byte share over 6000 cycles.
+crowded, and each slot reads only what its visit can use, because an entry
+read for nothing stays taken for a whole round. The arbiter gives each slot's
+deficit in whole puts (at most 7) for this. The slot under visit reads as many
+windows of one put as its deficit still covers, or one longer window. A
+waiting slot reads the windows of one put that its next visit (deficit and
+quantum in whole puts) adds to its head, or up to two longer windows when that
+visit goes beyond its head. Without these rules a slot of large windows held
+most of the buffer, a slot of one-put windows could not spend its deficit, and
+with every slot in use the windows read ahead for past visits filled the
+buffer, so that messages of a large quantum got up to a third less than their
+share (``drr/sr5_drr_all_slots``, run R007).
 
 Slot rules
 ~~~~~~~~~~
@@ -312,26 +312,32 @@ cells (with the area of their scan flops) and macros fill 52% of it. The
 outline is derived in ``flow/floorplan.tcl`` from the netlist and frozen at
 RTL freeze in ``flow/settings.tcl``.
 
-.. list-table:: Outline of the SLOTS = 32 netlist (run R003)
+.. list-table:: Frozen outline, derived from the netlist of the frozen RTL (run R007)
    :header-rows: 1
    :widths: 60 40
 
    * - Item
      - Value
    * - Standard cells at synthesis
-     - 9,001 um2
-   * - Macros, 20 x 8.36 x 33.6 um with their halos
-     - 5,504 um2 without halos
-   * - Core needed at 52%, scan flop area included
-     - 30,348 um2
+     - 9,927.6 um2 (64,314 instances)
+   * - Scan flop allowance, 16,966 flops
+     - 1,236.8 um2
+   * - Macros, 20 x 8.36 x 33.6 um
+     - 5,617.9 um2
+   * - Core needed at 52%
+     - 32,273.7 um2
    * - Bounding box W x H, snapped to 2.16 um
-     - 198.72 x 198.72 um
+     - 203.04 x 203.04 um, 41,225.2 um2
    * - Notch
-     - 79.92 x 88.56 um (0.402 W x 0.446 H)
+     - 82.08 x 90.72 um (0.404 W x 0.447 H), corner at (120.96, 112.32)
    * - L-shaped die
-     - 32,412 um2
+     - 33,778.9 um2
    * - L-shaped core
-     - 30,714 um2, 51.4% used at the start
+     - 32,043.3 um2, 52.37% used at the start
+
+The outline was first derived at run R003 (198.72 um square, for the RTL of
+that time). The fixes to the put segmenter since then added about 7,000
+cells, and the frozen outline above replaced it.
 
 The 2.16 um outline grid is 40 placement sites by 8 rows, so the notch
 fractions differ from 0.40 and 0.45 by the snapping.

@@ -30,7 +30,10 @@ module rpe_grant_arbiter #(
 
   // Grant, registered, as a one-hot that is zero without a grant
   output logic                 grant_valid,
-  output logic [SLOTS-1:0]     grant_onehot
+  output logic [SLOTS-1:0]     grant_onehot,
+
+  // Deficit of each slot in whole puts, at most 7, for the reads ahead
+  output logic [3*SLOTS-1:0]   deficit_puts
 );
 
   localparam int DEFICIT_BITS = 18;
@@ -207,6 +210,7 @@ module rpe_grant_arbiter #(
     end
 
     assign deficit[slot] = deficit_stored;
+    assign deficit_puts[3*slot +: 3] = (deficit_stored[DEFICIT_BITS-1:15] != '0) ? 3'd7 : deficit_stored[14:12];
   end
 
 endmodule

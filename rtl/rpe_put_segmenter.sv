@@ -48,9 +48,11 @@ module rpe_put_segmenter #(
   input  logic [ENTRY_BITS-1:0] fetch_entry,
   input  logic [63:0]           fetch_window,
 
-  // Send context of each slot, and the quantum of class c at [17*c +: 17]
+  // Send context of each slot, the quantum of class c at [17*c +: 17], and each
+  // slot's deficit in whole puts
   input  logic [9*SLOTS-1:0]    slot_sctx,
   input  logic [8*17-1:0]       quantum,
+  input  logic [3*SLOTS-1:0]    deficit_puts,
 
   // Slot state for the arbiter, the slot table and the write-back
   output logic [SLOTS-1:0]      head_valid,
@@ -79,7 +81,6 @@ module rpe_put_segmenter #(
   localparam logic [HELD_BITS-1:0] WAIT_AHEAD_OF_ONE = HELD_BITS'(3);
   localparam logic [HELD_BITS-1:0] WAIT_AHEAD_OF_TWO = HELD_BITS'(2);
   localparam logic [HELD_BITS-1:0] CROWDED_WAIT_AHEAD = HELD_BITS'(2);
-  localparam logic [HELD_BITS-1:0] CROWDED_AHEAD_OF_ONE = HELD_BITS'(6);
   localparam logic [HELD_BITS-1:0] CROWDED_AHEAD_OF_TWO = HELD_BITS'(1);
   localparam int                   CROWDED_FREE = BUFFER / 2;
 
@@ -174,10 +175,9 @@ module rpe_put_segmenter #(
   logic [SLOTS-1:0]     first_starved;
   logic [SLOTS-1:0]     want_above;
   logic [SLOTS-1:0]     above_focus;
-  logic [7:0]           class_over_one;
-  logic [7:0]           class_over_two;
-  logic [SLOTS-1:0]     slot_over_one;
-  logic [SLOTS-1:0]     slot_over_two;
+  logic [2:0]           quantum_puts [8];
+  logic [2:0]           visit_puts [SLOTS];
+  logic [2:0]           focus_puts [SLOTS];
   logic [SLOTS-1:0]     visit_over_head;
   logic                 crowded;
   logic [SLOTS-1:0]     first_above;
@@ -443,46 +443,52 @@ module rpe_put_segmenter #(
     end
   end
 
-  // Choose a slot to prefetch for
-  // The slot under visit reads far enough ahead that short windows of a lone message
-  // cover the whole read loop, and a waiting slot enough to start its next visit. Once
-  // half the entries are taken, the slot under visit reads that far only while its
-  // windows are of one put, and a waiting slot reads ahead only when its class's quantum
-  // covers more puts than its head holds, because an entry that its next visit cannot
-  // use stays taken for a whole round.
-  // Register the quantum flags of each slot and the crowding of the buffer
-  // They only steer reads ahead, so a cycle of lag costs nothing, and the read
-  // choice stays off the paths from the quantum and class registers.
+  // Estimate the puts of each slot's next visit
+  // The estimate is the deficit and the quantum of the slot's class in whole puts,
+  // at most 7, registered, since it only steers reads ahead and a cycle of lag
+  // costs nothing.
   always_comb begin
     for (int class_index = 0; class_index < 8; class_index++) begin
-      class_over_one[class_index] = quantum[17*class_index +: 17] > 17'd4096;
-      class_over_two[class_index] = quantum[17*class_index +: 17] > 17'd8192;
+      quantum_puts[class_index] = (quantum[17*class_index + 15 +: 2] != '0) ? 3'd7
+                                                                            : quantum[17*class_index + 12 +: 3];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       crowded <= 1'b0;
-      slot_over_one <= '0;
-      slot_over_two <= '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        visit_puts[slot] <= '0;
+      end
     end else begin
       crowded <= $countones(entry_valid) > (BUFFER - CROWDED_FREE);
       for (int slot = 0; slot < SLOTS; slot++) begin
-        slot_over_one[slot] <= class_over_one[message_class[slot]];
-        slot_over_two[slot] <= class_over_two[message_class[slot]];
+        visit_puts[slot] <= ({1'b0, deficit_puts[3*slot +: 3]} + {1'b0, quantum_puts[message_class[slot]]} > 4'd7)
+                            ? 3'd7 : deficit_puts[3*slot +: 3] + quantum_puts[message_class[slot]];
       end
     end
   end
 
+  // Choose a slot to prefetch for
+  // The slot under visit reads far enough ahead that short windows of a lone message
+  // cover the whole read loop, and a waiting slot enough to start its next visit. Once
+  // half the entries are taken, each slot reads only what its visit can use, because
+  // an entry read for nothing stays taken for a whole round: the slot under visit as
+  // many windows of one put as its deficit still covers, or one longer window, and a
+  // waiting slot the windows of one put that its next visit adds to its head, or up to
+  // two longer windows when that visit goes beyond its head.
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      visit_over_head[slot] = head_second[slot] ? slot_over_two[slot] : slot_over_one[slot];
+      focus_puts[slot] = deficit_puts[3*slot +: 3];
+      visit_over_head[slot] = visit_puts[slot] > (head_second[slot] ? 3'd2 : 3'd1);
       if (focus[slot] & ~crowded) begin
         ahead_limit[slot] = head_second[slot] ? VISIT_AHEAD_OF_TWO : VISIT_AHEAD_OF_ONE;
       end else if (focus[slot]) begin
-        ahead_limit[slot] = head_single[slot] ? CROWDED_AHEAD_OF_ONE : CROWDED_AHEAD_OF_TWO;
+        ahead_limit[slot] = head_single[slot] ? HELD_BITS'(focus_puts[slot]) : CROWDED_AHEAD_OF_TWO;
       end else if (~crowded) begin
         ahead_limit[slot] = head_second[slot] ? WAIT_AHEAD_OF_TWO : WAIT_AHEAD_OF_ONE;
+      end else if (head_single[slot]) begin
+        ahead_limit[slot] = (visit_puts[slot] == '0) ? '0 : HELD_BITS'(visit_puts[slot] - 3'd1);
       end else begin
         ahead_limit[slot] = visit_over_head[slot] ? CROWDED_WAIT_AHEAD : '0;
       end

@@ -108,6 +108,7 @@ module rpe_send_engine #(
   logic                  pick_valid;
   logic                  grant_put;
   logic [SLOTS-1:0]      grant_onehot;
+  logic [3*SLOTS-1:0]    deficit_puts;
   logic                  put_valid;
   logic [PUT_BITS-1:0]   put_data;
   logic                  refund_valid;
@@ -245,7 +246,8 @@ module rpe_send_engine #(
     .refund_bytes (refund_bytes),
     .pick_valid   (pick_valid),
     .grant_valid  (grant_put),
-    .grant_onehot (grant_onehot)
+    .grant_onehot (grant_onehot),
+    .deficit_puts (deficit_puts)
   );
 
   // Put segmenter
@@ -284,6 +286,7 @@ module rpe_send_engine #(
     .fetch_window (fetch_window),
     .slot_sctx    (slot_sctx),
     .quantum      (quantum),
+    .deficit_puts (deficit_puts),
     .head_valid   (head_valid),
     .head_deep    (head_deep),
     .slot_class   (slot_class),
