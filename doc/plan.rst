@@ -312,31 +312,31 @@ cells (with the area of their scan flops) and macros fill 52% of it. The
 outline is derived in ``flow/floorplan.tcl`` from the netlist and frozen at
 RTL freeze in ``flow/settings.tcl``.
 
-.. list-table:: Frozen outline, derived from the netlist of the frozen RTL (run R007)
+.. list-table:: Frozen outline, derived from the netlist of the frozen RTL (commit 4a8a98d)
    :header-rows: 1
    :widths: 60 40
 
    * - Item
      - Value
    * - Standard cells at synthesis
-     - 9,927.6 um2 (64,314 instances)
-   * - Scan flop allowance, 16,966 flops
-     - 1,236.8 um2
+     - 10,019.7 um2 (64,788 instances)
+   * - Scan flop allowance, 16,998 flops
+     - 1,239.2 um2
    * - Macros, 20 x 8.36 x 33.6 um
      - 5,617.9 um2
    * - Core needed at 52%
-     - 32,273.7 um2
+     - 32,455.3 um2
    * - Bounding box W x H, snapped to 2.16 um
-     - 203.04 x 203.04 um, 41,225.2 um2
+     - 205.20 x 205.20 um (204.23 exact), 42,107.0 um2
    * - Notch
-     - 82.08 x 90.72 um (0.404 W x 0.447 H), corner at (120.96, 112.32)
+     - 82.08 x 92.88 um (0.400 W x 0.453 H), inner corner at (123.12, 112.32)
    * - L-shaped die
-     - 33,778.9 um2
+     - 34,483.4 um2
    * - L-shaped core
-     - 32,043.3 um2, 52.37% used at the start
+     - 32,729.2 um2, 51.56% used at the start
 
 The outline was first derived at run R003 (198.72 um square, for the RTL of
-that time). The fixes to the put segmenter since then added about 7,000
+that time). The fixes to the put segmenter since then added about 7,500
 cells, and the frozen outline above replaced it.
 
 The 2.16 um outline grid is 40 placement sites by 8 rows, so the notch

@@ -45,10 +45,10 @@ set outline_grid 2.16
 
 # Outline in um, frozen at RTL freeze
 # These are the values that the floorplan derived from the netlist of the frozen RTL
-# (run R007). Empty values make it derive the outline from the netlist again.
-set die_width 203.04
-set die_height 203.04
-set notch_x 120.96
+# (commit 4a8a98d). Empty values make it derive the outline from the netlist again.
+set die_width 205.20
+set die_height 205.20
+set notch_x 123.12
 set notch_y 112.32
 
 # Macro grid: 8 sites by 9 M5 pitches in x, 8 rows by 45 M4 pitches in y
