@@ -25,9 +25,9 @@ database, and ``make gds`` writes ``build/rpe/final/rpe.gds``.
        the macro vendor's)
    * - ``rpe.lef``
      - abstract with pins and obstructions on M1 to M7. Its SIZE is the
-       198.72 um bounding box, and its obstructions still cover the notch as
-       well, so until the abstract is cut to the L, place the host-interface
-       controller by the outline in the plan and not by this view
+       205.20 um bounding box, because a LEF macro is a rectangle, but its
+       obstructions cover only the L, so the host-interface controller can
+       be placed in the notch
    * - ``rpe_slow.lib``, ``rpe_fast.lib``
      - timing models at SS (0.63 V, 100 C) and FF, each written in a session
        with that corner alone, from constraints without the driving cell of
