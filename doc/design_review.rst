@@ -140,7 +140,8 @@ Second review
      - Each pick is charged 4096 bytes, and the unused part is returned to the
        slot's deficit by a registered update a few cycles later. With every
        slot in use, the prefetch buffer serves the slots in the arbiter's
-       order and a waiting slot reads ahead only what its quantum can use.
+       order, and each slot reads ahead only what its deficit and quantum
+       let its visit use.
      - ``drr/sr5_drr_shares``, and ``drr/sr5_drr_all_slots`` with all 32
        slots in use, each message in a known slot
    * - SR-6

@@ -80,6 +80,16 @@ in um2, macros aside.
      - n/a
      - n/a
      - n/a
+   * - R007
+     - 2fdee15 to 4a8a98d
+     - placement and routing of each RTL step, working build
+     - -17.5 placed (4a8a98d)
+     - -18.0 placed
+     - not run
+     - 0 (6afaf54)
+     - not run
+     - 64,039 at synthesis
+     - 15,523 at synthesis
 
 Synthesis slacks are the synthesis tool's own report with ideal clocks and
 wires estimated by fan-out. Placement slacks use wires estimated from the

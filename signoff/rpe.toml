@@ -266,3 +266,9 @@ name = "bus_plan_drops_put_station"
 build = "python3 tests/faults/drop_bus_station.py"
 command = "python3 scripts/check_bus_stations doc/bus_plan.rst rtl"
 says = "u_send_engine.u_egress.u_station_put_0 listed on 0 buses"
+
+[[fault]]
+name = "xcheck_unreset_valid"
+patch = "tests/faults/xcheck_unreset_valid.patch"
+command = "make xcheck"
+says = "xcheck: FAIL"
