@@ -61,6 +61,11 @@ check_placement -verbose
 global_route -end_incremental
 global_connect
 
+# Route every net again from scratch
+# The incremental routes of the repaired nets leave a few gcell edges a track
+# over, which a whole route with its rip-up passes clears in seconds.
+global_route -congestion_report_file $build_dir/global_route/congestion.rpt -verbose
+
 # Report timing, limits and wire
 estimate_parasitics -global_routing
 puts "Global routes after repair"

@@ -175,7 +175,7 @@ set setup_margin 0
 
 # Global routing
 # Share of each layer's tracks kept back from the global router
-set routing_adjustments {M2 0.30 M3 0.20 M4 0.10 M5 0.10 M6 0.10 M7 0.10}
+set routing_adjustments {M2 0.20 M3 0.10 M4 0.00 M5 0.00 M6 0.00 M7 0.00}
 # M5 obstruction over the macro pin edges, inside and outside the macro
 set pin_edge_layer M5
 set pin_edge_inside 0.100
