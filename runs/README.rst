@@ -86,7 +86,7 @@ in um2, macros aside.
      - -17.5 placed (4a8a98d)
      - -18.0 placed
      - not run
-     - 0 (6afaf54)
+     - 0 (a3fcfea)
      - not run
      - 64,039 at synthesis
      - 15,523 at synthesis

@@ -94,15 +94,21 @@ Global routing
 --------------
 
 With a fifth of M4 to M7 and half of M2 held back from the global router,
-6 to 35 gcell edges ended about one track over their adjusted capacity, each in a
-different place from run to run (the segmenter at x = 75 um, the inner
-corner below the notch), and every one of them with real tracks free. A
-lower placement density (0.55) and a half-density blockage below the notch
-corner each moved the overflow rather than removing it and were dropped.
-Holding back 0.30 of M2, 0.20 of M3 and 0.10 above (commit 6afaf54) ends
-global routing with no overflow. Detailed routing then takes 7 rounds
-instead of 4 and ends as before, with only the router's own 392 markers
-where the ``cmd_in`` and ``cpl_out`` pins touch the notch.
+6 to 35 gcell edges ended about one track over their adjusted capacity, each
+in a different place from run to run (the segmenter at x = 75 um, the inner
+corner below the notch), and every one of them with real tracks free.
+Holding back 0.30 of M2, 0.20 of M3 and 0.10 above (commit 6afaf54) ended
+the first route with none, but in the frozen outline the incremental routes
+of the nets that repair changed left 19 edges over, all at the notch corner
+where the wires between the hub and the south-east meet (a clean-checkout
+run of commit 2812ad6, stopped after routing). A lower placement density
+(0.55) and a soft half-density blockage at the corner each moved the
+overflow to another edge rather than clearing it, and were dropped. Commit
+a3fcfea holds back 0.20 of M2 and 0.10 of M3 only and routes every net again
+after repair, which ends global routing with no overflow in the working
+build. Detailed routing then clears its own violations in 5 rounds and ends,
+as before, with only its 392 markers where the ``cmd_in`` and ``cpl_out``
+pins touch the notch.
 
 Layouts on the way
 ------------------
