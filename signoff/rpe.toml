@@ -221,8 +221,8 @@ reason = "bits that the interface specification leaves unnamed are ignored on in
 # Own checks, each planted with a fault that it must catch
 [[fault]]
 name = "scan_chain_broken"
-build = "python3 tests/faults/scan_chain_fault.py build/rpe/final/rpe.v build/rpe/scan_stitch/chains.txt build/scan/fault/rpe.v swap 5 400 900"
-command = "make scan-shift SCAN_NETLIST=build/scan/fault/rpe.v"
+build = "python3 tests/faults/scan_chain_fault.py build/rpe/final/rpe.v build/rpe/scan_stitch/chains.txt build/rpe/final/rpe.v swap 5 400 900"
+command = "make scan-shift"
 says = "chain 5 FAIL"
 needs = ["build/rpe/final/rpe.v", "build/rpe/scan_stitch/chains.txt"]
 

@@ -1019,14 +1019,15 @@
     end_test();
   endtask
 
-  // A lone message in every slot position, with windows of one put and then of
-  // five. Messages ahead of it take the lower slots while puts are held, each
+  // A lone message in every slot position, with windows of one put and then
+  // with windows of five puts and of one in turn. Messages ahead of it take the lower slots while puts are held, each
   // with a window of three puts, more than one visit takes at the reset quantum,
   // so that the puts granted into the held queue free no slot. They stay open,
   // so that no MSG_DONE completion competes for cpl_out, and a reset closes them
   // before the next burst.
   task automatic test_put_rate_by_slot();
     bit [23:0] sizes[2] = '{24'd4096, 24'd20000};
+    bit [23:0] window;
     string misses = "";
     begin_test("sr4_put_rate_by_slot");
     for (int position = 0; position < SLOTS && !test_failed; position++) begin
@@ -1040,7 +1041,8 @@
         set_ready(100, 0, 100);
         for (int j = 0; j < position; j++) send_cts(9'(300 + j), 24'd12288);
         while (sent < RING_WINDOWS + 1) begin
-          send_cts(9'd299, sizes[k]);
+          window = (k == 1 && sent % 2 == 1) ? 24'd4096 : sizes[k];
+          send_cts(9'd299, window);
           sent++;
         end
         wait_inputs_taken();
@@ -1048,14 +1050,16 @@
         open_rate_window();
         set_ready(100, 100, 100);
         while (!test_failed && sent < 24) begin
+          window = (k == 1 && sent % 2 == 1) ? 24'd4096 : sizes[k];
           keep_offering(1);
-          send_cts(9'd299, sizes[k]);
+          send_cts(9'd299, window);
           sent++;
         end
         wait_puts_idle();
         rate = close_rate_window();
         if (rate_served_at_last != rate_remaining_at_last)
-          misses = {misses, $sformatf("slot %0d, windows of %0d bytes: put rate %0.2f%%; ", position, sizes[k], rate)};
+          misses = {misses, $sformatf("slot %0d, windows of %0d bytes%0s: put rate %0.2f%%; ", position, sizes[k],
+                                      k == 1 ? " and 4096" : "", rate)};
         wait_drained();
       end
     end
