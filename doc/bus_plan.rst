@@ -101,7 +101,7 @@ path to every endpoint. For a bus without a station the nets at its source
 and sink registers are taken instead. Wire inside the logic of the source
 and sink units is not counted, nor are vias. No bus has wire on M1.
 
-.. list-table:: Routes and layer shares, from the routed design of run R007
+.. list-table:: Routes and layer shares, from the routed design of run R008
    :header-rows: 1
    :widths: 14 38 8 6 6 6 6 6 6
 
@@ -115,108 +115,111 @@ and sink units is not counted, nor are vias. No bus has wire on M1.
      - M6
      - M7
    * - Classified CTS
-     - ingress (165, 13), station (164, 22), send pipeline's registers and
-       SRAMs (166, 30), all in the south-east
-     - 5,399
-     - 12%
-     - 25%
+     - ingress (167, 15), station (169, 22), send pipeline's registers and
+       SRAMs (169, 32), all in the south-east
+     - 4,621
      - 14%
-     - 18%
-     - 15%
-     - 16%
+     - 38%
+     - 14%
+     - 19%
+     - 4%
+     - 10%
    * - Next window
-     - read register (127, 66) below the inner corner and station (121, 77)
-       at the inner corner, west into the segmenter (92, 103), whose
-       registers reach from the south arm into the west arm
-     - 1,905
-     - 11%
-     - 35%
-     - 21%
-     - 25%
-     - 6%
-     - 3%
-   * - CTS out
-     - CTS registers (86, 122) of the receive pipeline and the station
-       (88, 127) in the west arm, north to the egress queue (86, 191)
-     - 1,477
-     - 12%
-     - 34%
-     - 12%
-     - 24%
-     - 6%
-     - 13%
-   * - Host command, receive
-     - command registers (123, 119) round the notch corner, south to the
-       station (147, 48) and the operation queue (150, 37) in the south-east
-     - 8,320
-     - 9%
-     - 22%
-     - 11%
-     - 37%
-     - 6%
-     - 15%
-   * - Host command, send
-     - command valid register (146, 90), south-west to the send pipeline's
-       held command (128, 70)
-     - 89
+     - read register (134, 55) and station (131, 68), both in the south arm
+       just below the inner corner, north-west into the segmenter (93, 100),
+       whose registers reach from the south arm into the west arm
+     - 1,697
+     - 10%
+     - 44%
+     - 10%
      - 29%
-     - 71%
-     - 1%
-     - 0%
-     - 0%
+     - 5%
+     - 2%
+   * - CTS out
+     - CTS registers (85, 124) of the receive pipeline and the station
+       (86, 128) in the west arm, north to the egress queue (83, 192)
+     - 1,195
+     - 13%
+     - 33%
+     - 12%
+     - 25%
+     - 9%
+     - 8%
+   * - Host command, receive
+     - command registers (127, 114) round the notch corner, south to the
+       station (150, 42) and the operation queue (153, 36) in the south-east
+     - 9,877
+     - 7%
+     - 15%
+     - 10%
+     - 39%
+     - 11%
+     - 17%
+   * - Host command, send
+     - command valid register (148, 105), south to the send pipeline's held
+       command (134, 62)
+     - 114
+     - 28%
+     - 33%
+     - 3%
+     - 34%
+     - 3%
      - 0%
    * - Completion
-     - send engine's completion queues (124, 95) and station (129, 95) at
-       the inner corner, east to the completion queue (180, 94) under the
-       notch's south edge
-     - 1,363
-     - 22%
+     - send engine's completion queues (139, 83) and station (144, 82) just
+       east of the inner corner, east to the completion queue (189, 82) under
+       the notch's south edge
+     - 2,472
+     - 19%
+     - 16%
+     - 48%
+     - 4%
      - 13%
-     - 54%
-     - 1%
-     - 9%
      - 0%
    * - Configuration
-     - configuration registers (166, 57) and station (148, 75) in the
-       south-east, out to registers over the whole block (106, 98)
-     - 6,365
-     - 8%
-     - 19%
-     - 26%
-     - 26%
-     - 15%
-     - 6%
+     - configuration registers (175, 95) and station (173, 99) in the
+       south-east, out to registers over the whole block (90, 113)
+     - 3,446
+     - 18%
+     - 31%
+     - 23%
+     - 13%
+     - 10%
+     - 4%
    * - Put
-     - segmenter's put register (55, 163), station (54, 170), port queue
-       (48, 186), all in the west arm
-     - 5,522
-     - 9%
+     - segmenter's put register (56, 165), station (52, 170), port queue
+       (47, 187), all in the west arm
+     - 5,710
+     - 11%
      - 37%
-     - 17%
-     - 28%
+     - 18%
+     - 27%
+     - 4%
      - 3%
-     - 5%
 
 Signal nets may use M2 to M7 and no layer is set aside for the buses, so the
 router chose their layers. Only the host command receive bus puts more than
-half of its wire (58%) on M5 to M7, where the plan puts long buses. The
-completion bus runs mostly on M4, and the short send side of the host command
-bus only on M2 and M3. The next window station sits beside the read register
+half of its wire (67%) on M5 to M7, where the plan puts long buses. The
+completion bus has almost half of its wire (48%) on M4, and the short send
+side of the host command bus has a third of its wire on M5 and most of the
+rest on M2 and M3. The next window station sits beside the read register
 and its outputs enter the segmenter's logic at once, so that bus crosses the
 corner inside the logic of the segmenter.
 
-The placer was left to place the stations. In run R007 only the next window
-and completion stations have their centres at the inner corner, the registers
-of one station spread widely (those of ``u_station_cpl_0`` from x = 41 um to
-181 um), and the valid register of ``u_station_ctsout_0`` sits at (157, 48) in
-the south-east, far from its data in the west arm. The host command station
-was placed in the south-east beside the operation queue, so that bus crosses
-the corner in the stage before its station. Most registers of the
-send-context pipeline that take the classified CTS were placed in the
-south-east beside the ingress, so in run R007 that bus reaches them without
-crossing the corner. Only 97 of its 1,178 endpoints lie west of the inner
-corner: the pins of the send-context SRAMs on the west edge, their read clock
-gates and 25 registers of the pipeline's read stage.
+The placer was left to place the stations. In run R008 no station has its
+centre at the inner corner. The next window station lies just below it in the
+south arm and the completion station just east of it in the south-east. The
+registers of one station spread widely (those of ``u_station_cpl_0`` from
+x = 44 um to 199 um), and the valid register of ``u_station_ctsout_0`` sits at
+(157, 66) in the south-east, far from its data in the west arm. The host
+command station was placed in the south-east beside the operation queue, so
+that bus crosses the corner in the stage before its station. Most registers
+of the send-context pipeline that take the classified CTS were placed in the
+south-east beside the ingress, so in run R008 that bus reaches them without
+crossing the corner. Only 91 of its 1,178 endpoints lie west of the inner
+corner: the read enable and address pins of the send-context SRAMs on the
+west edge, their read clock gates, 11 registers of the pipeline's read stage
+and 8 of its queue of completion requests.
 
 Stage slack
 -----------
@@ -227,7 +230,7 @@ its hold slack the worst at the fast corner, with the constraints of the
 functional mode, propagated clocks and the flow's extraction of the routed
 design.
 
-.. list-table:: Worst slack of each stage in ps, from the routed design of run R007
+.. list-table:: Worst slack of each stage in ps, from the routed design of run R008
    :header-rows: 1
    :widths: 16 44 12 14 14
 
@@ -239,86 +242,87 @@ design.
    * - Classified CTS
      - ``u_ingress`` to ``u_station_cts_0``
      - 77
-     - +811.1
-     - +18.7
+     - +819.9
+     - +20.6
    * -
      - ``u_station_cts_0`` to ``u_send_engine.u_pipe``
      - 1,178
-     - +106.8
-     - +25.1
+     - +116.1
+     - +25.2
    * - Next window
      - grant queue read register to ``u_station_window_0``
      - 74
-     - +811.1
+     - +798.8
      - +20.8
    * -
      - ``u_station_window_0`` to ``u_send_engine.u_segmenter``
-     - 3,536
-     - +103.2
-     - +36.1
+     - 3,568
+     - +110.2
+     - +39.9
    * - CTS out
      - ``u_receive`` to ``u_station_ctsout_0``
      - 85
-     - +786.4
-     - +14.2
+     - +782.2
+     - +16.8
    * -
      - ``u_station_ctsout_0`` to ``u_cts_egress``
      - 764
-     - +453.8
-     - +32.6
+     - +471.1
+     - +30.8
    * - Host command, receive
      - ``u_command`` to ``u_station_cmd_0``
      - 96
-     - +641.0
-     - +34.3
+     - +599.4
+     - +27.3
    * -
      - ``u_station_cmd_0`` to ``u_receive``
      - 429
-     - +563.1
-     - +9.0
+     - +457.1
+     - +16.4
    * - Host command, send
      - ``u_command`` to ``u_send_engine.u_pipe``
      - 106
-     - +309.1
-     - +26.2
+     - +499.2
+     - +26.0
    * - Completion
      - ``u_send_engine.u_pipe`` to ``u_station_cpl_0``
      - 131
-     - +748.6
-     - +16.6
+     - +717.2
+     - +16.5
    * -
      - ``u_station_cpl_0`` to ``u_completion``
      - 522
-     - +528.0
-     - +17.3
+     - +565.2
+     - +20.9
    * - Configuration
      - ``u_config`` to ``u_station_cfg_0``
      - 144
-     - +809.2
-     - +24.3
+     - +844.0
+     - +18.2
    * -
      - ``u_station_cfg_0`` to ``u_send_engine``
-     - 2,822
-     - +49.0
-     - +29.8
+     - 1,942
+     - +166.5
+     - +21.9
    * - Put
      - ``u_send_engine.u_segmenter`` to ``u_station_put_0``
      - 126
-     - +816.1
-     - +15.7
+     - +775.7
+     - +14.9
    * -
      - ``u_station_put_0`` to ``u_send_engine.u_egress``
      - 757
-     - +478.0
-     - +23.5
+     - +636.2
+     - +21.3
 
-The three tightest stages run through the logic of their sink: from the
-configuration station to the grant queue's read address, from the next window
-station to the segmenter's head registers, and from the classified CTS station
-to the enable of a send-context SRAM's read clock gate on the west edge.
-Every stage meets the clock with at least 49.0 ps to spare, so no bus needs
-a second station, and the spare cycles of the grant-return and RTS-to-CTS
-budgets stay unused.
+The three tightest stages run through the logic of their sink: from the next
+window station to the clock gate of one slot's head window in the segmenter,
+from the classified CTS station to the read enable of a send-context SRAM on
+the west edge, and from the configuration station to the put allowance that
+the segmenter computes for one slot's next visit from its deficit and its
+class quantum. Every stage meets the clock with at least 110.2 ps to spare,
+so no bus needs a second station, and the spare cycles of the grant-return
+and RTS-to-CTS budgets stay unused.
 
 ``make bus-slack`` writes these figures for the current routed design to
 ``build/rpe/final/bus_slack.txt``. To run it on another build, set
