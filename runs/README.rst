@@ -90,9 +90,24 @@ in um2, macros aside.
      - not run
      - 64,039 at synthesis
      - 15,523 at synthesis
+   * - R008
+     - a3fcfea
+     - clean checkout, GDS, whole sign-off, own checks
+     - -8.3 placed, +47.5 signed off
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0
+     - 64,039 at synthesis
+     - 12,752 placed and routed
 
 Synthesis slacks are the synthesis tool's own report with ideal clocks and
 wires estimated by fan-out. Placement slacks use wires estimated from the
-placement, with ideal clocks and no hold repair. From R004 on, slacks are the
-sign-off's, on extracted parasitics with propagated clocks, and DRC is the
-sign-off's count.
+placement, with ideal clocks and no hold repair. The routed slacks of R004,
+R005 and R008 are the sign-off's, on extracted parasitics with propagated
+clocks, and their DRC is the sign-off's count. R007 gives placed slacks of
+the working build only.
+
+``signoff.csv`` holds the main figures of R008 as ``signoff run
+signoff/rpe.toml --record`` wrote them. The sign-off's record check compares
+later whole runs with it.
