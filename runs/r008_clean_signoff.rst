@@ -143,7 +143,8 @@ are open:
   Open.
 * ``rpe_put_segmenter.sv:415``, slot 8's four-put flag updated on the wrong
   cycles: commit 497d293 added windows of five puts and of one in turn to
-  ``send/sr4_put_rate_by_slot`` for it, after this run.
+  ``send/sr4_put_rate_by_slot`` for it, after this run, but the mutant run
+  of a CI trial of commit 5672a17 still lists it. Open.
 
 Not checked
 -----------

@@ -120,9 +120,10 @@ Open:
 - Four mutant survivors are open (R008): a one-put flag of heads loaded from
   the fill bus, the release of a parked stash in one prefetch entry, a
   write-back that could load an idle head while a fetch fills another over
-  the same bus, and slot 8's four-put flag. A test for the last was added
-  after R008 and has not yet been through a mutant run. Two more survivors
-  are equivalent, as `runs/r008_clean_signoff.rst` explains.
+  the same bus, and slot 8's four-put flag. The windows of five puts and of
+  one in turn that were added for the last after R008 do not catch it
+  either (CI trial of commit 5672a17). Two more survivors are equivalent, as
+  `runs/r008_clean_signoff.rst` explains.
 - With every slot in use, the shares of messages with equal quanta still
   spread by up to 39,750 bytes around their share over 6000 cycles (the
   bench allows 65,536), because the 16-entry prefetch buffer cannot hold the
