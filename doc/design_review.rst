@@ -78,18 +78,18 @@ First review
      - minor
      - SRAM clocks gated by their enables; the 2 mW per SRAM stays as the
        specification's figure.
-     - the sign-off power and ir checks on the routed block (run R004)
+     - the sign-off power and ir checks on the routed block (runs R004 and R008)
    * - DR-9
      - Clock slew at SRAM clock pins and under clock gates.
      - minor
      - A strong driver on each macro clock gate and a buffer below every gate
        with more than a few loads.
-     - the sign-off clocks check on the routed block, clock slew at typical (run R004)
+     - the sign-off clocks check on the routed block, clock slew at typical (runs R004 and R008)
    * - DR-10
      - The put pins sit over the send-context macro strip.
      - minor
      - The put pins start east of the strip.
-     - the pin-side and pin-order checks of ``scripts/check_floorplan.py`` (run R003)
+     - the pin-side and pin-order checks of ``scripts/check_floorplan.py`` (runs R003 and R008)
 
 Second review
 -------------

@@ -104,9 +104,11 @@ Port budgets count from the mean clock arrival at the block's registers. The
 packet parser's inputs have 400 ps, the transmit pipeline's ports 560 ps and
 the host controller's 380 ps of the 1066.6 ps period, and every port is
 registered inside the block. The block's registers on port paths lie within
-7 ps of the mean arrival at every corner (run R004). The block's clock
-tree reaches its registers 200 to 260 ps after ``clk`` at SS, derates
-included; balance the NIC's tree to the latency that the timing models give.
+12.6 ps of the mean arrival at every corner (run R008). The block's clock
+tree reaches its registers 217 ps after ``clk`` on average at SS (run R008);
+balance the NIC's tree to the latency that the timing models give. Hold
+inside the block has 3.5 ps to spare at FF (run R008), and flat timing at
+the top can read a few ps worse, so check hold across the boundary there.
 
 Reset
 -----
