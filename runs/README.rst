@@ -100,6 +100,16 @@ in um2, macros aside.
      - 0
      - 64,039 at synthesis
      - 12,752 placed and routed
+   * - R009
+     - c9d6f30
+     - power and IR alone on the R008 build, generated feed points
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Synthesis slacks are the synthesis tool's own report with ideal clocks and
 wires estimated by fan-out. Placement slacks use wires estimated from the

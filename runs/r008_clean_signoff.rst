@@ -109,6 +109,21 @@ faults`` on the same build then gave the result below.
    PASS  faults       8 of 8 items passed, 244 s
    SIGNOFF PARTIAL rpe (not signed off): 1 passed
 
+The IR check of R008 fed each net at 134 points, because the feed points
+in ``signoff/rpe.toml`` had been typed for the 198.72 um outline and missed
+the east column of M7 straps of the frozen die. Commit c9d6f30 generates
+them from the routed DEF (``scripts/power_sources.py``), 139 a net, and run
+R009 (``signoff run signoff/rpe.toml --only power,ir`` on the R008 build)
+gave the same drop, since the worst points lie in the west:
+
+.. code-block:: text
+
+   PASS  power        3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+         drop/VDD 0.85529 % (at most 3), 5.99 mV at clkbuf_leaf_151_clk (119.448, 30.51)
+         drop/VSS 1.0913 % (at most 3), 7.64 mV at u_receive.rc_bank0_half1.u_macro (68.116, 18.72)
+         note: VDD at the 139 points of power.sources; VSS at the 139 points of power.sources
+
 The lock check was not applicable in the clone, because the locked limits
 are compared from a folder beside the checkout that the clone did not have;
 ``signoff/rpe.limits.toml`` is unchanged since it was copied, and CI, which

@@ -44,7 +44,7 @@ check of the workload run, which also judges them against the goals of
 | Starting utilization | 52% of the L-shaped core | 51.56% of 32,729 um2 (frozen outline) | R008 |
 | Outline | L-shaped, notch 40% W x 45% H | 205.20 x 205.20 um, 42,107 um2; notch 82.08 x 92.88 um | R008 |
 | SLVT share | at most 35% of cells | 1.5% routed, 11.5% placed | R008, check-routed |
-| Static IR drop | at most 3% per rail | 0.86% VDD, 1.09% VSS (estimate) | R008 |
+| Static IR drop | at most 3% per rail | 0.86% VDD, 1.09% VSS at 139 feed points a net (estimate) | R009 |
 | Clock slew at typical | at most 60 ps | 39.5 ps | R008 |
 | Port-register skew | within the budget | 12.6 ps at FF | R008 |
 | Scan | 12 chains | 12 chains of 1,416 to 1,417 flops, each shifted in simulation | R008, scan-shift |
