@@ -110,6 +110,16 @@ in um2, macros aside.
      - n/a
      - n/a
      - n/a
+   * - R010
+     - 5672a17
+     - whole sign-off on the R008 build, SIGNOFF PASS
+     - +47.5
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0
+     - 64,039 at synthesis
+     - 12,752 placed and routed
 
 Synthesis slacks are the synthesis tool's own report with ideal clocks and
 wires estimated by fan-out. Placement slacks use wires estimated from the

@@ -124,6 +124,18 @@ gave the same drop, since the worst points lie in the west:
          drop/VSS 1.0913 % (at most 3), 7.64 mV at u_receive.rc_bank0_half1.u_macro (68.116, 18.72)
          note: VDD at the 139 points of power.sources; VSS at the 139 points of power.sources
 
+Run R010 then ran the whole sign-off again on the R008 build, with the
+configuration of commit 5672a17 (the mended fault entry, and the feed
+points of R008), and its verdict was a pass:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  faults       8 of 8 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS rpe: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
 The lock check was not applicable in the clone, because the locked limits
 are compared from a folder beside the checkout that the clone did not have;
 ``signoff/rpe.limits.toml`` is unchanged since it was copied, and CI, which

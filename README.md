@@ -12,11 +12,14 @@ north-east notch holds the NIC's host-interface controller.
 The picture shows the routed block of run R008 (`runs/r008_clean_signoff.rst`),
 wires coloured by layer. `doc/images/placed.png` shows the placed cells by unit.
 
-**Status: not signed off.** The clean-checkout run R008 rebuilt the block
-to GDS and passed every check of the sign-off that applies, timing, layout,
-DRC, LVS, power, IR, bench, coverage and mutants among them, but ended
-`SIGNOFF FAIL` on one of the project's own fault entries, since mended; see
-the open items.
+**Status: not yet signed off by a single clean run.** The clean-checkout
+`make signoff` of R008 rebuilt the block to GDS and passed every check of
+the sign-off that applies but the faults check, which failed on one of the
+project's own fault entries. With that entry mended, a whole sign-off run on
+the same build (R010, commit 5672a17) ended `SIGNOFF PASS` with all 29
+applicable checks passing (the lock check was not applicable in that
+clone). A `make signoff` from a clean checkout that ends in `SIGNOFF PASS`
+is still to be run.
 
 The RTL is frozen at commit 4a8a98d: `rtl/` has not changed since, and a
 later change needs a reason from a report, a review or a failing test. The
@@ -114,9 +117,9 @@ Open:
 
 - R008 ended `SIGNOFF FAIL`: the faults check found that the scan fault's
   command failed on the clean copy, because it read a netlist that only the
-  fault's build step writes. Commit 497d293 mended the entry, and
-  `signoff run --only faults` on the R008 build then passed 8 of 8. No whole
-  run has given `SIGNOFF PASS` yet.
+  fault's build step writes. Commit 497d293 mended the entry, and a whole
+  sign-off on the R008 build (R010) then gave `SIGNOFF PASS`; a clean
+  `make signoff` with that verdict has not been run yet.
 - Four mutant survivors are open (R008): a one-put flag of heads loaded from
   the fill bus, the release of a parked stash in one prefetch entry, a
   write-back that could load an idle head while a fetch fills another over
