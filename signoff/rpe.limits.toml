@@ -81,3 +81,9 @@ max = 12
 [[goal]]
 figure = "bench_rts_cts_latency_cycles"
 max = 10
+
+# Outline frozen at RTL freeze: the bounding box of the L, 205.20 x 205.20 um,
+# with the north-east notch of 82.08 x 92.88 um cut out
+[[goal]]
+figure = "die_area_um2"
+max = 42107.1
