@@ -15,7 +15,8 @@ run_hook PRE_DETAIL_ROUTE_TCL
 
 # Route on M2 to M7, nothing above
 file mkdir $build_dir/detail_route
-detailed_route -output_drc $build_dir/detail_route/drc.rpt \
+set drc_report $build_dir/detail_route/drc.rpt
+detailed_route -output_drc $drc_report \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
 
 # Fill every row, taps kept

@@ -4,7 +4,7 @@ source flow/open.tcl
 set_thread_count $back_end_thread_count
 
 # Read the corners and the routed design
-load_corners detail_route
+load_corners eco
 
 set ::clock_tree_built 1
 read_constraints

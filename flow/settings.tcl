@@ -170,8 +170,13 @@ set clock_slew_limit 60
 set clock_gate_direct_loads 4
 set clock_gate_buffer BUFx6f_ASAP7_75t_L
 # Hold margin over the 10 ps uncertainty, in ps
-set hold_margin 5
+# The block keeps 6 ps of hold at every corner for flat timing at the NIC top,
+# and the flow's extraction read fast-corner hold up to 2 ps better than the
+# sign-off's in run R008, so the repairs aim at 10.
+set hold_margin 10
 set setup_margin 0
+# Hold margin of the ECO on the extracted routes, in ps
+set eco_hold_margin 10
 
 # Global routing
 # Share of each layer's tracks kept back from the global router

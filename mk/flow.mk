@@ -70,8 +70,9 @@ flow-clean:
 
 $(eval $(call FLOW_STAGE,clock_tree,clock-tree,$(FLOW_BUILD)/place/rpe.odb $(call stamp,constraints,$(wildcard constraints/*.sdc)) $(call stamp,clock-tree-hook,$(PRE_CLOCK_TREE_TCL))))
 $(eval $(call FLOW_STAGE,global_route,global-route,$(FLOW_BUILD)/clock_tree/rpe.odb))
-$(eval $(call FLOW_STAGE,detail_route,detail-route,$(FLOW_BUILD)/global_route/rpe.odb))
-$(eval $(call FLOW_STAGE,final,final,$(FLOW_BUILD)/detail_route/rpe.odb))
+$(eval $(call FLOW_STAGE,detail_route,detail-route,$(FLOW_BUILD)/global_route/rpe.odb $(call stamp,route-check-hook,$(POST_DETAIL_ROUTE_TCL))))
+$(eval $(call FLOW_STAGE,eco,eco,$(FLOW_BUILD)/detail_route/rpe.odb $(call stamp,route-check-hook,$(POST_DETAIL_ROUTE_TCL))))
+$(eval $(call FLOW_STAGE,final,final,$(FLOW_BUILD)/eco/rpe.odb))
 
 route: detail-route
 
@@ -107,6 +108,6 @@ $(ROUTED_IMAGE): $(FLOW_BUILD)/final/rpe.odb $(call stamp,flow-picture,flow/pict
 	$(KLAYOUT) -zz -rd def_file=$(FLOW_BUILD)/final/rpe.def -rd image_file=$@ -rd routed=1 -r flow/picture.py
 
 back-end-clean:
-	rm -rf $(addprefix $(FLOW_BUILD)/,clock_tree global_route detail_route final) $(VIEW_DIR)
+	rm -rf $(addprefix $(FLOW_BUILD)/,clock_tree global_route detail_route eco final) $(VIEW_DIR)
 
 .PHONY: route gds views routed-picture back-end-clean
