@@ -124,6 +124,15 @@ set scan_swap {
 set scan_inverter INVx1_ASAP7_75t_L
 
 # Placement
+# Stations of the buses that cross the inner corner, placed in its region
+set corner_stations {
+  u_station_cts_0
+  u_send_engine.u_grant_queue.u_station_window_0
+  u_station_ctsout_0
+  u_station_cmd_0
+  u_station_cpl_0
+  u_station_cfg_0
+}
 set place_density 0.60
 # Weight of the bus port nets in global placement, against 1 for the rest
 set port_net_weight 8
