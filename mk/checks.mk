@@ -15,4 +15,24 @@ check-routed:
 check-placed:
 	$(PYTHON) scripts/check_floorplan.py $(CHECK_PLACED_DEF)
 
-.PHONY: check-routed check-placed
+# Abstract against the frozen outline, the plan's pin sides and the routed pins
+CHECK_ABSTRACT ?= $(FLOW_BUILD)/views/rpe.lef
+
+check-abstract:
+	$(PYTHON) scripts/check_abstract.py $(CHECK_ABSTRACT) $(CHECK_ROUTED_DEF)
+
+# Timing models against the routed block's own port timing, one router session for each corner
+MODEL_CHECK_CORNERS ?= slow fast
+MODEL_CHECK_DIR = $(FLOW_BUILD)/model_check
+
+check-timing-model:
+	@mkdir -p $(MODEL_CHECK_DIR)
+	@for corner in $(MODEL_CHECK_CORNERS); do \
+	  echo "check-timing-model: port timing of the routed block at $$corner"; \
+	  VIEW_CORNER=$$corner $(PNR_COMMAND) flow/port_timing.tcl > $(MODEL_CHECK_DIR)/port_timing_$$corner.log 2>&1 \
+	    || { tail -n 20 $(MODEL_CHECK_DIR)/port_timing_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/check_timing_model.py $(foreach corner,$(MODEL_CHECK_CORNERS),\
+	    --corner $(corner) $(FLOW_BUILD)/views/rpe_$(corner).lib $(MODEL_CHECK_DIR)/port_timing_$(corner).txt)
+
+.PHONY: check-routed check-placed check-abstract check-timing-model

@@ -83,20 +83,55 @@ $(FLOW_BUILD)/final/rpe.gds: $(FLOW_BUILD)/final/rpe.odb $(call stamp,flow-merge
 	@echo "flow: gds"
 	$(KLAYOUT) -zz -rd def_file=$(FLOW_BUILD)/final/rpe.def -rd gds_file=$@ -r flow/merge_gds.py
 
-# Timing models, one session for each corner
+# Hand-off views
+# Each view that is committed under views/ is marked as generated, without the
+# router's version line, so that a rebuild gives the committed file again.
 VIEW_DIR = $(FLOW_BUILD)/views
 VIEW_CORNERS = slow fast
+VIEW_MODES = func shift
+COMMITTED_VIEWS = rpe.lef $(foreach corner,$(VIEW_CORNERS),rpe_$(corner).lib) $(foreach mode,$(VIEW_MODES),rpe_$(mode).sdc)
+MARK_VIEW = $(PYTHON) scripts/mark_view.py --by "make views"
 
 # The final stage writes the extracted parasitics beside the views
 $(VIEW_DIR)/rpe.spef: $(FLOW_BUILD)/final/rpe.odb ;
 
-$(VIEW_DIR)/rpe_%.lib: $(FLOW_BUILD)/final/rpe.odb $(call stamp,flow-views,flow/views.tcl $(FLOW_COMMON))
+# Abstract, from the final stage's copy
+$(FLOW_BUILD)/final/rpe.lef: $(FLOW_BUILD)/final/rpe.odb ;
+
+$(VIEW_DIR)/rpe.lef: $(FLOW_BUILD)/final/rpe.lef $(call stamp,view-mark,scripts/mark_view.py)
+	@mkdir -p $(VIEW_DIR)
+	$(MARK_VIEW) $(FLOW_BUILD)/final/rpe.lef $@
+
+# Timing models, one session for each corner
+$(VIEW_DIR)/rpe_%.lib: $(FLOW_BUILD)/final/rpe.odb $(call stamp,flow-views,flow/views.tcl $(FLOW_COMMON)) $(call stamp,view-mark,scripts/mark_view.py)
 	@mkdir -p $(VIEW_DIR)
 	@echo "flow: timing model at $*"
 	@( VIEW_CORNER=$* $(PNR_COMMAND) flow/views.tcl; echo $$? > $(VIEW_DIR)/rpe_$*.status ) 2>&1 | tee $(VIEW_DIR)/rpe_$*.log
 	@exit $$(cat $(VIEW_DIR)/rpe_$*.status)
+	$(MARK_VIEW) $@ $@
 
-views: final gds $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/rpe_$(corner).lib)
+# Constraints, one session for each mode
+$(VIEW_DIR)/rpe_%.sdc: $(FLOW_BUILD)/final/rpe.odb $(VIEW_DIR)/rpe.spef \
+    $(call stamp,flow-view-constraints,flow/view_constraints.tcl $(FLOW_COMMON) $(wildcard constraints/*.sdc)) $(call stamp,view-mark,scripts/mark_view.py)
+	@mkdir -p $(VIEW_DIR)
+	@echo "flow: constraints of mode $*"
+	@( VIEW_MODE=$* $(PNR_COMMAND) flow/view_constraints.tcl; echo $$? > $(VIEW_DIR)/rpe_$*.sdc.status ) 2>&1 | tee $(VIEW_DIR)/rpe_$*.sdc.log
+	@exit $$(cat $(VIEW_DIR)/rpe_$*.sdc.status)
+	$(MARK_VIEW) $@ $@
+
+views: final gds $(addprefix $(VIEW_DIR)/,$(COMMITTED_VIEWS))
+
+# Copy the built views to views/ for a commit
+commit-views:
+	@for view in $(COMMITTED_VIEWS); do \
+	  [ -f $(VIEW_DIR)/$$view ] || { echo "commit-views: $(VIEW_DIR)/$$view is missing"; exit 1; }; \
+	done
+	@mkdir -p views
+	cp $(addprefix $(VIEW_DIR)/,$(COMMITTED_VIEWS)) views/
+
+# Pin order table of the integration notes, from the routed DEF as it stands
+pin-table:
+	$(PYTHON) scripts/pin_table.py $(FLOW_BUILD)/final/rpe.def doc/pin_table.rst
 
 # Picture of the routed block
 ROUTED_IMAGE ?= doc/images/routed.png
@@ -110,4 +145,4 @@ $(ROUTED_IMAGE): $(FLOW_BUILD)/final/rpe.odb $(call stamp,flow-picture,flow/pict
 back-end-clean:
 	rm -rf $(addprefix $(FLOW_BUILD)/,clock_tree global_route detail_route eco final) $(VIEW_DIR)
 
-.PHONY: route gds views routed-picture back-end-clean
+.PHONY: route gds views commit-views pin-table routed-picture back-end-clean

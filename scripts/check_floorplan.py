@@ -124,17 +124,7 @@ def read_def(path, kit, routed):
         if orient in ("W", "E", "FW", "FE"):
             width, height = height, width
         design["cells"][words[1]] = (words[2], (x, y, x + width, y + height, orient))
-    for statement in parts.get("PINS", []):
-        name = statement.split()[1]
-        for port in statement.split("+ PORT")[1:] or [statement]:
-            layer = re.search(r"\+ LAYER (\S+) \(\s*(-?\d+)\s+(-?\d+)\s*\) \(\s*(-?\d+)\s+(-?\d+)\s*\)", port)
-            place = re.search(r"\+ (?:PLACED|FIXED|COVER) \(\s*(-?\d+)\s+(-?\d+)\s*\)", port)
-            if layer and place:
-                x0, y0, x1, y1 = (int(v) for v in layer.groups()[1:])
-                px, py = int(place.group(1)), int(place.group(2))
-                box = ((px + x0) / unit, (py + y0) / unit, (px + x1) / unit, (py + y1) / unit)
-                design["pins"].setdefault(name, []).append((layer.group(1), box))
-        design["pins"].setdefault(name, [])
+    design["pins"] = read_pins(parts.get("PINS", []), unit)
     for statement in parts.get("BLOCKAGES", []):
         if "PLACEMENT" in statement and "SOFT" in statement:
             corners = points(statement)
@@ -173,6 +163,48 @@ def read_def(path, kit, routed):
             if used:
                 design["wires"][group][name] = used
     return design
+
+
+def read_pins(statements, unit):
+    """Layer and box in um of each shape of each pin, from the PINS statements of a DEF."""
+    pins = {}
+    for statement in statements:
+        name = statement.split()[1]
+        for port in statement.split("+ PORT")[1:] or [statement]:
+            layer = re.search(r"\+ LAYER (\S+) \(\s*(-?\d+)\s+(-?\d+)\s*\) \(\s*(-?\d+)\s+(-?\d+)\s*\)", port)
+            place = re.search(r"\+ (?:PLACED|FIXED|COVER) \(\s*(-?\d+)\s+(-?\d+)\s*\)", port)
+            if layer and place:
+                x0, y0, x1, y1 = (int(v) for v in layer.groups()[1:])
+                px, py = int(place.group(1)), int(place.group(2))
+                box = ((px + x0) / unit, (py + y0) / unit, (px + x1) / unit, (py + y1) / unit)
+                pins.setdefault(name, []).append((layer.group(1), box))
+        pins.setdefault(name, [])
+    return pins
+
+
+def pin_sides(height, corner_x, corner_y, sc_east):
+    """Port groups with the edge that the plan gives them, and a test of a pin box against it."""
+    half = corner_x / 2
+    return [
+        (("clk", "rst_n", "scan_en", "scan_in[", "scan_out["), "west edge", lambda b: b[0] == 0),
+        (("pkt_in_",), "south edge, east end", lambda b: b[1] == 0 and b[0] >= corner_x),
+        (("cts_out_",), "north edge, east half of the west arm", lambda b: b[3] == height and half <= b[0] and b[2] <= corner_x),
+        (("put_out_",), "north edge, west half, east of the SC strip", lambda b: b[3] == height and sc_east < b[0] and b[2] <= half),
+        (("cmd_in_",), "notch's west edge", lambda b: b[2] == corner_x and b[1] >= corner_y),
+        (("cpl_out_",), "notch's south edge", lambda b: b[3] == corner_y and b[0] >= corner_x),
+    ]
+
+
+def off_their_edge(pins, sides):
+    """Signal pins that no rule names, that have no shape, or that have a shape off their edge."""
+    misplaced = []
+    for name, shapes in pins.items():
+        if name in ("VDD", "VSS"):
+            continue
+        rule = [s for s in sides if any(name == p or (p.endswith(("_", "[")) and name.startswith(p)) for p in s[0])]
+        if not rule or not shapes or not all(rule[0][2](b) for _, b in shapes):
+            misplaced.append(name)
+    return misplaced
 
 
 def overlaps(a, b):
@@ -313,22 +345,7 @@ def main():
 
     # Pin sides
     sc_east = max((b[2] for n, b in macros.items() if "sc_bank" in n), default=0)
-    half = corner_x / 2
-    sides = [
-        (("clk", "rst_n", "scan_en", "scan_in[", "scan_out["), "west edge", lambda b: b[0] == 0),
-        (("pkt_in_",), "south edge, east end", lambda b: b[1] == 0 and b[0] >= corner_x),
-        (("cts_out_",), "north edge, east half of the west arm", lambda b: b[3] == height and half <= b[0] and b[2] <= corner_x),
-        (("put_out_",), "north edge, west half, east of the SC strip", lambda b: b[3] == height and sc_east < b[0] and b[2] <= half),
-        (("cmd_in_",), "notch's west edge", lambda b: b[2] == corner_x and b[1] >= corner_y),
-        (("cpl_out_",), "notch's south edge", lambda b: b[3] == corner_y and b[0] >= corner_x),
-    ]
-    misplaced = []
-    for name, shapes in design["pins"].items():
-        if name in ("VDD", "VSS"):
-            continue
-        rule = [s for s in sides if any(name == p or (p.endswith(("_", "[")) and name.startswith(p)) for p in s[0])]
-        if not rule or not shapes or not all(rule[0][2](b) for _, b in shapes):
-            misplaced.append(name)
+    misplaced = off_their_edge(design["pins"], pin_sides(height, corner_x, corner_y, sc_east))
     check("pin sides", not misplaced, "%d signal pins off their edge%s" % (len(misplaced), (" (" + ", ".join(misplaced[:5]) + ")") if misplaced else ""))
     order = [l.strip() for l in open(settings["pin_order_file"]) if l.strip() and not l.startswith("#")]
     north = sorted((b[0], n) for n, shapes in design["pins"].items() for _, b in shapes[:1] if b[3] == height)
