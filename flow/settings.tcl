@@ -29,7 +29,7 @@ foreach vt {LVT SLVT} {
 lappend slow_libs $platform_dir/lib/NLDM/$macro_master.lib
 
 # Cells that repair may not add
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* FAx1_*}
 
 # Floorplan
 # The die is a W x H box less the north-east notch, and the core is the

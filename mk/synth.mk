@@ -28,7 +28,9 @@ export SYNTH_MACRO_LIBS = $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib
 # Cells kept out of synthesis
 # Flops are left only where a scan twin (SDFH) of the same strength exists. Fractional
 # strengths are barred because the router's platform bars them. Scan flops come later.
-export SYNTH_DONT_USE = DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7*
+# The full adder is barred because the timing model writer drops paths through its
+# carry-to-sum arc, which left an input port's setup arc up to 7.7 ps optimistic.
+export SYNTH_DONT_USE = DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7* FAx1_*
 
 synth: $(SYNTH_DIR)/$(SYNTH_TOP).v
 
