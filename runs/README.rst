@@ -120,6 +120,16 @@ in um2, macros aside.
      - 0
      - 64,039 at synthesis
      - 12,752 placed and routed
+   * - R011
+     - 182c0cd to c2814ed
+     - flow to views, working build: hold ECO, corner stations, no full adders
+     - +59.0 routed (flow)
+     - 0
+     - +11.1 (FF, flow)
+     - 0
+     - 392 router (pins at the notch), 0 on wires
+     - 65,544 at synthesis
+     - n/a
 
 Synthesis slacks are the synthesis tool's own report with ideal clocks and
 wires estimated by fan-out. Placement slacks use wires estimated from the
