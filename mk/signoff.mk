@@ -113,7 +113,8 @@ ci-floorplan: check-floorplan
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLOW_GOALS = synth place route gds views
 SIGNOFF_RUN_FLAGS ?=
-OWN_CHECKS ?= xcheck check-floorplan check-routed scan-shift check-bus-stations bus-slack check-abstract check-timing-model
+OWN_CHECKS ?= xcheck check-floorplan check-routed scan-shift check-bus-stations bus-slack check-abstract check-timing-model \
+              wire-delay pin-table
 SIGNOFF_STEPS = signoff-targets signoff-clean $(SIGNOFF_FLOW_GOALS) signoff-run $(OWN_CHECKS)
 
 NEEDS_signoff-clean = signoff-targets
@@ -131,6 +132,8 @@ NEEDS_check-bus-stations = signoff-clean
 NEEDS_bus-slack = views
 NEEDS_check-abstract = views
 NEEDS_check-timing-model = views
+NEEDS_wire-delay = views
+NEEDS_pin-table = gds
 
 signoff:
 	$(call RUN_STEPS,build/signoff/logs,$(SIGNOFF_STEPS),THREADS=$(SIGNOFF_THREADS))
