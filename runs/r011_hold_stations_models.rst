@@ -127,7 +127,10 @@ changes:
      - +164.4
 
 The three tight stages gain, and the worst bus stage moves from +49.0 to
-+117.5 ps. The stages into the stations give up to 136 ps from margins of
++117.5 ps. Free stations are not always as poor: R008's placement had given
++116.1, +110.2 and +166.5 ps on the same three stages, so the regions mainly
+keep the stage boundaries where the plan puts them and stop a placement from
+drifting as the free build's did. The stages into the stations give up to 136 ps from margins of
 427 ps and more. The block's worst setup path with corner stations is an input
 port path (``put_out_ready`` to ``u_send_engine.u_egress.credit_ok``), not a
 bus, so the regions stay.
