@@ -495,6 +495,39 @@ message's class, so over an interval in which several messages always have
 puts ready, their bytes are issued in proportion to their quanta. The order of
 puts between messages is otherwise free.
 
+The proportion holds to within a bound. Take an interval in which every
+message of a set always has puts ready and no quantum changes. Let n be the
+number of messages in the set, Q the sum of their quanta and q_max the largest
+of them. A message of quantum q is then given q/Q of the bytes that the whole
+set is given at ``put_out``, to within B bytes:
+
+.. code-block:: text
+
+   B = q (1 - q/Q) + C + (q/Q) (n C + q_max) + R      C = 12,288      R = 20,480
+
+Each term has a cause in the arbiter or the read-ahead:
+
+* A visit ends once the deficit left after the put just picked no longer
+  covers a 4096-byte put. Every pick is charged 4096 bytes and the unused part
+  of a shorter put comes back two cycles later, so when a visit ends the
+  returns of its last two puts are still to come, and a message carries less
+  than C = 3 x 4096 bytes into its next visit.
+* Within a round a message falls behind its share while the other messages
+  are served and catches up in its own visit, which swings it over
+  q (1 - q/Q), and its carried deficit adds C.
+* The set's total differs from a whole number of rounds by the deficits that
+  all its messages carry, less than n C plus the quantum of a visit under way,
+  and q/Q of that difference moves the share.
+* R covers the read-ahead. A window reaches the arbiter 5 cycles after its read
+  from the grant queue is chosen (read request, macro read, read data
+  register, the station at the inner corner, head or prefetch entry). A visit
+  whose next window is still on that path can lose those 5 cycles, in which
+  other messages take up to 5 puts of 4096 bytes.
+
+With 16 messages of quantum 4096 and 16 of quantum 12288, for example, B is
+63,488 bytes for a message of quantum 12288 and 43,136 bytes for one of
+quantum 4096.
+
 The engine has SLOTS message slots (32 in this build). Each message with
 granted bytes not yet put out holds a slot, and each slot queues up to
 512/SLOTS windows (16 in this build) beside the one being put out. A CTS that

@@ -427,14 +427,19 @@ package rpe_model_pkg;
     return real'(quantum) / real'(quantum_sum);
   endfunction
 
-  // Allowed distance of one message's bytes from its share. A message carries a
-  // deficit of up to one quantum plus one put at each end of the interval, and
-  // the arbiter may have charged up to four picks at 4096 bytes whose unused part
-  // is not yet returned. The total that the share is taken of carries the same
-  // error once more, hence the factor of two.
-  function automatic longint unsigned drr_tolerance(int unsigned largest_quantum);
+  // Bound on the distance of one message's bytes from its share, for a set of
+  // messages with the given quanta. A visit leaves less than DRR_CARRY bytes of
+  // deficit, and while a window crosses the read loop other messages can take
+  // DRR_READ_AHEAD bytes.
+  localparam longint DRR_CARRY = 3 * PUT_BYTES;
+  localparam longint DRR_READ_AHEAD = 5 * PUT_BYTES;
+
+  function automatic real drr_bound(int unsigned quantum, longint unsigned quantum_sum, int unsigned messages,
+                                    int unsigned largest_quantum);
     /*verilator no_inline_task*/
-    return 2 * (longint'(largest_quantum) + 5 * PUT_BYTES);
+    real fraction = real'(quantum) / real'(quantum_sum);
+    return real'(quantum) * (1.0 - fraction) + real'(DRR_CARRY)
+           + fraction * (real'(messages) * real'(DRR_CARRY) + real'(largest_quantum)) + real'(DRR_READ_AHEAD);
   endfunction
 
   // One consistent history of the block

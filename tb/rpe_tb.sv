@@ -110,6 +110,7 @@ module rpe_tb;
   int      test_start_cycle = 0;
   int unsigned cycle = 0;
   event    stepped;
+  event    run_done;
 
   // Reset state
   bit          reset_hold = 1'b1;
@@ -748,6 +749,10 @@ module rpe_tb;
     run_name = chosen;
     $display("[%0s] period %0.4f ns", run_name, period_ns);
     run(chosen);
+
+    // Let monitors print their figures ahead of the verdict
+    -> run_done;
+    #0;
     finish_run();
   end
 

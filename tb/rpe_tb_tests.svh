@@ -668,6 +668,60 @@
     end_test();
   endtask
 
+  // Counters at the top
+
+  // Offer packets that each count once in the given counter, one a cycle
+  task automatic push_counted(int which, int unsigned count);
+    for (int unsigned i = 0; i < count && !test_failed; i++) begin
+      keep_offering(4);
+      case (which)
+        CNT_UNKNOWN_PACKETS: push_packet((generator.wide() & ~256'hF) | 256'(5 + generator.below(11)));
+        CNT_CTS_CLOSED: push_packet(make_cts(9'd500, 24'(1 + generator.below(PUT_BYTES)), 39'(generator.next())));
+        default: push_packet(make_cfg_write(12'h100 + 12'(generator.below(256)), generator.next()));
+      endcase
+    end
+    wait_inputs_taken(COUNTER_MAX);
+  endtask
+
+  // Read a counter once every packet before the read has shown in it
+  task automatic expect_counter(int which, bit [31:0] expected, string when);
+    bit [31:0] value;
+    if (test_failed) return;
+    wait_cycles(COUNTER_DELAY + 2);
+    config_read(REG_COUNTERS + 12'(which));
+    wait_drained(DRAIN_LIMIT);
+    value = last_config_read(REG_COUNTERS + 12'(which));
+    note($sformatf("counter 0x%03h %0s: %0d", REG_COUNTERS + 12'(which), when, value));
+    check(value == expected, $sformatf("counter 0x%03h %0s reads %0d, expected %0d", REG_COUNTERS + 12'(which), when,
+                                       value, expected));
+  endtask
+
+  // One counter of each increment path: the classifier's own count of unknown
+  // types, a count registered from the send pipeline, and a count made by the
+  // configuration access itself. Each is driven to the top, held there by more
+  // packets, cleared by a write and counted again. Every packet counts, so the
+  // top takes 65,535 cycles a counter.
+  task automatic test_counter_saturation();
+    int kinds[3] = '{CNT_UNKNOWN_PACKETS, CNT_CTS_CLOSED, CNT_UNMAPPED_ACCESSES};
+    begin_test("counter_saturation");
+    foreach (kinds[k]) begin
+      int which = kinds[k];
+      if (test_failed) break;
+      note($sformatf("counter 0x%03h: %0d packets", REG_COUNTERS + 12'(which), COUNTER_MAX - 1));
+      push_counted(which, COUNTER_MAX - 1);
+      expect_counter(which, COUNTER_MAX - 1, "one below the top");
+      push_counted(which, 1);
+      expect_counter(which, COUNTER_MAX, "at the top");
+      push_counted(which, 9);
+      expect_counter(which, COUNTER_MAX, "after 9 more");
+      config_write(REG_COUNTERS + 12'(which), generator.next());
+      expect_counter(which, 0, "after the clearing write");
+      push_counted(which, 3);
+      expect_counter(which, 3, "after 3 more");
+    end
+    end_test();
+  endtask
+
   // Receive side
 
   task automatic test_receive_windows();
@@ -1100,6 +1154,87 @@
     end_test();
   endtask
 
+  // Messages of one-put windows keep slots 0 to 24 and overfill the prefetch
+  // buffer with put_out at half rate, so that heads run dry and refill over the
+  // fill bus, while six messages take the next free slot one window at a time.
+  // The write-back of such a first window then meets, in some cycles, a fetch into
+  // another slot's empty head, and its window must still be put out.
+  task automatic test_fill_meets_load();
+    int unsigned keepers[$];
+    int unsigned fresh[$];
+    int turn = 0;
+    begin_test("fill_meets_load");
+    for (int i = 0; i < 25; i++) begin
+      keepers.push_back(400 + i);
+      open_message(9'(400 + i), 32'hF000_0000, 3'(i % 8));
+    end
+    for (int i = 0; i < 6; i++) begin
+      fresh.push_back(440 + i);
+      open_message(9'(440 + i), 32'hF000_0000, 3'(i % 8));
+    end
+    settle();
+
+    // Take slots 0 to 24 in order while puts are held
+    set_ready(100, 0, 100);
+    foreach (keepers[k]) send_cts(9'(keepers[k]), 24'd4096);
+    wait_inputs_taken();
+
+    // Give a fresh message its next window once its last put is out, else top up a keeper
+    note("25 messages keep their slots, 6 take the next free slot one window at a time");
+    set_ready(100, 50, 100);
+    for (int t = 0; t < 2000 && !test_failed; t++) begin
+      if (packet_queue.size() < 2) begin
+        int s = -1;
+        foreach (fresh[k])
+          if (s < 0 && window_puts[fresh[k]].size() == 0) s = fresh[k];
+        for (int j = 0; j < keepers.size() && s < 0; j++) begin
+          int k = (turn + j) % keepers.size();
+          if (window_puts[keepers[k]].size() < 4) begin
+            s = keepers[k];
+            turn = k + 1;
+          end
+        end
+        if (s >= 0) send_cts(9'(s), 24'(1 + generator.below(PUT_BYTES)));
+      end
+      @(stepped);
+    end
+    end_test();
+  endtask
+
+  // A message whose first window has five puts stashes its second window and
+  // queues its third in its ring, and its fourth arrives at each edge of a sweep.
+  // Where the fourth writes back while the third is read, it parks in the entry
+  // below the stashes of the holders, whose eight-put heads keep them in place.
+  // Its class serves five puts a visit, so that the read starts within its first
+  // visit. With 0 to 3 holders the parks fall in entries 14 to 11, and every
+  // window must come out once.
+  task automatic test_park_sweep();
+    begin_test("stash_park_sweep");
+    config_write(12'h001, 32'd20480);
+    for (int holders = 0; holders < 4 && !test_failed; holders++) begin
+      note($sformatf("sweep with holders: %0d", holders));
+      for (int offset = 0; offset < 24 && !test_failed; offset++) begin
+        int unsigned accepted;
+        for (int h = 0; h < holders; h++) open_message(9'(480 + h), 32'd36864, 3'd0);
+        open_message(9'd470, 32'd32768, 3'd1);
+        settle();
+        for (int h = 0; h < holders; h++) begin
+          send_cts(9'(480 + h), 24'd32768);
+          send_cts(9'(480 + h), 24'd4096);
+        end
+        send_cts(9'd470, 24'd20480);
+        send_cts(9'd470, 24'd4096);
+        send_cts(9'd470, 24'd4096);
+        wait_packet_taken(accepted);
+        wait_inputs_taken();
+        wait_until(accepted + offset);
+        send_cts(9'd470, 24'd4096);
+        wait_drained();
+      end
+    end
+    end_test();
+  endtask
+
   task automatic test_grant_latency();
     int samples_before;
     begin_test("grant_latency");
@@ -1169,14 +1304,13 @@
     longint unsigned total = 0;
     longint unsigned quantum_sum = 0;
     int unsigned largest = 0;
-    longint unsigned tolerance;
+    real worst = 0.0;
     foreach (bytes[i]) total += bytes[i];
     foreach (senders[i]) begin
       int unsigned q = scoreboard.quantum(message[senders[i]].traffic_class);
       quantum_sum += q;
       if (q > largest) largest = q;
     end
-    tolerance = drr_tolerance(largest);
     if (starved != 0)
       misses = {misses, $sformatf("%0s: a message ran out of puts in %0d cycles, so its share cannot be judged; ",
                                   label, starved)};
@@ -1184,12 +1318,16 @@
       int unsigned q = scoreboard.quantum(message[senders[i]].traffic_class);
       real expected = drr_share(q, quantum_sum) * real'(total);
       real distance = real'(bytes[i]) - expected;
-      note($sformatf("%0s: context %0d class %0d quantum %0d got %0d bytes, share %0.0f, off by %0.0f (allowed %0d)",
-                     label, senders[i], message[senders[i]].traffic_class, q, bytes[i], expected, distance, tolerance));
-      if (distance > real'(tolerance) || -distance > real'(tolerance))
-        misses = {misses, $sformatf("%0s: context %0d got %0d bytes against a share of %0.0f; ", label, senders[i],
-                                    bytes[i], expected)};
+      real size = distance < 0.0 ? -distance : distance;
+      real bound = drr_bound(q, quantum_sum, senders.size(), largest);
+      note($sformatf("%0s: context %0d class %0d quantum %0d got %0d bytes, share %0.0f, off by %0.0f (allowed %0.0f)",
+                     label, senders[i], message[senders[i]].traffic_class, q, bytes[i], expected, distance, bound));
+      if (size > worst) worst = size;
+      if (size > bound)
+        misses = {misses, $sformatf("%0s: context %0d got %0d bytes against a share of %0.0f, allowed %0.0f; ", label,
+                                    senders[i], bytes[i], expected, bound)};
     end
+    note($sformatf("%0s: largest distance from a share %0.0f bytes", label, worst));
   endtask
 
   task automatic test_drr_shares();
@@ -1240,6 +1378,9 @@
   // Fill every slot with a message, half of them in classes 4 to 7 whose quanta
   // differ from those of classes 0 to 3, then swap the halves, so that each slot
   // carries a high class once and its class, deficit and grant decode all count.
+  // The last phase gives every message windows of 1000 bytes, so that a visit of
+  // quantum 12288 needs 13 windows through the crowded prefetch buffer, and holds
+  // put_out back further so that the bench keeps 32 such rings topped up.
   task automatic test_drr_all_slots();
     int unsigned senders[$];
     bit [23:0] windows[$];
@@ -1250,7 +1391,7 @@
     wait_drained();
     for (int c = 0; c < 4; c++) config_write(12'(c), 32'd4096);
     for (int c = 4; c < 8; c++) config_write(12'(c), 32'd12288);
-    for (int phase = 0; phase < 3 && !test_failed; phase++) begin
+    for (int phase = 0; phase < 4 && !test_failed; phase++) begin
       senders.delete();
       windows.delete();
       for (int i = 0; i < SLOTS; i++) begin
@@ -1258,14 +1399,15 @@
         bit high = ((i % 2) == (phase % 2));
         open_message(9'(context_index), 32'hF000_0000, high ? 3'(4 + (i / 2) % 4) : 3'((i / 2) % 4));
         senders.push_back(context_index);
-        if (phase == 2) windows.push_back(24'd3000);
+        if (phase == 3) windows.push_back(24'd1000);
+        else if (phase == 2) windows.push_back(24'd3000);
         else windows.push_back((i % 2) == 1 ? 24'd6000 : 24'd8192);
       end
       settle();
       wait_cycles(SETTLE);
       note($sformatf("phase %0d: %0d messages in slot order, quanta 4096 in classes 0 to 3 and 12288 in 4 to 7",
                      phase, SLOTS));
-      measure_shares(senders, windows, 400, 6000, 50, bytes, starved, 3);
+      measure_shares(senders, windows, 400, 6000, phase == 3 ? 30 : 50, bytes, starved, 3);
       judge_shares($sformatf("all slots, phase %0d", phase), senders, bytes, starved, misses);
       wait_drained();
     end
@@ -1619,6 +1761,7 @@
         test_rts_no_window();
         test_rejected_cts();
         test_grant_completions();
+        test_counter_saturation();
       end
       "receive": begin
         test_receive_windows();
@@ -1638,6 +1781,8 @@
         test_put_rate();
         test_put_rate_by_slot();
         test_stash_stress();
+        test_fill_meets_load();
+        test_park_sweep();
         test_grant_latency();
       end
       "drr": begin
