@@ -60,6 +60,19 @@ module rpe_grant_arbiter #(
   logic [SLOTS-1:0]        pick_onehot;
   logic [SLOTS-1:0]        above_next;
 
+  // Fill-in while the slot under visit waits for its next window
+  logic [SLOTS-1:0]        spare;
+  logic [SLOTS-1:0]        spare_above;
+  logic [SLOTS-1:0]        first_spare_above;
+  logic [SLOTS-1:0]        first_spare_any;
+  logic [SLOTS-1:0]        spare_onehot;
+  logic                    hold;
+  logic                    fill_grant;
+  logic [SLOTS-1:0]        charge_onehot;
+  logic [DEFICIT_BITS-1:0] grant_deficit;
+  logic [SLOTS-1:0]        clear_here;
+  logic                    clear_refund;
+
   // Stay or advance
   logic [DEFICIT_BITS-1:0] pointer_deficit;
   logic [2:0]              pointer_class;
@@ -115,13 +128,30 @@ module rpe_grant_arbiter #(
   // deficit after that charge still covers another 4096 bytes.
   assign stay_threshold = new_visit ? threshold[pointer_class] : STAY_THRESHOLD;
   assign deficit_ok = (pointer_deficit[DEFICIT_BITS-1:14] != '0) | (pointer_deficit[13:0] >= stay_threshold);
-  assign visit_continues = grant_valid ? deficit_ok : visit_open;
+  assign visit_continues = (grant_valid & ~fill_grant) ? deficit_ok : visit_open;
   assign stay = visit_continues & pointer_eligible;
+
+  // Keep the visit open while its slot waits for a window, and give the put to
+  // the first eligible slot after the pointer whose deficit covers it
+  // A visit that ended here would carry its deficit, and the read-ahead of a
+  // crowded buffer can end the next visits the same way, so the message would
+  // fall behind by several quanta. A fill-in is charged to its own slot.
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      spare[slot] = eligible[slot] & ~pointer_onehot[slot] & ~grant_onehot[slot] & (deficit[slot][DEFICIT_BITS-1:12] != '0);
+    end
+  end
+
+  assign spare_above = spare & above_pointer;
+  assign first_spare_above = spare_above & (~spare_above + 1'b1);
+  assign first_spare_any = spare & (~spare + 1'b1);
+  assign spare_onehot = (spare_above != '0) ? first_spare_above : first_spare_any;
+  assign hold = visit_continues & ~pointer_eligible & ~pointer_empty & (spare != '0);
 
   // Pick
   assign pick_valid = credit_ok & (eligible != '0);
-  assign pick_onehot = stay ? pointer_onehot : next_onehot;
-  assign above_next = stay ? above_pointer : ~(next_onehot | (next_onehot - 1'b1));
+  assign pick_onehot = stay ? pointer_onehot : (hold ? spare_onehot : next_onehot);
+  assign above_next = (stay | hold) ? above_pointer : ~(next_onehot | (next_onehot - 1'b1));
 
   // Register the grant
   always_ff @(posedge clk) begin
@@ -132,11 +162,13 @@ module rpe_grant_arbiter #(
       above_pointer <= '1;
       new_visit <= 1'b0;
       visit_open <= 1'b0;
+      fill_grant <= 1'b0;
     end else begin
       grant_valid <= pick_valid;
       grant_onehot <= pick_valid ? pick_onehot : '0;
-      visit_open <= stay;
-      if (pick_valid) begin
+      fill_grant <= pick_valid & hold;
+      visit_open <= pick_valid ? (stay | hold) : (visit_continues & ~pointer_empty);
+      if (pick_valid & ~hold) begin
         pointer_onehot <= pick_onehot;
         above_pointer <= above_next;
         new_visit <= ~stay;
@@ -169,22 +201,35 @@ module rpe_grant_arbiter #(
     end
   end
 
-  assign refund_here = |(refund_onehot & pointer_onehot);
+  assign charge_onehot = fill_grant ? grant_onehot : pointer_onehot;
+  assign refund_here = |(refund_onehot & charge_onehot);
   assign refund_merged = refund_here ? refund_bytes : '0;
   assign refund_value = refund_deficit + DEFICIT_BITS'(refund_bytes);
 
-  // Charge the registered grant, or clear the deficit of a pointer slot that holds no window
+  // Charge the registered grant to its own slot, or clear the deficit of a pointer slot that holds no window
   // A slot that only waits for its next window to load keeps its deficit, limited at the
   // start of a visit so that the sum stays within the register.
-  assign charge_enable = grant_valid | pointer_empty;
-  assign charge_base = (new_visit & (pointer_deficit > CARRY_LIMIT)) ? CARRY_LIMIT : pointer_deficit;
-  assign charge_addend = new_visit ? DEFICIT_BITS'(pointer_quantum) : '0;
-  assign charge_sum = charge_base + charge_addend + DEFICIT_BITS'(refund_merged) - PUT_CHARGE;
-  assign charge_value = pointer_empty ? DEFICIT_BITS'(refund_merged) : charge_sum;
-  assign refund_apart = refund_valid & ~(charge_enable & refund_here);
+  always_comb begin
+    grant_deficit = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      grant_deficit |= grant_onehot[slot] ? deficit[slot] : '0;
+    end
+  end
 
-  assign charge_here = charge_enable ? pointer_onehot : '0;
-  assign deficit_write = charge_here | (refund_apart ? refund_onehot : '0) | {SLOTS{rst}};
+  assign charge_enable = grant_valid | pointer_empty;
+  assign charge_base = fill_grant ? grant_deficit
+                     : ((new_visit & (pointer_deficit > CARRY_LIMIT)) ? CARRY_LIMIT : pointer_deficit);
+  assign charge_addend = (new_visit & ~fill_grant) ? DEFICIT_BITS'(pointer_quantum) : '0;
+  assign charge_sum = charge_base + charge_addend + DEFICIT_BITS'(refund_merged) - PUT_CHARGE;
+  assign charge_value = (pointer_empty & ~fill_grant) ? DEFICIT_BITS'(refund_merged) : charge_sum;
+
+  // Clear the pointer slot that emptied while a fill-in is charged
+  assign clear_here = (grant_valid & fill_grant & pointer_empty) ? pointer_onehot : '0;
+  assign clear_refund = |(refund_onehot & clear_here);
+  assign refund_apart = refund_valid & ~(charge_enable & refund_here) & ~clear_refund;
+
+  assign charge_here = charge_enable ? charge_onehot : '0;
+  assign deficit_write = charge_here | clear_here | (refund_apart ? refund_onehot : '0) | {SLOTS{rst}};
 
   // Store each deficit behind a clock gate of its own
   // The gate opens on reset too, so that the synchronous reset reaches the register.
@@ -204,6 +249,8 @@ module rpe_grant_arbiter #(
         deficit_stored <= '0;
       end else if (charge_here[slot]) begin
         deficit_stored <= charge_value;
+      end else if (clear_here[slot]) begin
+        deficit_stored <= clear_refund ? DEFICIT_BITS'(refund_bytes) : '0;
       end else begin
         deficit_stored <= refund_value;
       end
