@@ -164,10 +164,9 @@ are open:
   fill bus stuck at 0: it only changes how far a slot under visit reads
   ahead in a crowded buffer; no test yet shows the lost put cycles. Open.
 * ``rpe_put_segmenter.sv:640``, the release of a parked stash in one entry:
-  a stash parks behind reads in flight only a few times a run (the whole
-  send run, ``send/stash_stress`` included, parks 8 of its 369 stashes, in
-  entries 8, 14 and 15, counted with a monitor that is not committed).
-  Open.
+  a stash parks behind reads in flight only a few times a run. Open here;
+  R012 gives the park counts of the committed monitor and the test that
+  catches it.
 * ``rpe_put_segmenter.sv:415``, slot 8's four-put flag updated on the wrong
   cycles: commit 497d293 added windows of five puts and of one in turn to
   ``send/sr4_put_rate_by_slot`` for it, after this run, but the mutant run
