@@ -1415,6 +1415,51 @@
     end_test();
   endtask
 
+  // Two messages of one-put windows in a class of large quantum beside 24 messages
+  // of four-put windows, which alone would fill the prefetch buffer. Each must
+  // still get its share, in slots 8 and 25, at two quanta.
+  task automatic test_drr_crowded();
+    int unsigned senders[$];
+    bit [23:0] windows[$];
+    longint unsigned bytes[$];
+    int starved;
+    string misses = "";
+    int unsigned quanta[2] = '{16384, 28672};
+    begin_test("sr5_drr_crowded");
+    wait_drained();
+    for (int point = 0; point < 2 && !test_failed; point++) begin
+      int unsigned base = 400 + 30 * point;
+
+      // Open 24 messages in class 7 and two in class 6
+      config_write(12'h006, 32'(quanta[point]));
+      config_write(12'h007, 32'd4096);
+      for (int i = 0; i < 24; i++) open_message(9'(base + i), 32'hF000_0000, 3'd7);
+      open_message(9'(base + 24), 32'hF000_0000, 3'd6);
+      open_message(9'(base + 25), 32'hF000_0000, 3'd6);
+      settle();
+      wait_cycles(SETTLE);
+
+      // Put the one-put messages in slots 8 and 25 and measure at 30% put readiness
+      senders.delete();
+      windows.delete();
+      for (int i = 0; i < 24; i++) begin
+        if (i == 8) begin
+          senders.push_back(base + 24);
+          windows.push_back(24'd4096);
+        end
+        senders.push_back(base + i);
+        windows.push_back(24'd16384);
+      end
+      senders.push_back(base + 25);
+      windows.push_back(24'd4096);
+      measure_shares(senders, windows, 600, 3000, 30, bytes, starved, 8);
+      judge_shares($sformatf("one-put windows at quantum %0d", quanta[point]), senders, bytes, starved, misses);
+      wait_drained();
+    end
+    check(misses == "", misses);
+    end_test();
+  endtask
+
   task automatic test_class_disable();
     begin_test("sr6_class_disable");
     open_message(9'd130, 32'hF000_0000, 3'd3);
@@ -1789,6 +1834,7 @@
         test_drr_shares();
         test_class_disable();
         test_drr_all_slots();
+        test_drr_crowded();
       end
       "model": begin
         test_mc1_early_cts();
