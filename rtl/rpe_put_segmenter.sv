@@ -176,9 +176,11 @@ module rpe_put_segmenter #(
   logic [SLOTS-1:0]     want_above;
   logic [SLOTS-1:0]     above_focus;
   logic [2:0]           quantum_puts [8];
+  logic [2:0]           visit_class [SLOTS];
   logic [2:0]           visit_puts [SLOTS];
   logic [2:0]           focus_puts [SLOTS];
   logic [SLOTS-1:0]     visit_over_head;
+  logic [SLOTS-1:0]     covered;
   logic                 crowded;
   logic [SLOTS-1:0]     first_above;
   logic [SLOTS-1:0]     first_any;
@@ -454,6 +456,14 @@ module rpe_put_segmenter #(
     end
   end
 
+  // Take the class of a slot's first window as it is written, because the estimate
+  // must be known in the cycle that the window reaches the head.
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      visit_class[slot] = note_onehot[slot] ? note_class : message_class[slot];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       crowded <= 1'b0;
@@ -463,8 +473,8 @@ module rpe_put_segmenter #(
     end else begin
       crowded <= $countones(entry_valid) > (BUFFER - CROWDED_FREE);
       for (int slot = 0; slot < SLOTS; slot++) begin
-        visit_puts[slot] <= ({1'b0, deficit_puts[3*slot +: 3]} + {1'b0, quantum_puts[message_class[slot]]} > 4'd7)
-                            ? 3'd7 : deficit_puts[3*slot +: 3] + quantum_puts[message_class[slot]];
+        visit_puts[slot] <= ({1'b0, deficit_puts[3*slot +: 3]} + {1'b0, quantum_puts[visit_class[slot]]} > 4'd7)
+                            ? 3'd7 : deficit_puts[3*slot +: 3] + quantum_puts[visit_class[slot]];
       end
     end
   end
@@ -481,6 +491,7 @@ module rpe_put_segmenter #(
     for (int slot = 0; slot < SLOTS; slot++) begin
       focus_puts[slot] = deficit_puts[3*slot +: 3];
       visit_over_head[slot] = visit_puts[slot] > (head_second[slot] ? 3'd2 : 3'd1);
+      covered[slot] = crowded & head_second[slot] & ~visit_over_head[slot] & ~(focus[slot] & (focus_puts[slot] != '0));
       if (focus[slot] & ~crowded) begin
         ahead_limit[slot] = head_second[slot] ? VISIT_AHEAD_OF_TWO : VISIT_AHEAD_OF_ONE;
       end else if (focus[slot]) begin
@@ -492,7 +503,7 @@ module rpe_put_segmenter #(
       end else begin
         ahead_limit[slot] = visit_over_head[slot] ? CROWDED_WAIT_AHEAD : '0;
       end
-      room[slot] = none_held[slot] | (~head_fourth[slot] & (held[slot] < ahead_limit[slot]));
+      room[slot] = (none_held[slot] & ~covered[slot]) | (~head_fourth[slot] & (held[slot] < ahead_limit[slot]));
       want[slot] = unread_any[slot] & room[slot];
       starved[slot] = unread_any[slot] & none_held[slot] & ~head_valid[slot];
     end
