@@ -40,6 +40,13 @@ foreach bterm [$block getBTerms] {
     insert_buffer -buffer_cell $port_buffer -load_pins [get_ports [$bterm getName]] \
       -buffer_name ${name}_port -net_name ${name}_port
   }
+
+  # Keep the buffer through every later repair
+  # Setup repair may otherwise remove it or rebuild the logic behind it onto the port.
+  # The buffer is found from the port, since the router adds a number to its name.
+  foreach iterm [[$bterm getNet] getITerms] {
+    [$iterm getInst] setDoNotTouch 1
+  }
   incr buffered
 }
 puts "Ports given a buffer: $buffered"
