@@ -90,6 +90,24 @@ instances of the RTL that carry the same bus name, or when the RTL has a
 station that no bus lists. Keep the column names of the table when you edit
 it, and write ``none`` for a bus without a station.
 
+Station places
+--------------
+
+The plan puts the bus stations in the inner corner. Global placement holds the
+six stations of the buses that cross it in an inclusive region over the
+inner corner's floorplan region, found from the grant-queue macros by query
+(``corner_stations`` in ``flow/settings.tcl``, the region in
+``flow/global_place.tcl``). Other cells may share the region, so the host
+command unit and repair buffers still sit there. The put station is inside
+the west arm and stays free.
+
+Left free, the placer spread a station along its bus, and the result moved
+from run to run: in one working build the configuration station's second
+stage had +49.0 ps at SS, against +166.5 ps in run R008. Held in the region,
+the tight second stages had +132.2, +117.5 and +164.4 ps in the same working
+build (run R011), and the region stays, because an ECO or a derivative then
+keeps the stage boundaries where the plan puts them.
+
 Route and layers
 ----------------
 
@@ -101,7 +119,7 @@ path to every endpoint. For a bus without a station the nets at its source
 and sink registers are taken instead. Wire inside the logic of the source
 and sink units is not counted, nor are vias. No bus has wire on M1.
 
-.. list-table:: Routes and layer shares, from the routed design of run R008
+.. list-table:: Routes and layer shares, from the routed design of run R013
    :header-rows: 1
    :widths: 14 38 8 6 6 6 6 6 6
 
@@ -115,122 +133,125 @@ and sink units is not counted, nor are vias. No bus has wire on M1.
      - M6
      - M7
    * - Classified CTS
-     - ingress (167, 15), station (169, 22), send pipeline's registers and
-       SRAMs (169, 32), all in the south-east
-     - 4,621
-     - 14%
-     - 38%
-     - 14%
-     - 19%
-     - 4%
-     - 10%
-   * - Next window
-     - read register (134, 55) and station (131, 68), both in the south arm
-       just below the inner corner, north-west into the segmenter (93, 100),
-       whose registers reach from the south arm into the west arm
-     - 1,697
-     - 10%
-     - 44%
-     - 10%
-     - 29%
-     - 5%
-     - 2%
-   * - CTS out
-     - CTS registers (85, 124) of the receive pipeline and the station
-       (86, 128) in the west arm, north to the egress queue (83, 192)
-     - 1,195
-     - 13%
-     - 33%
+     - ingress (161, 21) in the south-east, north-west to the station
+       (131, 79) in the inner corner, back to the send pipeline's registers
+       and SRAMs (184, 43)
+     - 15,920
+     - 6%
      - 12%
-     - 25%
-     - 9%
+     - 19%
+     - 29%
+     - 21%
+     - 12%
+   * - Next window
+     - read register (140, 40), north-west to the station (117, 82), west
+       into the segmenter (69, 111)
+     - 5,664
+     - 4%
+     - 14%
+     - 13%
+     - 35%
+     - 18%
+     - 16%
+   * - CTS out
+     - CTS registers of the receive pipeline (120, 55), north to the station
+       (111, 109), north-west to the egress queue (88, 193)
+     - 6,336
+     - 3%
+     - 22%
+     - 8%
+     - 48%
+     - 12%
      - 8%
    * - Host command, receive
-     - command registers (127, 114) round the notch corner, south to the
-       station (150, 42) and the operation queue (153, 36) in the south-east
-     - 9,877
-     - 7%
-     - 15%
-     - 10%
-     - 39%
-     - 11%
+     - command registers (146, 96) under the notch, west to the station
+       (124, 88), south-east to the operation queue (161, 27)
+     - 4,206
      - 17%
+     - 13%
+     - 35%
+     - 16%
+     - 11%
+     - 7%
    * - Host command, send
-     - command valid register (148, 105), south to the send pipeline's held
-       command (134, 62)
-     - 114
-     - 28%
-     - 33%
-     - 3%
-     - 34%
-     - 3%
+     - command registers (137, 127) round the notch corner, south to the
+       send pipeline's held command (140, 84)
+     - 507
+     - 9%
+     - 19%
+     - 11%
+     - 46%
+     - 14%
      - 0%
    * - Completion
-     - send engine's completion queues (139, 83) and station (144, 82) just
-       east of the inner corner, east to the completion queue (189, 82) under
-       the notch's south edge
-     - 2,472
+     - send engine's completion queues (71, 87), east to the station
+       (115, 90), east to the completion queue (183, 80) under the notch's
+       south edge
+     - 8,062
+     - 9%
+     - 5%
+     - 62%
+     - 5%
      - 19%
-     - 16%
-     - 48%
-     - 4%
-     - 13%
      - 0%
    * - Configuration
-     - configuration registers (175, 95) and station (173, 99) in the
-       south-east, out to registers over the whole block (90, 113)
-     - 3,446
-     - 18%
-     - 31%
-     - 23%
-     - 13%
-     - 10%
+     - configuration registers (161, 100), west to the station (128, 103),
+       out to registers over the whole block (72, 114)
+     - 6,727
+     - 14%
+     - 14%
+     - 57%
      - 4%
+     - 12%
+     - 0%
    * - Put
-     - segmenter's put register (56, 165), station (52, 170), port queue
-       (47, 187), all in the west arm
-     - 5,710
-     - 11%
-     - 37%
-     - 18%
-     - 27%
-     - 4%
-     - 3%
+     - segmenter's put register (63, 167), station (63, 171), port queue
+       (50, 190), all in the west arm
+     - 6,284
+     - 9%
+     - 32%
+     - 23%
+     - 21%
+     - 7%
+     - 8%
 
 Signal nets may use M2 to M7 and no layer is set aside for the buses, so the
-router chose their layers. Only the host command receive bus puts more than
-half of its wire (67%) on M5 to M7, where the plan puts long buses. The
-completion bus has almost half of its wire (48%) on M4, and the short send
-side of the host command bus has a third of its wire on M5 and most of the
-rest on M2 and M3. The next window station sits beside the read register
-and its outputs enter the segmenter's logic at once, so that bus crosses the
-corner inside the logic of the segmenter.
+router chose their layers. The classified CTS, next window and CTS out buses
+put 62%, 69% and 68% of their wire on M5 to M7, where the plan puts long
+buses. The completion and configuration buses run mostly on M4 (62% and
+57%), and the host command receive bus takes M4 for a third of its wire. With
+its station in the inner corner, the classified CTS bus now crosses to the
+corner and back, because most registers of the send-context pipeline that
+take it sit in the south-east beside the ingress, so it is the longest bus
+(15,920 um).
 
-The placer was left to place the stations. In run R008 no station has its
-centre at the inner corner. The next window station lies just below it in the
-south arm and the completion station just east of it in the south-east. The
-registers of one station spread widely (those of ``u_station_cpl_0`` from
-x = 44 um to 199 um), and the valid register of ``u_station_ctsout_0`` sits at
-(157, 66) in the south-east, far from its data in the west arm. The host
-command station was placed in the south-east beside the operation queue, so
-that bus crosses the corner in the stage before its station. Most registers
-of the send-context pipeline that take the classified CTS were placed in the
-south-east beside the ingress, so in run R008 that bus reaches them without
-crossing the corner. Only 91 of its 1,178 endpoints lie west of the inner
-corner: the read enable and address pins of the send-context SRAMs on the
-west edge, their read clock gates, 11 registers of the pipeline's read stage
-and 8 of its queue of completion requests.
+Wire delay
+----------
+
+A repeated wire on the corner buses costs 0.92 ps/um at the slow corner on
+the routed design of run R013, in place of the design review's estimate of
+0.7 ps/um. The figure is the total delay over the total length of the 44
+paths that run more than 100 um from a source register to a corner station
+through at most two gates (30 of the classified CTS bus and 14 of the CTS out
+bus; the median is 1.01 ps/um and single paths range from 0.47 to 1.22).
+Each path's delay is taken from the output of the driving register to the
+data pin of the station, less the intrinsic delay of the station's input
+gate (23.4 ps), with the 5% late derate, and divided by the Manhattan
+distance between the two pins. On the placed design with the placer's
+estimated parasitics the same measure gives 1.16 ps/um. ``make wire-delay``
+writes both to ``build/rpe/place/wire_delay.txt`` and
+``build/rpe/final/wire_delay.txt``.
 
 Stage slack
 -----------
 
 A stage runs from the registers and macros of one unit to the data inputs
-of the next station, or of the registers and macros of the sink unit. Its setup slack is the worst at the slow corner, and
-its hold slack the worst at the fast corner, with the constraints of the
-functional mode, propagated clocks and the flow's extraction of the routed
-design.
+of the next station, or of the registers and macros of the sink unit. Its
+setup slack is the worst at the slow corner, and its hold slack the worst at
+the fast corner, with the constraints of the functional mode, propagated
+clocks and the flow's extraction of the routed design.
 
-.. list-table:: Worst slack of each stage in ps, from the routed design of run R008
+.. list-table:: Worst slack of each stage in ps, from the routed design of run R013
    :header-rows: 1
    :widths: 16 44 12 14 14
 
@@ -242,87 +263,86 @@ design.
    * - Classified CTS
      - ``u_ingress`` to ``u_station_cts_0``
      - 77
-     - +819.9
-     - +20.6
+     - +746.6
+     - +38.8
    * -
      - ``u_station_cts_0`` to ``u_send_engine.u_pipe``
      - 1,178
-     - +116.1
-     - +25.2
+     - +108.4
+     - +42.7
    * - Next window
      - grant queue read register to ``u_station_window_0``
      - 74
-     - +798.8
-     - +20.8
+     - +755.2
+     - +27.2
    * -
      - ``u_station_window_0`` to ``u_send_engine.u_segmenter``
      - 3,568
-     - +110.2
-     - +39.9
+     - +71.2
+     - +38.1
    * - CTS out
      - ``u_receive`` to ``u_station_ctsout_0``
      - 85
-     - +782.2
-     - +16.8
+     - +724.9
+     - +23.2
    * -
      - ``u_station_ctsout_0`` to ``u_cts_egress``
      - 764
-     - +471.1
-     - +30.8
+     - +434.6
+     - +42.7
    * - Host command, receive
      - ``u_command`` to ``u_station_cmd_0``
      - 96
-     - +599.4
-     - +27.3
+     - +638.9
+     - +18.5
    * -
      - ``u_station_cmd_0`` to ``u_receive``
      - 429
-     - +457.1
-     - +16.4
+     - +504.5
+     - +39.9
    * - Host command, send
      - ``u_command`` to ``u_send_engine.u_pipe``
      - 106
-     - +499.2
-     - +26.0
+     - +380.9
+     - +23.2
    * - Completion
      - ``u_send_engine.u_pipe`` to ``u_station_cpl_0``
      - 131
-     - +717.2
-     - +16.5
+     - +634.2
+     - +22.8
    * -
      - ``u_station_cpl_0`` to ``u_completion``
      - 522
-     - +565.2
-     - +20.9
+     - +431.5
+     - +29.7
    * - Configuration
      - ``u_config`` to ``u_station_cfg_0``
      - 144
-     - +844.0
-     - +18.2
+     - +779.2
+     - +31.6
    * -
      - ``u_station_cfg_0`` to ``u_send_engine``
      - 1,942
-     - +166.5
-     - +21.9
+     - +131.7
+     - +39.9
    * - Put
      - ``u_send_engine.u_segmenter`` to ``u_station_put_0``
      - 126
-     - +775.7
-     - +14.9
+     - +837.6
+     - +18.8
    * -
      - ``u_station_put_0`` to ``u_send_engine.u_egress``
      - 757
-     - +636.2
-     - +21.3
+     - +471.4
+     - +20.4
 
 The three tightest stages run through the logic of their sink: from the next
 window station to the clock gate of one slot's head window in the segmenter,
-from the classified CTS station to the read enable of a send-context SRAM on
-the west edge, and from the configuration station to the put allowance that
-the segmenter computes for one slot's next visit from its deficit and its
-class quantum. Every stage meets the clock with at least 110.2 ps to spare,
-so no bus needs a second station, and the spare cycles of the grant-return
-and RTS-to-CTS budgets stay unused.
+from the classified CTS station to the read clock gate of a send-context SRAM
+on the west edge, and from the configuration station to the visit estimate
+that the segmenter keeps for one slot. Every stage meets the clock with at
+least 71.2 ps to spare, so no bus needs a second station, and the spare
+cycles of the grant-return and RTS-to-CTS budgets stay unused.
 
 ``make bus-slack`` writes these figures for the current routed design to
 ``build/rpe/final/bus_slack.txt``. To run it on another build, set

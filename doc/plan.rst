@@ -126,27 +126,19 @@ pipeline's outputs must leave the block 560 ps before the next edge, so the
 The host controller abuts the notch, and its 380 ps budget leaves the same
 room as the packet parser's.
 
-A repeated wire on the buses that cross the inner corner costs about 1.25
-ps/um at the slow corner, against the design review's estimate of 0.7 ps/um.
-The figure is the median over the paths of run R008 that run more than 100 um
-from a source register to its bus station, 51 of the host command bus and 2
-of the CTS out bus. It is 1.28 ps/um on the placed design with the placer's
-estimated parasitics and 1.22 ps/um on the routed design with its
-extraction, and the single paths range from 0.6 to 1.6 and from 0.8 to 1.9
-ps/um. Each path's delay is taken from the output of the driving register to
-the data pin of the station, less the intrinsic delay of the station's reset
-gate, and divided by the Manhattan distance between the two pins, with the 5%
-late derate. The driving register's own delay, which also grows with the
-wire, is left out. ``make wire-delay`` repeats the measurement. Most repeaters
-on the host command paths are x1 inverters, which repair has no reason to
-upsize because that stage has about 600 ps of slack.
+A repeated wire on the buses that cross the inner corner costs about 0.92
+ps/um at the slow corner on the routed design of run R013 (1.16 ps/um on the
+placed design), against the design review's estimate of 0.7 ps/um. The bus
+plan gives how it is measured, over which paths, and the range of single
+paths. Run R008, with the stations where the placer put them, had read 1.22
+ps/um on other paths, most of them x1 repeaters on the host command bus.
 
 At the measured rate the corner crossing from the ingress to the slot table
-(about 160 um) costs about 200 ps and the crossing from the CTS generator to
-the north edge (about 140 um) about 175 ps, where the estimate gave about 100 to 110
+(about 160 um) costs about 150 ps and the crossing from the CTS generator to
+the north edge (about 140 um) about 130 ps, where the estimate gave about 100 to 110
 ps. A stage that crosses still has about 700 ps of its 895 ps for logic. Long
-buses still get one station each, and the bus plan gives where the placer put
-them and the slack of each stage. The router is free to lay the buses on M2 to
+buses still get one station each, held in the inner corner, and the bus plan
+gives their places and the slack of each stage. The router is free to lay the buses on M2 to
 M7, and the bus plan also gives the layers that they took. This follows the
 early wire-delay budgeting described in *Timing closure margins in large
 designs*, in its section on signal velocity.
