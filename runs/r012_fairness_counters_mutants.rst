@@ -79,13 +79,23 @@ ends as before, so the port never idles for it. Put rate stays at 100% in the
 put-rate tests, for a lone message in each slot and in the workload run, and
 grant return at 9 cycles. Synthesis grew from 65,544 to 65,954 logic cells.
 
-Miss that remains: a crowded case that a development test built (24 messages of
-four-put windows and two of one-put windows at a larger quantum, put_out at 30
-to 50%) gives the two one-put messages only 70 to 78% of their share, on the
-frozen RTL and with the fill-in alike (136,704 and 147,968 bytes short). The
-16-entry buffer then has no room for their windows, so the read loop cannot
-start when the bound's R term assumes. The test is not in the bench; the
-README lists the miss.
+A crowded case that a development test built (24 messages of four-put
+windows and two of one-put windows at a larger quantum, put_out at 30 to 50%)
+gave the two one-put messages only 56 to 96% of their share, on the frozen
+RTL and with the fill-in alike. In a crowded buffer every slot without an
+entry read one window ahead, also four-put slots of a small quantum whose
+head already covered their next visits, so their 24 windows kept the 16
+entries. ``sr5_drr_crowded`` (2fcfd1b) tests the case at quanta 16384 and
+28672 with put_out at 30%, and failed by 131,072 and 226,142 bytes. The
+read-ahead now skips such a slot until its head is down to one put
+(f346f5a), and the two messages get 97 to 104% of their share; the largest
+distance in the test is 8,192 and 12,827 bytes (Verilator) against bounds of
+89,088 and 120,293. Over 18 settings of quantum, readiness and window size
+none was outside the bound after the change, against 9 before; the weakest,
+quantum 28672 at 20% readiness with two-put windows, is 107,466 bytes short
+against a bound of 120,293. With the change the all-slot figures at the
+default seed read 15,219 / 15,184 / 12,047 / 8,719 bytes in Verilator, some
+higher than with the fill-in alone, all within the bound.
 
 Counter saturation
 ------------------
@@ -118,11 +128,16 @@ copy and to pass on the real RTL:
   messages, so that stashes park in entries 11 to 15. Under the mutant a
   single-put head is granted twice. Entries 6 to 10 are not reached.
 
-Lines 415 and 419 stay open. Both act only on how far a slot reads ahead in
-a crowded buffer, and a put-rate test cannot see them, since another message
-fills every cycle that the slot loses. A share test in the crowded case above
-shows both, but the real RTL misses its share there too, so it cannot judge
-them.
+Lines 415 and 419 (417 and 421 after f346f5a) stay open. Both act only on
+how far a slot reads ahead in a crowded buffer, and a put-rate test cannot
+see them, since another message fills every cycle that the slot loses. On
+the frozen segmenter a crowded share test showed both (slot 25 fell from
+430,080 to 192,512 bytes under the first, slot 8 from 442,368 to 356,352
+under the second), but the real RTL missed its share there too. Once the
+read-ahead was mended (f346f5a), ``sr5_drr_crowded`` passes on the real RTL,
+yet the sign-off's mutants check of commit 5a264a3 (``--only
+bench,mutants,coverage``) still lists both as survivors, with 28 of 30 and
+18 of 20 caught.
 
 ``tb/rpe_park_monitor.sv`` is bound into the segmenter by ``make sim`` and
 prints the stash and park counts of the send run: 20 parks of 674 stashes,
