@@ -86,7 +86,9 @@ RTL and with the fill-in alike. In a crowded buffer every slot without an
 entry read one window ahead, also four-put slots of a small quantum whose
 head already covered their next visits, so their 24 windows kept the 16
 entries. ``sr5_drr_crowded`` (2fcfd1b) tests the case at quanta 16384 and
-28672 with put_out at 30%, and failed by 131,072 and 226,142 bytes. The
+28672 with put_out at 30%, and on the RTL of 906621b it fails by 147,968
+and 237,029 bytes (Verilator; the message of commit 2fcfd1b quotes 131,072
+and 226,142 from a draft of the test with a shorter warm-up). The
 read-ahead now skips such a slot until its head is down to one put
 (f346f5a), and the two messages get 97 to 104% of their share; the largest
 distance in the test is 8,192 and 12,827 bytes (Verilator) against bounds of
