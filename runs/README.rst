@@ -130,14 +130,34 @@ in um2, macros aside.
      - 392 router (pins at the notch), 0 on wires
      - 65,544 at synthesis
      - n/a
+   * - R012
+     - 1ed122b to f346f5a
+     - bench: fairness bound, fill-in, crowded read-ahead, counters, survivors
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R013
+     - 5a264a3
+     - clean checkout beside the locked limits, GDS, whole sign-off with --record, own checks: SIGNOFF PASS
+     - +49.5 signed off
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0 (sign-off); router 392 at the notch pins, 0 on wires
+     - 66,587 at synthesis
+     - 13,167 placed and routed
 
 Synthesis slacks are the synthesis tool's own report with ideal clocks and
 wires estimated by fan-out. Placement slacks use wires estimated from the
 placement, with ideal clocks and no hold repair. The routed slacks of R004,
 R005 and R008 are the sign-off's, on extracted parasitics with propagated
-clocks, and their DRC is the sign-off's count. R007 gives placed slacks of
+clocks, and their DRC is the sign-off's count; so are R013's. R007 gives placed slacks of
 the working build only.
 
-``signoff.csv`` holds the main figures of R008 as ``signoff run
-signoff/rpe.toml --record`` wrote them. The sign-off's record check compares
-later whole runs with it.
+``signoff.csv`` holds the main figures of R013 as ``make signoff
+SIGNOFF_RUN_FLAGS=--record`` wrote them. The sign-off's record check compares
+later whole runs and release runs with it.

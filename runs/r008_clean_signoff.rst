@@ -51,7 +51,7 @@ Sign-off
          sdc, drc, mutants, goals
    ERROR faults       7 of 8 items passed
          error scan_chain_broken: the command fails without the fault
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked limits beside the clone, so nothing was compared)
    N/A   frozen, antenna, rebuilt, levels
    N/A   record       19 figures were written to runs/signoff.csv, not compared
    SIGNOFF FAIL rpe (not signed off): 27 passed; failed: faults
