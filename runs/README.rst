@@ -150,6 +150,16 @@ in um2, macros aside.
      - 0 (sign-off); router 392 at the notch pins, 0 on wires
      - 66,587 at synthesis
      - 13,167 placed and routed
+   * - R014
+     - 5a264a3 (build of R013)
+     - release run, ``signoff run --release`` on the R013 build
+     - +49.5 signed off
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 66,587 at synthesis
+     - 13,167 placed and routed
 
 Synthesis slacks are the synthesis tool's own report with ideal clocks and
 wires estimated by fan-out. Placement slacks use wires estimated from the

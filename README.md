@@ -11,15 +11,17 @@ north-east notch holds the NIC's host-interface controller.
 
 The picture shows the routed block of run R013, wires coloured by layer.
 
-**Signed off.** A clean checkout of commit 5a264a3, placed beside the locked
-limits, rebuilt the block from RTL to GDS and its hand-off views with `make
-signoff SIGNOFF_RUN_FLAGS=--record` (run R013, `runs/r013_clean_signoff_locked.rst`).
+**Release 1.0 is the commit tagged `v1.0`, which adds the record of R014, and
+it is signed off.** A clean
+checkout of commit 5a264a3, placed beside the locked limits, rebuilt the block
+from RTL to GDS and its hand-off views with `make signoff
+SIGNOFF_RUN_FLAGS=--record` (run R013, `runs/r013_clean_signoff_locked.rst`).
 The sign-off ended `SIGNOFF PASS rpe: 30 passed; not applicable: frozen,
 antenna, levels, record`, with the lock check applied, and every own check
-passed. Every figure below comes from that run unless it names another.
-Release 1.0 also needs `signoff run signoff/rpe.toml --release` to pass on
-that build; that run (R014) had not ended when this README was written, so
-the block is not yet marked as released.
+passed. `signoff run signoff/rpe.toml --release` on that build then ended
+`SIGNOFF PASS rpe: 31 passed; not applicable: frozen, antenna, levels` (run R014, `runs/r014_release.rst`). Release 1.0 differs from
+5a264a3 only in this README, `doc/` and `runs/`. Every figure below comes from
+R013 unless it names another run.
 
 ## Targets and results
 
@@ -113,8 +115,8 @@ all passing in Verilator and the four-state simulator, counter saturation
 included), the constraints of both modes, synthesis, the flow from floorplan
 through the hold ECO to GDS and the hand-off views, the corner stations held
 in the inner corner, the bus plan, the own checks with their faults, and
-and a clean-checkout `make signoff` beside the locked limits that ended
-`SIGNOFF PASS` (R013).
+a clean-checkout `make signoff` beside the locked limits that ended
+`SIGNOFF PASS` (R013), and release 1.0 with `--release` passing (R014).
 
 The RTL froze at 4a8a98d and changed twice since, each for a failing test
 named in its commit: the arbiter's fill-in (906621b, for the all-slot DRR
@@ -123,8 +125,6 @@ outline is frozen in `flow/settings.tcl` (da0d09a).
 
 Open:
 
-- Release 1.0: the `--release` run on the R013 build (R014) is still to
-  pass; until it does, no commit is marked as release 1.0 or tagged.
 - Two mutant survivors have no test that catches them:
   `rpe_put_segmenter.sv` lines 417 (slot 8's four-put flag) and 421 (the
   one-put flag of a head filled from the fill bus). Both change only how far
