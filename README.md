@@ -11,7 +11,7 @@ north-east notch holds the NIC's host-interface controller.
 
 The picture shows the routed block of run R013, wires coloured by layer.
 
-**Release 1.0 is the commit tagged `v1.0`, which adds the record of R014, and
+**Release 1.0 is commit 5e85778, tagged `v1.0`, which adds the record of R014, and
 it is signed off.** A clean
 checkout of commit 5a264a3, placed beside the locked limits, rebuilt the block
 from RTL to GDS and its hand-off views with `make signoff
