@@ -233,6 +233,18 @@ with every slot in use the windows read ahead for past visits filled the
 buffer, so that messages of a large quantum got up to a third less than their
 share (``drr/sr5_drr_all_slots``, run R007).
 
+So a message of one-put windows whose next windows wait in its queue finds
+them loaded when its visit starts, and the visit reaches ``put_out`` as one
+run of quantum / 4096 puts, with no put of another message among them. The
+interface leaves the order of puts between messages free, so this is a
+property of this implementation and not a promise at the ports. The bench
+checks it at the ports for the two messages of one-put windows in slots 8
+and 25: ``drr/sr5_drr_crowded`` while the bench keeps every queue topped up,
+and ``drr/sr5_drr_preloaded`` with their queues filled ahead and only windows
+of four puts written after that. A read-ahead that falls short shows there as
+a visit split by fill-in puts of other slots, although the shares and the put
+rate stay within their targets.
+
 Slot rules
 ~~~~~~~~~~
 

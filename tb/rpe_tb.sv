@@ -196,6 +196,12 @@ module rpe_tb;
   longint unsigned put_bytes[TX_CONTEXTS];
   bit           share_window = 1'b0;
 
+  // Runs of consecutive puts of one message at put_out, for the visit checks
+  bit           visit_watch = 1'b0;
+  int unsigned  run_sctx = 0;
+  int unsigned  run_length = 0;
+  int unsigned  visit_runs[TX_CONTEXTS][$];
+
   // Send-side view of the generators
   typedef struct {
     bit        open;
@@ -427,6 +433,14 @@ module rpe_tb;
     puts_seen++;
     matched = scoreboard.put_out(data, cycle);
     if (share_window) put_bytes[s] += data[76:64];
+    if (visit_watch) begin
+      if (run_length != 0 && s != run_sctx) begin
+        visit_runs[run_sctx].push_back(run_length);
+        run_length = 0;
+      end
+      run_sctx = s;
+      run_length++;
+    end
 
     // Puts left per window, as the generators see them
     if (window_puts[s].size() != 0) begin
@@ -667,6 +681,7 @@ module rpe_tb;
     present_after_release = 1'b0;
     set_ready(100, 100, 100);
     share_window = 1'b0;
+    visit_watch = 1'b0;
     rate_window = 1'b0;
     ingress_window = 1'b0;
     watch_ingress = 1'b0;

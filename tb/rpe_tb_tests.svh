@@ -1330,6 +1330,46 @@
     note($sformatf("%0s: largest distance from a share %0.0f bytes", label, worst));
   endtask
 
+  // Runs of consecutive puts at put_out, watched for the messages of one-put windows
+  task automatic start_visit_watch(int unsigned watched[$]);
+    foreach (watched[i]) visit_runs[watched[i]].delete();
+    run_length = 0;
+    visit_watch = 1'b1;
+  endtask
+
+  task automatic stop_visit_watch();
+    if (run_length != 0) visit_runs[run_sctx].push_back(run_length);
+    run_length = 0;
+    visit_watch = 1'b0;
+  endtask
+
+  // Each visit of a message of one-put windows whose next windows are ready in its
+  // queue must reach put_out as one run of quantum / 4096 puts, since its slot reads
+  // those windows ahead while it waits (the segmenter's read-ahead, crowded or not).
+  // A run cut by the start or the end of the watch is not judged: the first run is
+  // judged only when the watch began before the message's first put.
+  task automatic judge_visits(string label, int unsigned watched[$], int unsigned puts_per_visit,
+                              bit judge_first, inout string misses);
+    foreach (watched[i]) begin
+      int unsigned s = watched[i];
+      int unsigned judged = 0;
+      int unsigned split = 0;
+      string shape = "";
+      for (int r = judge_first ? 0 : 1; r < visit_runs[s].size() - 1; r++) begin
+        judged++;
+        if (visit_runs[s][r] != puts_per_visit) split++;
+      end
+      for (int r = 0; r < visit_runs[s].size(); r++) shape = {shape, $sformatf(" %0d", visit_runs[s][r])};
+      note($sformatf("%0s: context %0d, runs of puts at put_out:%0s; %0d of %0d judged visits split",
+                     label, s, shape, split, judged));
+      if (judged < 2)
+        misses = {misses, $sformatf("%0s: context %0d has only %0d whole runs to judge; ", label, s, judged)};
+      if (split != 0)
+        misses = {misses, $sformatf("%0s: context %0d had %0d of %0d visits not in one run of %0d puts; ", label, s,
+                                    split, judged, puts_per_visit)};
+    end
+  endtask
+
   task automatic test_drr_shares();
     int unsigned senders[$];
     bit [23:0] windows[$];
@@ -1452,10 +1492,73 @@
       end
       senders.push_back(base + 25);
       windows.push_back(24'd4096);
+      start_visit_watch('{base + 24, base + 25});
       measure_shares(senders, windows, 600, 3000, 30, bytes, starved, 8);
+      stop_visit_watch();
       judge_shares($sformatf("one-put windows at quantum %0d", quanta[point]), senders, bytes, starved, misses);
+      judge_visits($sformatf("one-put windows at quantum %0d", quanta[point]), '{base + 24, base + 25},
+                   quanta[point] / PUT_BYTES, 1'b0, misses);
       wait_drained();
     end
+    check(misses == "", misses);
+    end_test();
+  endtask
+
+  // The same two messages of one-put windows, in slots 8 and 25, with their queues
+  // filled while puts are held and no window of one put written after that: the
+  // write-back path then carries only the four-put windows that keep the 24 others
+  // backlogged. Each of the first four visits of the two must still be one run of
+  // four puts.
+  task automatic test_drr_preloaded();
+    int unsigned keepers[$];
+    int unsigned turn = 0;
+    string misses = "";
+    begin_test("sr5_drr_preloaded");
+    config_write(12'h006, 32'd16384);
+    config_write(12'h007, 32'd4096);
+    for (int i = 0; i < 24; i++) begin
+      keepers.push_back(460 + i);
+      open_message(9'(460 + i), 32'hF000_0000, 3'd7);
+    end
+    open_message(9'd484, 32'hF000_0000, 3'd6);
+    open_message(9'd485, 32'hF000_0000, 3'd6);
+    settle();
+    wait_cycles(SETTLE);
+
+    // Take slots 0 to 25 in order with puts held, fill the queues of the one-put
+    // messages, then give each four-put message a second window
+    set_ready(100, 0, 100);
+    for (int i = 0; i < 24; i++) begin
+      if (i == 8) send_cts(9'd484, 24'd4096);
+      send_cts(9'(460 + i), 24'd16384);
+    end
+    send_cts(9'd485, 24'd4096);
+    for (int w = 0; w < RING_WINDOWS; w++) begin
+      send_cts(9'd484, 24'd4096);
+      send_cts(9'd485, 24'd4096);
+    end
+    foreach (keepers[k]) send_cts(9'(keepers[k]), 24'd16384);
+    wait_inputs_taken();
+    wait_cycles(REMAINING_AFTER + 8);
+
+    // Release puts at 30% and keep only the four-put messages topped up
+    note("one-put messages in slots 8 and 25 with 17 windows each, beside 24 four-put messages");
+    start_visit_watch('{484, 485});
+    set_ready(100, 30, 100);
+    for (int t = 0; t < 4000 && !test_failed && (window_puts[484].size() != 0 || window_puts[485].size() != 0); t++) begin
+      for (int j = 0; j < keepers.size() && packet_queue.size() < 2; j++) begin
+        int k = (turn + j) % keepers.size();
+        if (window_puts[keepers[k]].size() < 3) begin
+          send_cts(9'(keepers[k]), 24'd16384);
+          turn = k + 1;
+          break;
+        end
+      end
+      @(stepped);
+    end
+    stop_visit_watch();
+    set_ready(100, 100, 100);
+    judge_visits("preloaded one-put windows at quantum 16384", '{484, 485}, 4, 1'b1, misses);
     check(misses == "", misses);
     end_test();
   endtask
@@ -1835,6 +1938,7 @@
         test_class_disable();
         test_drr_all_slots();
         test_drr_crowded();
+        test_drr_preloaded();
       end
       "model": begin
         test_mc1_early_cts();
