@@ -160,14 +160,25 @@ in um2, macros aside.
      - 0
      - 66,587 at synthesis
      - 13,167 placed and routed
+   * - R015
+     - 94bab69
+     - bench's whole-visit checks; clean checkout beside the locked limits, GDS, whole sign-off with --record, own checks: SIGNOFF PASS, mutants 29 of 30 and 19 of 20
+     - +49.5 signed off
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0 (sign-off); router 392 at the notch pins, 0 on wires
+     - 66,587 at synthesis
+     - 13,167 placed and routed
 
 Synthesis slacks are the synthesis tool's own report with ideal clocks and
 wires estimated by fan-out. Placement slacks use wires estimated from the
 placement, with ideal clocks and no hold repair. The routed slacks of R004,
 R005 and R008 are the sign-off's, on extracted parasitics with propagated
-clocks, and their DRC is the sign-off's count; so are R013's. R007 gives placed slacks of
+clocks, and their DRC is the sign-off's count; so are R013's and R015's. R007 gives placed slacks of
 the working build only.
 
-``signoff.csv`` holds the main figures of R013 as ``make signoff
-SIGNOFF_RUN_FLAGS=--record`` wrote them. The sign-off's record check compares
+``signoff.csv`` holds the main figures of R015 as ``make signoff
+SIGNOFF_RUN_FLAGS=--record`` wrote them; the file is byte for byte the one
+that R013 wrote, since every recorded figure repeated. The sign-off's record check compares
 later whole runs and release runs with it.
