@@ -5,8 +5,9 @@ Gazania-RPE is the rendezvous protocol engine of the NIC. It answers a peer's
 request to send (RTS) with a clear to send (CTS) that grants a window of a
 posted receive buffer, and for the NIC's own sends it turns each CTS that comes
 back into put descriptors of at most 4 KB for the transmit DMA. This page
-defines everything that you can see at the block's ports. A testbench written
-from it needs nothing else.
+defines everything that you can see at the block's ports in release 1.1, and
+notes where release 1.0 differs. A testbench written from it needs nothing
+else.
 
 Clock and reset
 ---------------
@@ -400,15 +401,46 @@ UNMAPPED and also counts.
      - RTS_NO_WINDOW
      - 0
      - RTS packets answered with window 0
+   * - 0x016
+     - CMD_ERRORS
+     - 0
+     - host commands rejected with a CMD_ERROR completion, of every status
+       (release 1.1; in release 1.0 the address is unmapped, so a CFG_RD
+       returns status UNMAPPED with data 0, and a CFG_RD or CFG_WR counts in
+       UNMAPPED_ACCESSES)
 
-The counters at 0x010 to 0x015 are 16 bits wide, stop at 65,535 and read 0 in
+The counters at 0x010 to 0x016 are 16 bits wide, stop at 65,535 and read 0 in
 bits [31:16]. A CFG_WR of any value to a counter clears it (it does not count
-as an unmapped access).
+as an unmapped access), and a CFG_RD of a counter returns status OK.
 
 A counter counts a packet a few cycles after the packet is accepted. A CFG_RD
 accepted 8 or more cycles after a counted packet returns a count that
 includes it, and one accepted earlier may or may not. When a clearing CFG_WR
 and an increment meet, the clear wins.
+
+CMD_ERRORS counts each CMD_ERROR completion once, at the edge at which the
+completion enters the ``cpl_out`` output register, whichever path the error
+took inside the block. A completion that is valid on ``cpl_out`` while
+``cpl_out_ready`` is low is counted already, whether or not it has been
+taken. Reset sets the count to 0, and a completion that is lost to reset is
+not counted.
+
+For a CFG_RD of 0x016 accepted at edge T, let W be the edge that accepted the
+last CFG_WR of 0x016 before it, or the first edge after the last reset, and
+let V be the first edge at which the read's own CFG_READ completion is valid
+on ``cpl_out``. The count that it returns is
+
+* at most the number of CMD_ERROR completions first valid on ``cpl_out`` at
+  an edge after W and no later than V (and at most 65,535), and
+* at least the number first valid at an edge from W + 8 to T (or 65,535 if
+  that number is larger), when no packet accepted before the CFG_WR was
+  still held in the ingress 8 edges after W. A CTS that waits for a slot or
+  a ring entry, and a CFG_RD that waits for completion space, are held there.
+
+So a CFG_RD accepted at or after the first edge at which a CMD_ERROR
+completion is valid on ``cpl_out`` includes that completion, unless a clear
+came between them. A CFG_WR of 0x016 removes every CMD_ERROR completion that
+was valid on ``cpl_out`` at or before the edge that accepted it.
 
 A disabled class only refuses new SEND commands. Messages that are already
 open in that class keep receiving CTS windows and issuing puts, so that their

@@ -214,7 +214,14 @@ The grant arbiter keeps one deficit for each slot. Its pick in a cycle uses
 only the slots' loaded-put flags, the visit pointer and a stay flag registered
 in the previous cycle, and the charge of 4096 bytes for each grant is made in
 the following cycle. The segmenter returns the unused part of that charge two
-edges later. A shared prefetch buffer of SLOTS / 2 windows (16 at 32 slots),
+edges later. When the slot under visit still has puts to give but its next
+window is not yet loaded, the visit stays open, and each put meanwhile goes to
+the first eligible slot after the pointer (or, failing that, from the first
+slot) whose deficit covers a put. Such a fill-in put is charged to its own
+slot, and the pointer does not move. A visit that ended at such a gap would
+carry its deficit into later visits that end the same way, so a message could
+fall behind by several quanta (``drr/sr5_drr_all_slots``, 1000-byte windows,
+72,234 bytes from its share before the fill-in). A shared prefetch buffer of SLOTS / 2 windows (16 at 32 slots),
 tagged by slot, reads the grant queue ahead of use. Slots whose head is empty
 read first, then the slot under visit, then the others in the arbiter's order
 from the slot under visit, so the slots that the arbiter reaches next find
@@ -406,3 +413,155 @@ Vt
 
 LVT is the base. SLVT is used where slack needs it, for at most 35% of the
 cells.
+
+Engineering change 1: command error counter
+-------------------------------------------
+
+Release 1.0 is commit 5e85778. The NIC's host driver needs a count of rejected
+host commands, so that it can tell a misbehaving process from a lost
+completion without reading every completion. Release 1.1 adds that counter
+as a functional ECO on the routed design of release 1.0, because the block has
+been handed off and the NIC top has placed its views. The RTL, constraints and
+flow scripts of release 1.0 stay as they are, and ``make`` still rebuilds
+release 1.0's routed database exactly.
+
+Function
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Item
+     - Release 1.1
+   * - Register
+     - CMD_ERRORS at 0x016, a counter like those at 0x010 to 0x015. It is 16
+       bits wide, stops at 65,535 and reads 0 in bits [31:16]. A CFG_WR of any
+       value clears it and is not an unmapped access, and a CFG_RD returns
+       status OK.
+   * - Counted event
+     - every CMD_ERROR completion (BAD_OPCODE, ZERO_LENGTH, CONTEXT_OPEN,
+       CLASS_DISABLED, BUFFERS_FULL), once, at the edge at which it is loaded
+       into the ``cpl_out`` output register
+   * - Clear and count in one cycle
+     - the clear wins, as for the other counters
+   * - Read and error in flight
+     - a CFG_RD of 0x016 accepted on ``pkt_in`` at or after the first edge at
+       which a CMD_ERROR completion is valid on ``cpl_out`` returns a count
+       that includes it; one accepted earlier may or may not
+   * - Release 1.0 at 0x016
+     - unmapped: a CFG_RD returns status UNMAPPED with data 0, and both a
+       CFG_RD and a CFG_WR count in UNMAPPED_ACCESSES
+
+A SEND of length 0 is rejected on the grant path through the completion link,
+while BAD_OPCODE and the POST and SEND context errors come on the error path.
+Both reach the completion unit's queues, and with the right spacing both
+queues take an entry at the same edge. The output register takes at most one
+completion a cycle, so a +1 counter at that register never loses an error,
+where a counter at the queue inputs would need +2 (EC-1 of the design
+review).
+
+The counter, its clear and its read data sit in ``rpe_config`` with the other
+counters. The count event is an output of ``rpe_completion``, which shares the
+configuration unit's reset and sits next to it in the south-east region, so
+no new wire crosses the inner corner and no bus station is needed.
+
+ECO method
+~~~~~~~~~~
+
+The change is a patch in ``eco/`` to the RTL, the reference model and the
+testbench. ``make`` applies it to a copy under ``build/eco1/`` and
+synthesizes the copy with release 1.0's synthesis script, which gives the
+ECO's reference netlist. The layout change is a Tcl stage on release 1.0's
+final routed database, after its hold ECO. It finds every object from
+register and net names and never from a cell number of one build, and it maps
+the new logic by hand into the release's netlist:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Part
+     - Netlist change
+   * - Address 0x016
+     - a decode of the configuration address registers (``u_ingress.config_address``)
+   * - Unmapped flag
+     - the one net that carries the unmapped flag into the read queue's bit 0
+       also feeds the unmapped counter and the write decode. It is gated with
+       the new decode, and every load moves to the gated net, so all three
+       follow the new map at once.
+   * - Read data
+     - for each of the 16 bits, the one net that feeds all four entries of the
+       configuration read queue (``u_completion.u_config_queue``) takes the
+       counter's bit for address 0x016
+   * - Counter
+     - 16 scan flops named as the reference netlist names them
+       (``u_config.counter[6][*]``), a saturating incrementer, the clear, and
+       the configuration unit's reset
+   * - Count event
+     - the D inputs of the output register's kind bits (``cpl_out_data[3:0]``)
+       and of the four queue return registers, whose D inputs are the queue
+       pops: a completion is loaded when one queue pops, and it is a CMD_ERROR
+       when the loaded kind is 3
+
+Each source net is found as the unique net that its loads share, so a
+different build of release 1.0 gives the same patch. Equivalence of the ECO
+netlist with the patched RTL is proved by the equivalence tool, and the
+sign-off compares the ECO netlist with the reference netlist and with the
+patched RTL.
+
+Start cells are locked, and fill is taken out only under the new cells and put
+back after them. The new cells go to free sites next to the configuration
+registers and the ``cpl_out`` register. The 16 flops are stitched into the
+one or two scan chains whose bands pass the configuration registers, so the
+block keeps 12 chains, but they are no longer within one flop of each other.
+The ECO writes its own chain record, and the ECO's floorplan and scan-shift
+checks read it (EC-2). The flops hang on the clock leaf that already clocks
+the neighbouring configuration counters.
+
+The wires of every net whose pins changed are destroyed, and the nets are
+routed again incrementally. The ECO reports every net whose wires moved. A
+clock net other than the leaf that gains the new flops fails the ECO (EC-3).
+Setup and hold are then repaired over all endpoints by adding cells only, with
+the block's hold margin for the NIC's flat timing.
+
+Budgets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 38
+
+   * - Item
+     - Budget
+     - Basis
+   * - Cells added
+     - 150 to 300
+     - 16 flops, about 60 cells of incrementer and clear, 16 read-data gates,
+       the address decode, the count event and repair buffers
+   * - Cells moved or removed
+     - 0
+     - start cells locked
+   * - Setup, count path
+     - at least 0 at SS
+     - the event follows the load decision, which starts at
+       ``cpl_out_ready`` 380 ps into the cycle; about five cells (100 ps at
+       SS) are added after the output register's D inputs
+   * - Hold
+     - at least +6 ps at every corner
+     - the margin that release 1.0 keeps for the NIC's flat timing
+   * - Scan chains
+     - 12, at most 1,433 flops
+     - 1,416 and 1,417 in release 1.0, with 16 new flops in one or two chains
+   * - Nets rerouted
+     - set from the trial ECO
+     - the router also moves neighbours of the touched nets
+   * - Moved clock nets
+     - only the leaf that gains the flops
+     - any other fails the ECO
+
+The hand-off views are rebuilt from the ECO layout and committed as release
+1.1's beside release 1.0's. The abstract's outline, pins and pin order must
+equal release 1.0's. The SDCs are written against the register nearest the
+mean clock arrival, which the new sinks can move, so they are not expected to
+equal release 1.0's (EC-4).
