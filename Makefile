@@ -15,6 +15,8 @@ include mk/checks.mk
 include mk/scan.mk
 include mk/bus.mk
 include mk/signoff.mk
+include mk/eco1.mk
+include mk/eco1_checks.mk
 
 help:
 	@echo "make sim        run every testbench run in the simulator and in Verilator"

@@ -17,13 +17,14 @@ $(BUS_SLACK_REPORT): $(FLOW_BUILD)/final/rpe.odb $(BUS_SLACK_SPEF) $(call stamp,
 # Wire delay per um of the corner buses, placed and routed
 # The target reads the databases as they stand and never rebuilds them.
 WIRE_DELAY_SPEF ?= $(FLOW_BUILD)/views/rpe.spef
+WIRE_DELAY_STAGES ?= place final
 export WIRE_DELAY_SPEF
 
 wire-delay:
-	@for file in $(FLOW_BUILD)/place/rpe.odb $(FLOW_BUILD)/final/rpe.odb $(WIRE_DELAY_SPEF); do \
+	@for file in $(foreach stage,$(WIRE_DELAY_STAGES),$(FLOW_BUILD)/$(stage)/rpe.odb) $(WIRE_DELAY_SPEF); do \
 	  [ -f $$file ] || { echo "wire-delay: $$file is missing"; exit 1; }; \
 	done
-	@for stage in place final; do \
+	@for stage in $(WIRE_DELAY_STAGES); do \
 	  echo "flow: wire delay, $$stage"; \
 	  rm -f $(FLOW_BUILD)/$$stage/wire_delay.txt; \
 	  ( WIRE_DELAY_STAGE=$$stage $(PNR_COMMAND) flow/wire_delay.tcl; echo $$? > $(FLOW_BUILD)/$$stage/wire_delay.status ) 2>&1 | \
@@ -33,7 +34,10 @@ wire-delay:
 	done
 
 # Stations of the bus plan against the RTL
+BUS_PLAN ?= doc/bus_plan.rst
+BUS_RTL_DIR ?= rtl
+
 check-bus-stations:
-	$(PYTHON) scripts/check_bus_stations doc/bus_plan.rst rtl
+	$(PYTHON) scripts/check_bus_stations $(BUS_PLAN) $(BUS_RTL_DIR)
 
 .PHONY: bus-slack wire-delay check-bus-stations

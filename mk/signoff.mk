@@ -66,7 +66,8 @@ CI_DIR ?= build/ci
 CI_THREADS ?= 8
 CI_SIGNOFF_JOBS ?= 6
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
-CI_FUNCTION_STEPS = ci-function
+CI_FUNCTION_STEPS = ci-function ci-eco1
+CI_ECO1_CHECKS ?= lock,design,bench
 CI_FLOW_STEPS = ci-synth ci-place ci-equiv ci-early ci-floorplan
 
 NEEDS_ci-place = ci-synth
@@ -86,6 +87,10 @@ ci-flow-steps:
 # Design, testbench and the lock
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/function -j $(CI_SIGNOFF_JOBS)
+
+# The ECO's patched copy: lock, design and testbench
+ci-eco1: eco1-source
+	$(SIGNOFF) run $(ECO1_SIGNOFF_CONFIG) --only $(CI_ECO1_CHECKS) --out $(CI_DIR)/eco1 -j $(CI_SIGNOFF_JOBS)
 
 ci-synth: synth
 
@@ -115,7 +120,14 @@ SIGNOFF_FLOW_GOALS = synth place route gds views
 SIGNOFF_RUN_FLAGS ?=
 OWN_CHECKS ?= xcheck check-floorplan check-routed scan-shift check-bus-stations bus-slack check-abstract check-timing-model \
               wire-delay pin-table
-SIGNOFF_STEPS = signoff-targets signoff-clean $(SIGNOFF_FLOW_GOALS) signoff-run $(OWN_CHECKS)
+ECO1_SIGNOFF_CONFIG ?= signoff/rpe_eco1.toml
+ECO1_SIGNOFF_DIR ?= build/signoff/rpe_eco1
+ECO1_SIGNOFF_RUN_FLAGS ?=
+ECO1_FLOW_GOALS = eco1-source eco1-synth eco1-layout eco1-gds eco1-views eco1-equiv
+ECO1_OWN_CHECKS ?= eco1-xcheck eco1-check-routed eco1-scan-shift eco1-check-bus-stations eco1-bus-slack eco1-check-abstract \
+                   eco1-check-abstract-release eco1-check-timing-model eco1-wire-delay
+SIGNOFF_STEPS = signoff-targets signoff-clean $(SIGNOFF_FLOW_GOALS) $(ECO1_FLOW_GOALS) signoff-run eco1-signoff-run \
+                $(OWN_CHECKS) $(ECO1_OWN_CHECKS)
 
 NEEDS_signoff-clean = signoff-targets
 NEEDS_synth = signoff-clean
@@ -134,6 +146,22 @@ NEEDS_check-abstract = views
 NEEDS_check-timing-model = views
 NEEDS_wire-delay = views
 NEEDS_pin-table = gds
+NEEDS_eco1-source = signoff-clean
+NEEDS_eco1-synth = eco1-source
+NEEDS_eco1-layout = views eco1-synth
+NEEDS_eco1-gds = eco1-layout
+NEEDS_eco1-views = eco1-gds
+NEEDS_eco1-equiv = eco1-layout
+NEEDS_eco1-signoff-run = eco1-views
+NEEDS_eco1-xcheck = eco1-source
+NEEDS_eco1-check-routed = eco1-layout
+NEEDS_eco1-scan-shift = eco1-layout
+NEEDS_eco1-check-bus-stations = eco1-source
+NEEDS_eco1-bus-slack = eco1-views
+NEEDS_eco1-check-abstract = eco1-views
+NEEDS_eco1-check-abstract-release = eco1-views
+NEEDS_eco1-check-timing-model = eco1-views
+NEEDS_eco1-wire-delay = eco1-views
 
 signoff:
 	$(call RUN_STEPS,build/signoff/logs,$(SIGNOFF_STEPS),THREADS=$(SIGNOFF_THREADS))
@@ -141,16 +169,20 @@ signoff:
 # Stop before the clean when the flow lacks a stage that the sign-off needs
 signoff-targets:
 	@mkdir -p build/signoff
-	@for goal in $(SIGNOFF_FLOW_GOALS) $(OWN_CHECKS); do \
+	@for goal in $(SIGNOFF_FLOW_GOALS) $(OWN_CHECKS) $(ECO1_FLOW_GOALS) $(ECO1_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) -n $$goal > /dev/null 2> build/signoff/targets.err \
 	    || { echo "signoff: make cannot build '$$goal' yet:"; cat build/signoff/targets.err; exit 1; }; \
 	  echo "signoff: '$$goal' can be built"; \
 	done
 
 signoff-clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_BUILD) $(SIGNOFF_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_BUILD) $(SIGNOFF_DIR) $(ECO1_DIR) $(ECO1_SIGNOFF_DIR)
 
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS)
 
-.PHONY: signoff signoff-targets signoff-clean signoff-run
+# The ECO's configuration, with its own build and sign-off folders
+eco1-signoff-run:
+	$(SIGNOFF) run $(ECO1_SIGNOFF_CONFIG) --out $(ECO1_SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(ECO1_SIGNOFF_RUN_FLAGS)
+
+.PHONY: signoff signoff-targets signoff-clean signoff-run eco1-signoff-run

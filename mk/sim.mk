@@ -7,6 +7,7 @@ SIM_TOP = rpe_tb
 SIM_RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_CELL_MODELS = $(sort $(wildcard models/*.sv))
 SIM_BENCH_FILES = model/rpe_model_pkg.sv tb/rpe_tb.sv tb/rpe_park_monitor.sv
+SIM_INCLUDE_DIR ?= tb
 SIM_SOURCES = $(SIM_CELL_MODELS) $(SIM_RTL_FILES) $(SIM_BENCH_FILES)
 VERILATOR ?= verilator
 VERILATOR_DIR = $(SIM_DIR)/verilator
@@ -49,9 +50,9 @@ sim-verilator: $(VERILATOR_DIR)/V$(SIM_TOP)
 	$(call SIM_RUN_ALL,$(VERILATOR_DIR),$(VERILATOR_DIR)/V$(SIM_TOP))
 
 # The simulator in four states, which compiles at each run
-$(FOUR_STATE_DIR)/files.f: $(SIM_SOURCES) tb/rpe_tb_tests.svh mk/sim.mk
+$(FOUR_STATE_DIR)/files.f: $(SIM_SOURCES) $(SIM_INCLUDE_DIR)/rpe_tb_tests.svh mk/sim.mk
 	@mkdir -p $(FOUR_STATE_DIR)
-	@{ echo "+incdir+tb"; for f in $(SIM_SOURCES); do echo $$f; done; } > $@
+	@{ echo "+incdir+$(SIM_INCLUDE_DIR)"; for f in $(SIM_SOURCES); do echo $$f; done; } > $@
 
 sim-four-state: $(FOUR_STATE_DIR)/files.f
 	@echo "sim: four-state runs of $(SIM_RUNS_FILE), logs in $(FOUR_STATE_DIR)"

@@ -228,15 +228,39 @@ def span(levels):
     return "M%d to M%d" % (min(used), max(used)) if used else "no layer"
 
 
+def read_chain_record(path):
+    """Flops of each chain of a stitching record, by position, and the lines that do not fit."""
+    chains, faults = defaultdict(list), []
+    for number, line in enumerate(open(path), 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if len(fields) != 3 or not fields[0].isdigit() or not fields[1].isdigit():
+            faults.append("line %d cannot be read" % number)
+            continue
+        chain, position = int(fields[0]), int(fields[1])
+        if position != len(chains[chain]):
+            faults.append("line %d gives position %d where %d is next in chain %d" % (number, position, len(chains[chain]), chain))
+        chains[chain].append(fields[2].replace("\\", ""))
+    return dict(chains), faults
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--routed", action="store_true", help="also check the wiring layers of a routed DEF")
+    parser.add_argument("--chain-record", metavar="FILE", help="stitching record (chain position flop) that the traced chains must equal")
+    parser.add_argument("--added-flops", type=int, default=0, metavar="N", help="flops that an ECO added to the chains after the stitch")
+    parser.add_argument("--added-reason", metavar="TEXT", help="why the added flops may unbalance the chains")
     args = parser.parse_args()
+    if args.added_flops < 0:
+        parser.error("--added-flops must not be negative")
+    if args.added_flops and not (args.chain_record and args.added_reason):
+        parser.error("--added-flops needs --chain-record and --added-reason")
 
     # Inputs
-    missing = [p for p in (args.def_file, args.settings) if not os.path.isfile(p)]
+    missing = [p for p in (args.def_file, args.settings, args.chain_record) if p and not os.path.isfile(p)]
     if missing:
         check("inputs", False, "missing " + " ".join(missing))
         return 1
@@ -376,9 +400,9 @@ def main():
         for inst, pin in connections:
             net_of[(inst, pin)] = net
             loads[net].append((inst, pin))
-    lengths, broken, seen = [], [], set()
+    lengths, broken, seen, traced = [], [], set(), {}
     for chain in range(SCAN_CHAINS):
-        net, length = net_of.get(("PIN", "scan_in[%d]" % chain)), 0
+        net, length, order = net_of.get(("PIN", "scan_in[%d]" % chain)), 0, []
         while net is not None:
             # Follow the net through buffers and inverters to the next scan input or the scan output
             ends, frontier = [], [net]
@@ -396,17 +420,42 @@ def main():
                 break
             if ends[0][0] == "PIN":
                 lengths.append(length)
+                traced[chain] = order
                 break
             seen.add(ends[0][0])
+            order.append(ends[0][0].replace("\\", ""))
             length += 1
             net = net_of.get((ends[0][0], "QN"))
         else:
             broken.append(chain)
-    balanced = lengths and max(lengths) - min(lengths) <= 1
+
+    # An ECO that stitches its flops into one chain, as the record shows, widens the spread by their number
+    spread = 1 + args.added_flops
+    balanced = lengths and max(lengths) - min(lengths) <= spread
+    allowance = ", spread of %d allowed for %d added flops: %s" % (spread, args.added_flops, args.added_reason) if args.added_flops else ""
     check("scan", not plain and not broken and len(lengths) == SCAN_CHAINS and seen == flops and balanced,
-          "%d scan flops, %d plain flops, %d chains of %s flops, %d broken, %d flops off the chains" % (
+          "%d scan flops, %d plain flops, %d chains of %s flops, %d broken, %d flops off the chains%s" % (
               len(flops), len(plain), len(lengths), "-".join(str(v) for v in sorted({min(lengths), max(lengths)})) if lengths else "no",
-              len(broken), len(flops - seen)))
+              len(broken), len(flops - seen), allowance))
+
+    # Traced chains against the stitching record, flop by flop
+    if args.chain_record:
+        recorded, faults = read_chain_record(args.chain_record)
+        if sorted(recorded) != list(range(SCAN_CHAINS)):
+            faults.append("chains %s recorded, %d expected" % (" ".join(str(c) for c in sorted(recorded)), SCAN_CHAINS))
+        for chain in sorted(recorded):
+            if chain not in traced:
+                faults.append("chain %d not traced in the DEF" % chain)
+                continue
+            found, listed = traced[chain], recorded[chain]
+            if found != listed:
+                index = next((i for i, (a, b) in enumerate(zip(found, listed)) if a != b), min(len(found), len(listed)))
+                faults.append("chain %d differs at position %d (DEF %s, record %s; %d against %d flops)" % (
+                    chain, index, found[index] if index < len(found) else "scan_out", listed[index] if index < len(listed) else "end",
+                    len(found), len(listed)))
+        check("scan record", not faults, "%d chains of %d flops traced against %s%s" % (
+            len(traced), sum(len(v) for v in traced.values()), args.chain_record,
+            (", " + "; ".join(faults[:3]) + (", and %d more" % (len(faults) - 3) if len(faults) > 3 else "")) if faults else ", equal flop by flop"))
 
     failed = results.count(False)
     print("%d passed, %d failed" % (len(results) - failed, failed))
