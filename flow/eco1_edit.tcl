@@ -406,10 +406,237 @@ for {set bit 0} {$bit < 16} {incr bit} {
   add_gate eco1_counter_next_$bit XOR2x1_ASAP7_75t_L [list A $kept B $toggle] [lindex $counter_d $bit]
 }
 
+# Clear the deficit of a free slot, as at reset
+# In each slot's deficit logic the gates that take the engine's reset take the
+# reset or the slot's free flag instead. That is right only if those gates feed
+# nothing but that slot's deficit registers and clock gate, which is checked.
+array set instance {}
+foreach inst [$block getInsts] {
+  set plain [string map {\\ ""} [$inst getName]]
+  if {[string match "u_send_engine.u_arbiter.g_slot*" $plain]} {
+    set instance($plain) $inst
+  }
+}
+set slot_count 0
+while {[info exists instance(u_send_engine.u_arbiter.g_slot\[$slot_count\].u_deficit_gate.g_cell.u_icg)]} {
+  incr slot_count
+}
+set deficit_bits 0
+while {[info exists register(u_send_engine.u_arbiter.g_slot\[0\].deficit_stored\[$deficit_bits\])]} {
+  incr deficit_bits
+}
+puts "ECO: $slot_count slots of $deficit_bits deficit bits"
+
+# Map the nets of a buffer and inverter tree to their polarity
+proc tree_polarity {root_inst} {
+  set polarity [dict create]
+  set queue [list [list [pin_net $root_inst QN] 0]]
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] net value
+    set queue [lrange $queue 1 end]
+    if {[dict exists $polarity [$net getName]]} {
+      continue
+    }
+    dict set polarity [$net getName] $value
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend queue [list [pin_net [$iterm getInst] Y] $value]
+      } elseif {[string match INV* $master]} {
+        lappend queue [list [pin_net [$iterm getInst] Y] [expr {1 - $value}]]
+      }
+    }
+  }
+  return $polarity
+}
+
+# Gates of the logic cone behind some pins, and their inputs on a tree
+proc cone_gates {pins trees} {
+  set gates [dict create]
+  set seen [dict create]
+  set stack {}
+  foreach iterm $pins {
+    lappend stack [$iterm getNet]
+  }
+  while {[llength $stack] > 0} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm CLK] ne "NULL" || [[$driver getMTerm] getName] ne "Y"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set found 0
+      foreach {tree polarity} $trees {
+        if {[dict exists $polarity [[$iterm getNet] getName]]} {
+          dict lappend gates [$inst getName] [list $iterm $tree [dict get $polarity [[$iterm getNet] getName]]]
+          set found 1
+        }
+      }
+      if {!$found} {
+        lappend stack [$iterm getNet]
+      }
+    }
+  }
+  return $gates
+}
+
+# Sequential ends that a gate's output reaches
+proc gate_ends {inst} {
+  set ends [dict create]
+  set seen [dict create]
+  set stack [list [pin_net $inst Y]]
+  while {[llength $stack] > 0} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    if {[llength [$net getBTerms]] > 0} {
+      dict set ends "port [$net getName]" 1
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[$load findITerm CLK] ne "NULL" || [$load findITerm Y] eq "NULL"} {
+        dict set ends [$load getName] 1
+      } else {
+        lappend stack [pin_net $load Y]
+      }
+    }
+  }
+  return [dict keys $ends]
+}
+
+# Find the engine's reset among the reset chains by the gates of slot 0
+set trees {}
+foreach name [lsort [array names register u_reset_pipe.g_consumer*]] {
+  regexp {^(u_reset_pipe\.g_consumer\[\d+\])\.chain\[(\d+)\]$} $name -> consumer stage
+  if {![info exists last_stage($consumer)] || $stage > $last_stage($consumer)} {
+    set last_stage($consumer) $stage
+  }
+}
+foreach consumer [lsort [array names last_stage]] {
+  set root [find_register "$consumer.chain\[$last_stage($consumer)\]"]
+  lappend trees [$root getName] [tree_polarity $root]
+}
+proc slot_pins {slot} {
+  global instance deficit_bits
+  set pins [list [$instance(u_send_engine.u_arbiter.g_slot\[$slot\].u_deficit_gate.g_cell.u_icg) findITerm ENA]]
+  for {set bit 0} {$bit < $deficit_bits} {incr bit} {
+    lappend pins [[find_register "u_send_engine.u_arbiter.g_slot\[$slot\].deficit_stored\[$bit\]"] findITerm D]
+  }
+  return $pins
+}
+set found_trees {}
+dict for {gate entries} [cone_gates [slot_pins 0] $trees] {
+  foreach entry $entries {
+    lappend found_trees [lindex $entry 1]
+  }
+}
+set found_trees [lsort -unique $found_trees]
+if {[llength $found_trees] != 1} {
+  error "ECO: slot 0's deficit logic takes [llength $found_trees] resets ($found_trees)"
+}
+set engine_root [$block findInst [lindex $found_trees 0]]
+set engine_tree [dict get $trees [$engine_root getName]]
+puts "ECO: the deficit logic takes the reset of [$engine_root getName]"
+
+set rewired 0
+set placed_by_loads {}
+set placed_at_driver {}
+for {set slot 0} {$slot < $slot_count} {incr slot} {
+  set icg $instance(u_send_engine.u_arbiter.g_slot\[$slot\].u_deficit_gate.g_cell.u_icg)
+  set allowed [list [$icg getName]]
+  for {set bit 0} {$bit < $deficit_bits} {incr bit} {
+    lappend allowed [[find_register "u_send_engine.u_arbiter.g_slot\[$slot\].deficit_stored\[$bit\]"] getName]
+  }
+  set gates [cone_gates [slot_pins $slot] [list [$engine_root getName] $engine_tree]]
+  if {[dict size $gates] == 0} {
+    error "ECO: slot $slot's deficit logic takes no reset"
+  }
+  dict for {gate entries} $gates {
+    foreach end [gate_ends [$block findInst $gate]] {
+      if {[lsearch -exact $allowed $end] < 0} {
+        error "ECO: reset gate $gate of slot $slot also reaches $end"
+      }
+    }
+  }
+
+  # An OR where a gate takes the reset, a NOR where it takes its inverse
+  # Both take the reset from the net that already brings it to this slot, so
+  # that no weak branch of the tree gains loads.
+  set free [pin_net [find_register "u_send_engine.u_slot_table.slot_valid\[$slot\]"] QN]
+  set values {}
+  set reset_net ""
+  dict for {gate entries} $gates {
+    foreach entry $entries {
+      lassign $entry iterm tree value
+      lappend values $value
+      if {$value && $reset_net eq ""} {
+        set reset_net [$iterm getNet]
+      }
+    }
+  }
+  if {$reset_net eq ""} {
+    lassign [centre_of $icg] slot_x slot_y
+    set reset_net [tree_net $engine_root 1 $slot_x $slot_y]
+  }
+
+  # Buffer the free flag at its register
+  # The flag also starts the slot table's search for a free slot, which is
+  # among the block's longest paths, so it must not see the wire to the arbiter.
+  set valid_flop [find_register "u_send_engine.u_slot_table.slot_valid\[$slot\]"]
+  set free_copy [new_net deficit_free_$slot]
+  set buffer [add_gate eco1_deficit_free_$slot BUFx2_ASAP7_75t_L [list A $free] $free_copy]
+  lappend placed_at_driver [list $buffer $valid_flop]
+  set free $free_copy
+  set clear ""
+  set keep ""
+  if {[lsearch $values 1] >= 0} {
+    set clear [new_net deficit_clear_$slot]
+    lappend placed_by_loads [add_gate eco1_deficit_clear_$slot OR2x2_ASAP7_75t_L [list A $reset_net B $free] $clear]
+  }
+  if {[lsearch $values 0] >= 0} {
+    set keep [new_net deficit_keep_$slot]
+    lappend placed_by_loads [add_gate eco1_deficit_keep_$slot NOR2x2_ASAP7_75t_L [list A $reset_net B $free] $keep]
+  }
+  dict for {gate entries} $gates {
+    foreach entry $entries {
+      lassign $entry iterm tree value
+      lappend touched_nets [$iterm getNet]
+      $iterm disconnect
+      $iterm connect [expr {$value ? $clear : $keep}]
+      incr rewired
+    }
+  }
+}
+puts "ECO: $rewired reset pins of the deficit logic moved to the slots' clear nets"
+
 puts "ECO: [llength $added_cells] cells added to the netlist"
 
 # Start each new cell at the centre of the cells that it connects
-# Two rounds, so that cells that connect only new cells follow the others.
+# Two rounds, so that cells that connect only new cells follow the others. The
+# deficit gates start among the gates that they drive, so that their wires
+# stay inside the slot's deficit logic, and the free flag's buffers at their
+# registers.
 proc net_centre {net self} {
   set sum_x 0
   set sum_y 0
@@ -432,14 +659,26 @@ foreach inst $added_cells {
   $inst setOrient R0
   $inst setPlacementStatus PLACED
 }
+foreach entry $placed_at_driver {
+  lassign $entry inst driver
+  lassign [centre_of $driver] x y
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+}
 for {set round 0} {$round < 2} {incr round} {
   foreach inst $added_cells {
+    if {[lsearch -exact -index 0 $placed_at_driver $inst] >= 0} {
+      continue
+    }
     set sum_x 0
     set sum_y 0
     set count 0
+    set own_loads [expr {[lsearch -exact $placed_by_loads $inst] >= 0}]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} {
+        continue
+      }
+      if {$own_loads && ![$iterm isOutputSignal]} {
         continue
       }
       lassign [net_centre $net $inst] x y n
@@ -494,7 +733,13 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+source flow/eco1_hold.tcl
+set clock_blockages [block_clock_wires]
+puts "ECO: [llength $clock_blockages] placement blockages over the clock nets' M1 and M2 wires"
 detailed_placement
+foreach blockage $clock_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst [$block getInsts] {
   if {[info exists start_status([$inst getName])]} {
     $inst setPlacementStatus $start_status([$inst getName])
@@ -669,11 +914,22 @@ set touched_file [open $stage_dir/touched_nets.txt w]
 puts $touched_file [join [lsort $touched] "\n"]
 close $touched_file
 puts "ECO: [llength $touched] nets with changed pins, listed in $stage_dir/touched_nets.txt"
+set touched_names $touched
 
 global_route -end_incremental
-set drc_report $stage_dir/drc.rpt
-detailed_route -output_drc $drc_report \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+
+# Route with every clock net that kept its pins held where it lies
+# The router may move such a net to make way, so each one that it moved is
+# put back and the signal wires around it are routed again.
+source flow/eco1_hold.tcl
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [lsearch -exact $touched_names [$net getName]] < 0} {
+    lappend held_nets [$net getName]
+  }
+}
+puts "ECO: [llength $held_nets] clock nets held"
+route_holding $held_nets $stage_dir
 
 # Fill the rows again
 filler_placement $filler_cells

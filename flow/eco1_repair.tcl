@@ -119,9 +119,24 @@ if {$changed > 0} {
 
 # Route the touched nets again
 global_route -end_incremental
-set drc_report $stage_dir/drc.rpt
-detailed_route -output_drc $drc_report \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+
+# Read the nets whose pins the edit stage changed
+set touched_file [open $build_dir/edit/touched_nets.txt]
+set touched_names [split [string trim [read $touched_file]] "\n"]
+close $touched_file
+
+# Route with every clock net that kept its pins held where it lies
+# The router may move such a net to make way, so each one that it moved is
+# put back and the signal wires around it are routed again.
+source flow/eco1_hold.tcl
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [lsearch -exact $touched_names [$net getName]] < 0} {
+    lappend held_nets [$net getName]
+  }
+}
+puts "ECO: [llength $held_nets] clock nets held"
+route_holding $held_nets $stage_dir
 
 # Fill the rows again
 filler_placement $filler_cells

@@ -39,13 +39,13 @@ eco1-equiv-synth: eco1-synth
 # ECO stages on release 1.0's final database
 # edit: new cells, reconnected nets, scan and clock, incremental routing
 # repair: hold and setup over all endpoints, by added cells only
-$(ECO1_DIR)/edit/rpe.odb: $(ECO1_START) $(ECO1_START_CHAINS) $(call stamp,eco1-edit,flow/eco1_edit.tcl $(FLOW_COMMON))
+$(ECO1_DIR)/edit/rpe.odb: $(ECO1_START) $(ECO1_START_CHAINS) $(call stamp,eco1-edit,flow/eco1_edit.tcl flow/eco1_hold.tcl $(FLOW_COMMON) $(ECO1_ROUTE_TCL))
 	@mkdir -p $(ECO1_DIR)/edit
 	@echo "eco1: edit"
 	@( $(ECO1_ENV) $(PNR_COMMAND) flow/eco1_edit.tcl; echo $$? > $(ECO1_DIR)/edit/status ) 2>&1 | tee $(ECO1_DIR)/edit/edit.log
 	@exit $$(cat $(ECO1_DIR)/edit/status)
 
-$(ECO1_DIR)/eco/rpe.odb: $(ECO1_DIR)/edit/rpe.odb $(call stamp,eco1-repair,flow/eco1_repair.tcl $(FLOW_COMMON) $(ECO1_REPAIR_TCL))
+$(ECO1_DIR)/eco/rpe.odb: $(ECO1_DIR)/edit/rpe.odb $(call stamp,eco1-repair,flow/eco1_repair.tcl flow/eco1_hold.tcl $(FLOW_COMMON) $(ECO1_REPAIR_TCL) $(ECO1_ROUTE_TCL))
 	@mkdir -p $(ECO1_DIR)/eco
 	@echo "eco1: repair"
 	@( $(ECO1_ENV) $(PNR_COMMAND) flow/eco1_repair.tcl; echo $$? > $(ECO1_DIR)/eco/status ) 2>&1 | tee $(ECO1_DIR)/eco/repair.log
