@@ -67,6 +67,7 @@ endef
 export PRE_CLOCK_TREE_TCL ?= tools/clock_tree.tcl
 export POST_DETAIL_ROUTE_TCL ?= tools/route_check.tcl
 export ECO1_REPAIR_TCL ?= tools/eco1_repair.tcl
+export ECO1_ROUTE_TCL ?= tools/eco1_route.tcl
 
 # Gate-level simulation of a routed netlist with the kit's cell models, without their
 # timing: $(call SIM_GATE_COMMAND,FILE_LIST,TOP)
