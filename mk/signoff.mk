@@ -66,9 +66,9 @@ CI_DIR ?= build/ci
 CI_THREADS ?= 8
 CI_SIGNOFF_JOBS ?= 6
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
-CI_FUNCTION_STEPS = ci-function ci-eco1
+CI_FUNCTION_STEPS = ci-function
 CI_ECO1_CHECKS ?= lock,design,bench
-CI_FLOW_STEPS = ci-synth ci-place ci-equiv ci-early ci-floorplan
+CI_FLOW_STEPS = ci-synth ci-place ci-equiv ci-early ci-floorplan ci-eco1
 
 NEEDS_ci-place = ci-synth
 NEEDS_ci-equiv = ci-place

@@ -39,7 +39,7 @@ exit $$failed
 endef
 
 # Verilator, as the sign-off runs the bench
-$(VERILATOR_DIR)/V$(SIM_TOP): $(SIM_SOURCES) tb/rpe_tb_tests.svh mk/sim.mk
+$(VERILATOR_DIR)/V$(SIM_TOP): $(SIM_SOURCES) $(wildcard $(SIM_INCLUDE_DIR)/*.svh) mk/sim.mk
 	@mkdir -p $(VERILATOR_DIR)
 	@echo "sim: building the bench in Verilator"
 	@$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(VERILATOR_DIR) $(SIM_SOURCES) > $(VERILATOR_DIR)/build.log 2>&1 || \
@@ -50,7 +50,7 @@ sim-verilator: $(VERILATOR_DIR)/V$(SIM_TOP)
 	$(call SIM_RUN_ALL,$(VERILATOR_DIR),$(VERILATOR_DIR)/V$(SIM_TOP))
 
 # The simulator in four states, which compiles at each run
-$(FOUR_STATE_DIR)/files.f: $(SIM_SOURCES) $(SIM_INCLUDE_DIR)/rpe_tb_tests.svh mk/sim.mk
+$(FOUR_STATE_DIR)/files.f: $(SIM_SOURCES) $(wildcard $(SIM_INCLUDE_DIR)/*.svh) mk/sim.mk
 	@mkdir -p $(FOUR_STATE_DIR)
 	@{ echo "+incdir+$(SIM_INCLUDE_DIR)"; for f in $(SIM_SOURCES); do echo $$f; done; } > $@
 
