@@ -151,3 +151,244 @@ Second review
      - A disabled class only refuses new SEND commands; allocated slots
        always drain.
      - ``drr/sr6_class_disable``
+
+Review of engineering change 1
+------------------------------
+
+The plan's section on engineering change 1 (CMD_ERRORS as a functional ECO on
+release 1.0) had two reviews before the patch. The first had the requirements,
+the block plan and the released block's files, and its cases are EC-1 to EC-5.
+The second had only the requirements and the plan's ECO section, and its cases
+are ER-1 to ER-9. Tests are in the ECO's patched testbench, run
+``error_counter``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - EC-1
+     - A SEND of length 0 (grant path) and a bad opcode (error path) reach the
+       completion unit at one edge, so a +1 counter at the queue inputs
+       counts one of two, and a +2 would wrap 65,534 to 0.
+     - serious
+     - Count when a CMD_ERROR completion is loaded into the ``cpl_out``
+       register, which takes at most one a cycle.
+     - ``error_counter/ec1_paths_meet``, ``error_counter/ec1_saturation``
+   * - EC-2
+     - 16 new flops in one chain give a spread of 17 against the floorplan
+       check's one flop.
+     - serious
+     - The flops join the chain of the nearest configuration counter, and the
+       ECO's checks read the ECO's chain record and allow 1 + 16 with the
+       reason printed.
+     - ``make eco1-check-routed``, ``make eco1-scan-shift``
+   * - EC-3
+     - Incremental routing moves nets that the ECO did not touch, clock nets
+       among them.
+     - serious
+     - Destroy the wires of every net whose pins changed, set nets_rerouted
+       from the trial, report moved nets and fail on a moved clock net that
+       kept its pins.
+     - ``build/eco1/final/rerouted_nets.txt`` (scripts/eco_moved_nets.py),
+       the ``[frozen]`` check of ``rpe_eco1``
+   * - EC-4
+     - The SDC views are written against the register nearest the mean clock
+       arrival, which new sinks can move, so they need not equal release
+       1.0's.
+     - minor
+     - Commit release 1.1's views beside release 1.0's, each set compared in
+       its own configuration, and check that the abstract's outline, pins and
+       pin order equal release 1.0's.
+     - ``[[rebuilt]]`` of ``rpe_eco1``, ``make eco1-check-abstract-release``
+   * - EC-5
+     - The bench's model answers 0x016 as unmapped, and a configuration test
+       lists 0x016 among unmapped addresses.
+     - minor
+     - The model changes first (seven counters, errors counted) and the
+       unmapped list moves to 0x017.
+     - the ECO's bench, and its run on release 1.0's RTL, which fails
+   * - ER-1
+     - The read rule ignores a clear and a reset: a CMD_ERROR loaded at the
+       edge where a clear acts is cleared, and a later read returns 0.
+     - serious
+     - The interface specification gives the count of a read between the
+       last clear or reset and the read's own completion, with both bounds.
+     - ``error_counter/ec1_clear_meets_count``,
+       ``error_counter/ec1_read_in_flight``, ``error_counter/ec1_reset_mid_traffic``
+   * - ER-2
+     - The count path starts at ``cpl_out_ready`` (380 ps into the cycle) and
+       has no closed budget.
+     - serious
+     - Measured before the patch: the output register's kind inputs kept 306
+       ps at SS in release 1.0 (the R015 layout). The first trial put the
+       event at the head of the incrementer and missed by 46.8 ps; the event
+       now enters at the last two gates, and the ECO meets setup. Counting
+       one edge later, as the review proposes, would move the register's
+       event away from the load that the plan names.
+     - run R016 (trial ECO), the ECO's sign-off
+   * - ER-3
+     - Moving the write decode to the gated unmapped flag could alias 0x016
+       onto a quantum register, where synthesis leaned on the flag.
+     - minor
+     - No change: the equivalence proof of the ECO netlist against the
+       patched RTL covers every register's next state, quanta included.
+     - ``make eco1-equiv``, the sign-off's equiv and rtl checks
+   * - ER-4
+     - A source net that repair has buffered has no single net shared by all
+       its loads.
+     - minor
+     - The ECO traces each load back through buffers to the shared driver
+       and stops unless exactly one source is found.
+     - the ECO stage's log (``ECO: read bit ... from``)
+   * - ER-5
+     - Committed views break the rule against committed netlists, GDS and
+       SPEF, and the bus plan is not rebuilt.
+     - serious
+     - No change for the views: the abstract, Liberty and SDC are hand-off
+       views that release 1.0 commits too, and the netlist, GDS and SPEF are
+       built and not committed. The bus slack is reported again on the ECO
+       layout.
+     - ``make eco1-bus-slack``
+   * - ER-6
+     - The SDC changes for a shift of the mean arrival below 0.1 ps.
+     - minor
+     - No change: release 1.0's view script writes them, and each release's
+       SDCs are compared in their own configuration (EC-4).
+     - ``[[rebuilt]]`` of ``rpe_eco1``
+   * - ER-7
+     - The ECO has no sign-off configuration of its own.
+     - minor
+     - ``signoff/rpe_eco1.toml`` with the locked limits, a ``[frozen]``
+       table and goals on cells added, cells moved and nets rerouted.
+     - the ECO's sign-off
+   * - ER-8
+     - A clock net that the router moves fails EC-3 with no next step.
+     - minor
+     - No hold on clock wires: the router stalls on wires marked fixed. The
+       ECO reports every moved net, and only the leaves that gained flops
+       were moved in the trial.
+     - ``build/eco1/final/rerouted_nets.txt``
+   * - ER-9
+     - A gated clock leaf would drop counts and clears while its gate is
+       closed, and 16 pins on one leaf raise its slew.
+     - minor
+     - The ECO stops unless each leaf comes from ``clk`` through buffers
+       alone, and each new flop takes the leaf of its nearest configuration
+       counter, so the sinks spread over five leaves.
+     - the ECO stage's log (``no gate``), the sign-off's clocks check
+
+Review of the post-freeze changes
+---------------------------------
+
+The arbiter's fill-in (906621b) and the crowded read-ahead (f346f5a) changed
+the architecture after the first review. They were reviewed with the ECO's
+plan, by one reviewer who had only the requirements and the plan, and each
+case was then run against release 1.0's RTL at the ports. Tests are in the
+ECO's patched testbench, run ``drr``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The fill-in picks a slot again on flags that do not yet show its last
+       grant, so a slot with one put of deficit gets two, or a slot whose last
+       put was just granted gets a put from an empty head.
+     - serious
+     - No change: the fill-in search leaves out the slot granted in the
+       previous cycle, and a slot is picked again in the next cycle only with
+       a second loaded put (``rpe_grant_arbiter.sv``, lines 103 and 141).
+     - ``drr/pf1_fill_in_last_put``, ``drr/sr5_drr_all_slots``
+   * - P2
+     - An open visit with no slot whose deficit covers a fill-in put leaves
+       ``put_out`` idle while other slots have puts.
+     - serious
+     - No change: a visit stays open only while a fill-in candidate exists,
+       and otherwise the pointer moves to the next eligible slot.
+     - ``drr/pf2_backlog_put_rate`` (put rate 100%)
+   * - P3
+     - A full prefetch buffer keeps the slot under visit from reading its
+       next window, and ``put_out`` stops.
+     - serious
+     - No change: a read for an empty head goes straight into the head and
+       frees its entry in the same edge, and slots with nothing loaded read
+       first.
+     - ``drr/pf5_uneven_quanta``, ``drr/pf6_long_windows`` (buffer full while
+       the pointer slot waits, put rate 100%)
+   * - P4
+     - A slot that the pointer leaves right after its last put is released
+       with its deficit, and the next message to take it inherits it: a
+       message of quantum 4096 got 155,648 bytes against a share of 94,592,
+       past the bound.
+     - serious
+     - A fault of release 1.0, fixed in the ECO's patch: the slot table gives
+       the arbiter its free slots, and a free slot's deficit is cleared as at
+       reset.
+     - ``drr/pf4_released_deficit``, which fails on release 1.0's RTL and
+       passes on the patched RTL
+   * - P5
+     - The read-ahead rounds the deficit and the quantum to whole puts apart,
+       so a visit of two puts is predicted as one and its second window is
+       read late.
+     - serious
+     - No change: the rounding steers only the read-ahead, and a late window
+       makes the visit wait with fill-ins or move on, never idle
+       ``put_out``; the fairness bound holds.
+     - ``drr/pf5_uneven_quanta`` (quantum 6144, put rate 100%)
+   * - P6
+     - The rule for reading up to two longer windows ahead is not stated.
+     - minor
+     - No change: a crowded waiting slot with a head longer than one put reads
+       up to two windows when its visit goes beyond its head, and none
+       otherwise. The second window can hold an entry for rounds, which costs
+       only buffer space.
+     - ``drr/pf6_long_windows`` (put rate 100%)
+
+Review of the deficit fix
+-------------------------
+
+The fix of P4 changes the arbiter, so it had the same review, by one reviewer
+who had only the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - With the last two puts of a message granted one edge apart and the
+       slot taken again at the next edge, both refunds (up to 8,190 bytes)
+       reach the new message, not one refund of less than one put.
+     - minor
+     - The specification and the plan give less than 8,192 bytes, which the
+       carry term C of the bound covers. The slot table is not changed to
+       hold a released slot back.
+     - ``drr/pf4_released_deficit`` and every DRR test, held to the bound
+   * - F2
+     - The fix adds nets to the ECO, so the goal on rerouted nets from the
+       counter alone is too low.
+     - minor
+     - The goal is set from the trial that includes the fix.
+     - run R016, the ``[frozen]`` figures of ``rpe_eco1``
+   * - F3
+     - The rule to place new cells next to the configuration registers would
+       send each slot's clear across the inner corner and back.
+     - minor
+     - The fix's gates start among the gates that they drive, in each slot's
+       deficit logic, and the plan limits the corner statement to the
+       counter.
+     - the ECO stage's cell list, run R016

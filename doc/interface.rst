@@ -560,6 +560,15 @@ With 16 messages of quantum 4096 and 16 of quantum 12288, for example, B is
 63,488 bytes for a message of quantum 12288 and 43,136 bytes for one of
 quantum 4096.
 
+A message starts with a deficit of 0 when it takes a slot, also a slot that
+another message has just left. The one exception is the unused part of that
+other message's last two puts, less than 8,192 bytes in all, which can reach
+the new message when it takes the slot within three cycles. That is within
+the carry term C of the bound. Release 1.0 let a message
+take over the whole deficit of the message that last held its slot, up to
+65,535 bytes after a message of a large quantum, and so broke the bound (case
+P4 of the design review).
+
 The engine has SLOTS message slots (32 in this build). Each message with
 granted bytes not yet put out holds a slot, and each slot queues up to
 512/SLOTS windows (16 in this build) beside the one being put out. A CTS that

@@ -461,10 +461,24 @@ completion a cycle, so a +1 counter at that register never loses an error,
 where a counter at the queue inputs would need +2 (EC-1 of the design
 review).
 
+The review of the two post-freeze changes found one fault of release 1.0
+(P4 in the design review), and the same patch fixes it. The arbiter cleared a
+slot's deficit only while the slot was under visit and empty, so a slot that
+the pointer left right after its last put was released with its deficit, and
+the next message to take it inherited that deficit. A message of quantum
+4096 bytes then got a first visit of 16 puts, 61,056 bytes past its share
+against a bound of 49,152 (``drr/pf4_released_deficit``). In release 1.1 the
+slot table tells the arbiter which slots are free, and a free slot's deficit
+is cleared as at reset, through its clock gate. The refunds of the last
+message's last two puts can still land after the slot has been taken again,
+which is less than 8,192 bytes and within the carry term C of the fairness
+bound. The gates of this fix go beside each slot's deficit logic in the west
+arm.
+
 The counter, its clear and its read data sit in ``rpe_config`` with the other
 counters. The count event is an output of ``rpe_completion``, which shares the
 configuration unit's reset and sits next to it in the south-east region, so
-no new wire crosses the inner corner and no bus station is needed.
+no wire of the counter crosses the inner corner and no bus station is needed.
 
 ECO method
 ~~~~~~~~~~
@@ -503,6 +517,13 @@ the new logic by hand into the release's netlist:
        and of the four queue return registers, whose D inputs are the queue
        pops: a completion is loaded when one queue pops, and it is a CMD_ERROR
        when the loaded kind is 3
+   * - Free slot's deficit
+     - in each slot's deficit logic, the gates that take the engine's reset
+       (5 to 9 a slot, 201 in all, none shared between slots, none reaching
+       beyond the slot's deficit and clock gate) take the reset or the slot's
+       free flag instead, which is the inverted output of the slot table's
+       ``slot_valid`` register, through a buffer at that register: an OR, a
+       NOR and a buffer for each slot
 
 Each source net is found as the unique net that its loads share, so a
 different build of release 1.0 gives the same patch. Equivalence of the ECO
@@ -516,8 +537,9 @@ registers and the ``cpl_out`` register. The 16 flops are stitched into the
 one or two scan chains whose bands pass the configuration registers, so the
 block keeps 12 chains, but they are no longer within one flop of each other.
 The ECO writes its own chain record, and the ECO's floorplan and scan-shift
-checks read it (EC-2). The flops hang on the clock leaf that already clocks
-the neighbouring configuration counters.
+checks read it (EC-2). Each flop hangs on the clock leaf of its nearest
+configuration counter, so the 16 sinks spread over the leaves of that region,
+and the ECO stops unless each leaf comes from ``clk`` through buffers alone.
 
 The wires of every net whose pins changed are destroyed, and the nets are
 routed again incrementally. The ECO reports every net whose wires moved. A
@@ -536,9 +558,14 @@ Budgets
      - Budget
      - Basis
    * - Cells added
-     - 150 to 300
-     - 16 flops, about 60 cells of incrementer and clear, 16 read-data gates,
-       the address decode, the count event and repair buffers
+     - 150 to 400
+     - for CMD_ERRORS 16 flops, 64 gates of incrementer and clear, 16
+       read-data gates, 6 gates of address decode and unmapped flag and 5 of
+       count event and its two buffers (127 cells); for the deficit fix an
+       OR, a NOR and a buffer of the free flag for each slot (96 cells); and
+       up to about 170 repair buffers. The first estimate of 150
+       to 300 was for CMD_ERRORS alone and counted about 40 repair buffers as
+       certain.
    * - Cells moved or removed
      - 0
      - start cells locked
@@ -554,8 +581,9 @@ Budgets
      - 12, at most 1,433 flops
      - 1,416 and 1,417 in release 1.0, with 16 new flops in one or two chains
    * - Nets rerouted
-     - set from the trial ECO
-     - the router also moves neighbours of the touched nets
+     - at most 480, new nets included
+     - 401 in the trial ECO (run R016): 223 new nets, 94 whose pins changed
+       and about 85 neighbours that the router moved
    * - Moved clock nets
      - only the leaf that gains the flops
      - any other fails the ECO
