@@ -170,6 +170,26 @@ in um2, macros aside.
      - 0 (sign-off); router 392 at the notch pins, 0 on wires
      - 66,587 at synthesis
      - 13,167 placed and routed
+   * - R016
+     - 647f7fb
+     - trial ECO of engineering change 1 (CMD_ERRORS and the deficit fix) on release 1.0's final database, to views; equivalence with the patched RTL
+     - +43.1 (flow)
+     - 0
+     - +10.7 (FF, flow)
+     - 0
+     - 0 on wires; router 392 at the notch pins
+     - 223 added, 0 moved
+     - n/a
+   * - R017
+     - f066547
+     - the ECO's patched bench on release 1.0's RTL: 7 of 12 runs fail, each on a test of the change
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Synthesis slacks are the synthesis tool's own report with ideal clocks and
 wires estimated by fan-out. Placement slacks use wires estimated from the
