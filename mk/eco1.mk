@@ -116,3 +116,14 @@ eco1-equiv-run:
 	$(call EQUIV_SCAN_RECIPE,$(ECO1_EQUIV_DIR),$(ECO1_EQUIV_NETLIST),$(SYNTH_DIR)/stages,scan_out,scan_en)
 
 .PHONY: eco1-source eco1-synth eco1-equiv-synth eco1-layout eco1-gds eco1-views eco1-commit-views eco1-equiv eco1-equiv-run
+
+# Picture of release 1.1's routed block
+ECO1_ROUTED_IMAGE ?= doc/images/routed_release_1_1.png
+
+eco1-routed-picture: $(ECO1_ROUTED_IMAGE)
+
+$(ECO1_ROUTED_IMAGE): $(ECO1_DIR)/final/rpe.odb $(call stamp,flow-picture,flow/picture.py)
+	@mkdir -p $(dir $@)
+	$(KLAYOUT) -zz -rd def_file=$(ECO1_DIR)/final/rpe.def -rd image_file=$@ -rd routed=1 -r flow/picture.py
+
+.PHONY: eco1-routed-picture
