@@ -18,3 +18,22 @@ rpe,setup_slack_ns,0.049536
 rpe,synth_cells,67577
 rpe,timed_endpoints,71858
 rpe,wire_length_um,745449
+rpe_eco1,bench_cycles,4693
+rpe_eco1,bench_grant_latency_cycles,9
+rpe_eco1,bench_ingress_rate_pct,100
+rpe_eco1,bench_put_rate_pct,100
+rpe_eco1,bench_rts_cts_latency_cycles,7
+rpe_eco1,bench_traffic_end_ns,4493.7
+rpe_eco1,bench_traffic_start_ns,1294.7
+rpe_eco1,cell_area_um2,13194.4
+rpe_eco1,core_area_um2,40352.8
+rpe_eco1,die_area_um2,42107
+rpe_eco1,excepted_endpoints,0
+rpe_eco1,exceptions,2
+rpe_eco1,hold_slack_ns,0.010094
+rpe_eco1,period_ns,1.0666
+rpe_eco1,power_mw,77.9618
+rpe_eco1,setup_slack_ns,0.05007
+rpe_eco1,synth_cells,68422
+rpe_eco1,timed_endpoints,71922
+rpe_eco1,wire_length_um,752134
