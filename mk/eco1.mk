@@ -25,6 +25,9 @@ $(ECO1_DIR)/design.json: $(ECO1_PATCH) scripts/eco_design.py \
 	patch -p1 --no-backup-if-mismatch -d $(ECO1_SRC) < $(ECO1_PATCH)
 	$(PYTHON) scripts/eco_design.py $(ECO1_SRC)/design.json $(ECO1_SRC) $@
 
+# Every file of the copy comes with its design description
+$(ECO1_SRC)/%: | $(ECO1_DIR)/design.json ;
+
 # Reference netlist: the patched copy through release 1.0's synthesis
 # A make of its own, with its own stamps, reads the copy's RTL files.
 eco1-synth: $(ECO1_DIR)/design.json
@@ -35,6 +38,9 @@ eco1-synth: $(ECO1_DIR)/design.json
 eco1-equiv-synth: eco1-synth
 	@$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) equiv STAMP_DIR=$(ECO1_DIR)/stamps \
 	    SYNTH_DIR=$(ECO1_SYNTH_DIR) RTL_FILES="$(ECO1_RTL)"
+
+# The chain record is written by release 1.0's stitching stage
+$(ECO1_START_CHAINS): | $(FLOW_BUILD)/scan_stitch/rpe.odb ;
 
 # ECO stages on release 1.0's final database
 # edit: new cells, reconnected nets, scan and clock, incremental routing
