@@ -348,3 +348,10 @@ cycles of the grant-return and RTS-to-CTS budgets stay unused.
 ``build/rpe/final/bus_slack.txt``. To run it on another build, set
 ``FLOW_BUILD`` to its folder, and ``BUS_SLACK_SPEF`` and
 ``BUS_SLACK_REPORT`` where the parasitics and the report are elsewhere.
+
+Release 1.1 adds no bus and no station and moves no cell of these stages.
+On its layout (``make eco1-bus-slack``, on the ECO layout of run R019) every
+stage slack lies within 5.3 ps of the figures above, the largest change
+on the put station's output to the egress port queue (+466.1 ps setup), the
+worst setup is still +71.0 ps on the next-window stage, and the worst hold
+is +16.7 ps on the put station's input, against +18.8 ps.

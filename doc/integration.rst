@@ -10,6 +10,52 @@ interface specification, and the outline and its derivation in the plan.
 Figures come from the routed design and the sign-off of the release run,
 R013, unless they name another run.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the register CMD_ERRORS at 0x016 and clears the deficit of a
+released message slot, as a functional ECO on release 1.0's routed database.
+The block keeps its outline, its pins and their order, its placement and its
+clock tree, with 16 new flops on five leaves of that tree, so the NIC top
+keeps its floorplan and its routes to the block. What changes for you:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Release 1.1
+   * - GDS
+     - ``build/eco1/final/rpe.gds`` replaces release 1.0's
+   * - Timing models
+     - ``views/eco1/rpe_slow.lib`` and ``views/eco1/rpe_fast.lib`` replace
+       release 1.0's; they are written in the same way
+   * - Abstract
+     - ``views/eco1/rpe.lef`` has release 1.0's outline, pins and pin order
+       (``make eco1-check-abstract-release``), and differs from it only in
+       its first line
+   * - Constraints
+     - ``views/eco1/rpe_func.sdc`` and ``rpe_shift.sdc`` name the same
+       reference register as release 1.0's and differ only in their first
+       line
+   * - Netlist and parasitics
+     - ``build/eco1/views/rpe.v`` and ``rpe.spef``
+   * - Behaviour at the ports
+     - CMD_ERRORS, and a message's deficit when it takes a slot, as the
+       interface specification gives them
+
+The clock figures of the ECO layout (run R019) are those of release 1.0
+within 0.1 ps: insertion delay from the ``clk`` pin at a 20 ps slew of 168.1
+to 218.2 ps at SS and 102.9 to 134.0 ps at FF, the sign-off's mean arrival
+at SS 207.8 ps, skew over the registers 36.8 ps, every register on a port
+path within 13.8 ps of the mean, and clock slew at TT at most 41.8 ps. Hold
+keeps +22.8 ps at SS, +16.1 ps at TT and +10.1 ps at FF, at least the +6 ps
+that flat timing needs. The workload draws 77.96 mW (an estimate), and the
+static drop is 1.08% on the worse rail at the feed points below.
+
+The sections below give release 1.0's figures, from R013 unless they name
+another run.
+
 Hand-off views
 --------------
 

@@ -448,7 +448,9 @@ Function
    * - Read and error in flight
      - a CFG_RD of 0x016 accepted on ``pkt_in`` at or after the first edge at
        which a CMD_ERROR completion is valid on ``cpl_out`` returns a count
-       that includes it; one accepted earlier may or may not
+       that includes it, unless a clear came between them; the interface
+       specification gives both bounds of the count from the last clear or
+       reset
    * - Release 1.0 at 0x016
      - unmapped: a CFG_RD returns status UNMAPPED with data 0, and both a
        CFG_RD and a CFG_WR count in UNMAPPED_ACCESSES
@@ -531,21 +533,29 @@ netlist with the patched RTL is proved by the equivalence tool, and the
 sign-off compares the ECO netlist with the reference netlist and with the
 patched RTL.
 
-Start cells are locked, and fill is taken out only under the new cells and put
-back after them. The new cells go to free sites next to the configuration
-registers and the ``cpl_out`` register. The 16 flops are stitched into the
-one or two scan chains whose bands pass the configuration registers, so the
-block keeps 12 chains, but they are no longer within one flop of each other.
+Start cells are locked, and fill is taken out only around the new cells and
+put back after them. The counter's cells go to free sites next to the
+configuration registers and the ``cpl_out`` register, and the deficit fix's
+among the gates that they drive and, for the free flag's buffers, at the
+``slot_valid`` registers. While they are placed, blockages cover the clock
+nets' M1 and M2 wires, because a cell under such a wire can be reached only
+on its track. The 16 flops are stitched into the chain that passes the
+configuration counter nearest them, so the block keeps 12 chains, but they
+are no longer within one flop of each other.
 The ECO writes its own chain record, and the ECO's floorplan and scan-shift
 checks read it (EC-2). Each flop hangs on the clock leaf of its nearest
 configuration counter, so the 16 sinks spread over the leaves of that region,
 and the ECO stops unless each leaf comes from ``clk`` through buffers alone.
 
 The wires of every net whose pins changed are destroyed, and the nets are
-routed again incrementally. The ECO reports every net whose wires moved. A
-clock net other than the leaf that gains the new flops fails the ECO (EC-3).
-Setup and hold are then repaired over all endpoints by adding cells only, with
-the block's hold margin for the NIC's flat timing.
+routed again incrementally. The router can still move a clock net that kept
+its pins, to make way. Each route therefore compares every such net's wire
+with its start, puts back one that moved, and routes the signal nets that it
+had changed around it again. The ECO reports every net whose wires moved, and
+a clock net other than a leaf that gained new flops fails the ECO (EC-3).
+Setup and hold are then judged over all endpoints, and repaired by adding
+cells only where an end misses, with the block's hold margin for the NIC's
+flat timing.
 
 Budgets
 ~~~~~~~

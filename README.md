@@ -7,55 +7,77 @@ sends into put descriptors for the transmit DMA. It is one flat ASAP7 block
 at 937.5 MHz with 20 two-port SRAM macros in an L-shaped outline, whose
 north-east notch holds the NIC's host-interface controller.
 
-![Routed block](doc/images/routed.png)
+![Routed block](doc/images/routed_release_1_1.png)
 
-The picture shows the routed block of run R013, wires coloured by layer;
-R015 rebuilt the same layout.
+The picture shows release 1.1's routed block, wires coloured by layer.
 
-**The block is signed off at commit 94bab69 (run R015).** A clean checkout of
-94bab69, placed beside the locked limits, rebuilt the block from RTL to GDS
-and its hand-off views with `make signoff SIGNOFF_RUN_FLAGS=--record` (run
-R015, `runs/r015_visits_clean_signoff.rst`). The sign-off ended `SIGNOFF PASS
-rpe: 30 passed; not applicable: frozen, antenna, levels, record`, with the
-lock check applied, and every own check passed. Commit 94bab69 differs from
-release 1.0 only in the testbench, the plan's text and this README; its
-checks at `put_out` catch the last two mutant survivors that had no test.
-The commits after it change only this README and `runs/`.
+## Releases
 
-Release 1.0 is commit 5e85778, tagged `v1.0`: a clean checkout of 5a264a3
-ended `SIGNOFF PASS` in the same way (run R013), and `signoff run
-signoff/rpe.toml --release` on that build ended `SIGNOFF PASS rpe: 31 passed;
-not applicable: frozen, antenna, levels` (run R014). R015 rebuilt the same
-layout and views: every figure of the build and every recorded figure
-repeated. Every figure below comes from R015 unless it names another run.
+**Release 1.1 is commit 09d49bf, signed off by run R019.** A clean checkout
+of 09d49bf, placed beside the locked limits, rebuilt release 1.0 from RTL to
+GDS, applied the ECO to it and wrote both releases' hand-off views with `make
+signoff ECO1_SIGNOFF_RUN_FLAGS=--release` (run R019,
+`runs/r019_release_1_1.rst`). RESULT_R019
+
+Release 1.1 adds the register CMD_ERRORS at 0x016, which counts the host
+commands rejected with a CMD_ERROR completion, and fixes a fault of release
+1.0: a slot that the grant arbiter left right after its last put was released
+with its deficit, and the next message to take the slot inherited it, past
+the fairness bound (case P4 of `doc/design_review.rst`; the test
+`drr/pf4_released_deficit` fails on release 1.0's RTL, run R017). Both are a
+functional ECO on release 1.0's routed database, so release 1.0's RTL,
+constraints and flow stay as they are and `make` still rebuilds release 1.0
+exactly. The change is a patch of the RTL, the reference model and the
+testbench (`eco/eco1.patch`), and an ECO stage adds 223 cells, moves,
+removes and resizes none, reroutes 401 nets (223 of them new), and moves no
+clock net but the five leaves that gained the new flops. The equivalence tool
+proves the ECO's netlist equal to the patched RTL. For the NIC top, the GDS
+and the timing models change; the abstract's outline, pins and pin order and
+the SDCs do not (`doc/integration.rst`).
+
+Release 1.0 is commit 5e85778, signed off by runs R013 (a clean checkout of
+5a264a3) and R014 (its release run). The name `v1.0` was given as a tag, but
+this checkout has no tag, so each release is named here by its commit.
 
 ## Targets and results
 
-The testbench figures come from the sign-off's bench check of the workload
-run, which also judges them against the goals of `signoff/rpe.limits.toml`.
+Release 1.1's figures come from its sign-off, R019, and release 1.0's from
+R015, which rebuilt release 1.0's layout. The testbench figures come from the
+sign-off's bench check of the workload run, which also judges them against
+the goals of the limits.
 
-| Target | Specification | Result | Run |
+| Target | Specification | Release 1.1 | Release 1.0 |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 937.5 MHz (1066.6 ps) | met, +49.5 ps worst slack, TNS 0 | R015 |
-| Hold in both modes | no violation, and +6 ps kept for flat timing at the top | +22.8 ps at SS, +16.0 at TT, +10.2 at FF | R015 |
-| Scan shift at 100 MHz | met | met, +5.43 ns setup | R015 |
-| Ingress rate | 100% | 100% | R015, bench workload |
-| Put rate | 100% | 100% in the workload, and for a lone message in each of the 32 slots | R015, bench workload and send |
-| Grant return, CTS in to first put out | at most 12 cycles | 9 | R015, bench workload |
-| RTS to CTS | at most 10 cycles | 7 | R015, bench workload |
-| DRR fairness | the bound of the interface specification | every DRR test within it; largest distance 15,219 bytes with all 32 slots in use (bound 63,488) | R012, bench drr |
-| Size | about 50,000 cells, SLOTS 32 to 96 | 66,587 logic cells at SLOTS = 32 | R015 |
-| Outline | L-shaped, notch 40% W x 45% H, die area at most 42,107.1 um2 | 205.20 x 205.20 um, 42,107.0 um2; notch 82.08 x 92.88 um | R015 |
-| Starting utilization | 52% of the L-shaped core | 51.56% at the freeze; 54.2% placed and 57.4% routed | R015, check-floorplan and check-routed |
-| SLVT share | at most 35% of cells | 1.8% routed | R015, check-routed |
-| Static IR drop | at most 3% per rail | 0.77% VDD, 1.09% VSS at 139 feed points a net (estimate) | R015 |
-| Clock slew at typical | at most 60 ps | 41.8 ps | R015 |
-| Port-register skew | within 5% of the period | 13.7 ps at SS (limit 53.3 ps) | R015 |
-| Scan | 12 chains | 12 chains of 1,416 to 1,417 flops, each shifted in simulation | R015, scan-shift |
-| Routing | M1 to M7, no overflow | global routing without overflow, 0 sign-off routing faults, 0 router markers on wires | R015 |
-| DRC and LVS | clean | clean | R015 |
-| Coverage | 90% of lines and branches | 100% lines, 99.5% branches | R015 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 96.7% (29 of 30), 95% (19 of 20); the two survivors judged equivalent by reading the RTL | R015 |
+| Core clock, setup at SS with OCV | 937.5 MHz (1066.6 ps) | met, +50.1 ps worst slack, TNS 0 | met, +49.5 ps |
+| Hold in both modes | no violation, and +6 ps kept for flat timing at the top | +22.8 ps at SS, +16.1 at TT, +10.1 at FF | +22.8, +16.0, +10.2 |
+| Scan shift at 100 MHz | met | met, +5.42 ns setup | met, +5.43 ns |
+| Ingress rate | 100% | 100% | 100% |
+| Put rate | 100% | 100% | 100% |
+| Grant return, CTS in to first put out | at most 12 cycles | 9 | 9 |
+| RTS to CTS | at most 10 cycles | 7 | 7 |
+| DRR fairness | the bound of the interface specification | every DRR test within it, a message in a released slot too | broken by a message in a released slot (P4) |
+| Size | about 50,000 cells, SLOTS 32 to 96 | 67,466 logic cells at SLOTS = 32 | 66,587 |
+| Outline | L-shaped, notch 40% W x 45% H, die area at most 42,107.1 um2 | 205.20 x 205.20 um, 42,107.0 um2, as release 1.0 | same |
+| Starting utilization | 52% of the L-shaped core | 51.56% at the freeze, 57.5% routed | 51.56%, 57.4% routed |
+| SLVT share | at most 35% of cells | 1.8% routed | 1.8% |
+| Static IR drop | at most 3% per rail | 1.08% on the worse rail (estimate) | 1.09% |
+| Clock slew at typical | at most 60 ps | 41.8 ps | 41.8 ps |
+| Port-register skew | within 5% of the period | 13.8 ps at SS (limit 53.3 ps) | 13.7 ps |
+| Scan | 12 chains | 12 chains of 1,416 to 1,433 flops, each shifted in simulation | 1,416 to 1,417 |
+| Routing | M1 to M7, no overflow | 0 sign-off routing faults, 0 router markers on wires | same |
+| DRC and LVS | clean | clean | clean |
+| Coverage | 90% of lines and branches | 100% lines, 99.5% branches | same |
+| Mutants | 85% of 30, 70% of 20 in control logic | 96.7% (29 of 30), 90% (18 of 20) | 96.7%, 95% |
+
+The ECO's own goals (`signoff/rpe_eco1.toml`, from the trial ECO R016):
+
+| ECO figure | Goal | Release 1.1 |
+|---|---|---|
+| Cells added | 150 to 400 | 223 (127 for CMD_ERRORS, 96 for the deficit fix, no repair buffer) |
+| Cells moved, removed, resized | 0 | 0, 0, 0 |
+| Nets rerouted, new nets included | at most 480 | 401 |
+| Clock nets moved | only leaves that gained flops | 5 leaves, each with new flops |
+| Frozen ports, pins, pin order, outline, placement, clock tree | unchanged but for the 16 new sinks | unchanged |
 
 ## Using the repository
 
@@ -73,7 +95,9 @@ team's synthesis, layout, simulation and equivalence tools, which
 | `make place` | floorplan, macros, pins, power grid, scan and placement |
 | `make views` | clock tree, routing, the hold ECO, the GDS and the hand-off views |
 | `make model` | the protocol models (needs the Debian package rumur; not run in CI) |
-| `make signoff` | a clean rebuild to GDS, the whole sign-off and the project's own checks |
+| `make eco1-views` | release 1.1: the patched copy and its synthesis, the ECO stages on release 1.0's final database, the GDS and the hand-off views |
+| `make eco1-equiv` | the ECO's netlist proved equal to the patched RTL |
+| `make signoff` | a clean rebuild of both releases to GDS, the whole sign-off of both configurations (`rpe`, `rpe_eco1`) and the project's own checks of both |
 
 The project's own checks cover what the sign-off does not measure, and
 `make signoff` runs each of them. Each has a fault in `signoff/rpe.toml` that
@@ -88,17 +112,24 @@ it must catch, which the sign-off's faults check plants.
 | `make check-timing-model` | the SS and FF timing models against the routed block's own timing of a sample of port paths, within 3 ps |
 | `make check-bus-stations` | the stations of `doc/bus_plan.rst` against the RTL |
 | `make bus-slack`, `make wire-delay`, `make pin-table` | the per-stage slack and layers of the corner buses, the wire delay per um, and the pin table of the integration notes (reports, no pass mark) |
+| `make eco1-xcheck`, `eco1-check-routed`, `eco1-scan-shift`, `eco1-check-abstract`, `eco1-check-timing-model`, `eco1-check-bus-stations`, `eco1-bus-slack`, `eco1-wire-delay` | the same checks and reports on release 1.1; the floorplan check reads the ECO's chain record and allows the 16 flops that the ECO adds to one chain |
+| `make eco1-check-abstract-release` | release 1.1's abstract against release 1.0's: outline, pins and pin order |
 
-The hand-off views that are committed (`views/`: abstract, timing models at SS
-and FF, the SDC of each mode) are compared with every rebuild by the
-sign-off's rebuilt check. The GDS, netlist and SPEF are built by `make views`
-and not committed.
+The ECO's own report, `build/eco1/final/rerouted_nets.txt`, lists every net
+whose wires the ECO moved and fails the build on a moved clock net that kept
+its pins.
+
+The hand-off views that are committed (`views/` for release 1.0 and
+`views/eco1/` for release 1.1: abstract, timing models at SS and FF, the SDC
+of each mode) are compared with every rebuild by the sign-off's rebuilt check
+of each configuration. The GDS, netlist and SPEF are built by `make views` and
+`make eco1-views` and not committed.
 
 The latency and throughput targets are not among the own checks, because the
 sign-off's goals check judges the figures of the workload run against them.
 
-Builds go to `build/`. A stage is redone when the content of its inputs
-changes.
+Builds go to `build/` (release 1.1's to `build/eco1/`). A stage is redone
+when the content of its inputs changes.
 
 ## Documents
 
@@ -111,57 +142,62 @@ changes.
   layers, wire delay and stage slack
 - `doc/integration.rst`: the hand-off views, pin order, clock, hold margin,
   power feed and port budgets for the NIC top
+- `eco/eco1.patch`: release 1.1's change of the RTL, the reference model and
+  the testbench, applied by make to a copy under `build/eco1/src`
 - `runs/`: the table of runs and a record of each
 
 ## Closed and open
 
-Closed: the specification and its fairness bound, the review table, the
-protocol models, the RTL of every unit at SLOTS = 32, the testbench (11 runs,
-all passing in Verilator and the four-state simulator, counter saturation
-included), the constraints of both modes, synthesis, the flow from floorplan
-through the hold ECO to GDS and the hand-off views, the corner stations held
-in the inner corner, the bus plan, the own checks with their faults, and
-a clean-checkout `make signoff` beside the locked limits that ended
-`SIGNOFF PASS` (R013 for release 1.0, with `--release` passing in R014; R015
-for 94bab69). All four mutant survivors of R008 in `rpe_put_segmenter.sv` now
-have a test that catches them: lines 214 and 640 by `fill_meets_load` and
-`stash_park_sweep` (R012), lines 417 and 421 by the whole-visit checks of
-`sr5_drr_crowded` and `sr5_drr_preloaded` (R015). The credit balance's stop
-at 4,294,967,295 is driven by `sr3_credit` and `receive_windows`, and a copy
-of the RTL that wraps there fails both (R015; R012 had listed it as untested,
-which was wrong).
+Closed for release 1.1: the ECO's plan and its three reviews (the ECO, the
+two post-freeze changes of the arbiter and the read-ahead, and the fix of
+P4), each case with its test or run in `doc/design_review.rst`; the patch of
+the RTL, the reference model and the testbench, whose new tests all fail on
+release 1.0's RTL (R017) and pass on the patched RTL in Verilator and the
+four-state simulator; the ECO stages with the equivalence proof of their
+netlist; release 1.1's views beside release 1.0's; the ECO's own checks, each
+with a planted fault; and the sign-off of both configurations from a clean
+checkout (R019), whose `rpe_eco1` run was the release run.
 
-The RTL froze at 4a8a98d and changed twice since, each for a failing test
-named in its commit: the arbiter's fill-in (906621b, for the all-slot DRR
-test) and the crowded read-ahead (f346f5a, for the crowded DRR test). The
-outline is frozen in `flow/settings.tcl` (da0d09a).
+Closed for release 1.0 and kept: the specification and its fairness bound,
+the protocol models, the RTL of every unit at SLOTS = 32, the constraints of
+both modes, synthesis, the flow from floorplan to GDS and the hand-off views,
+the bus plan, the own checks with their faults, and its sign-off (R013, R014,
+R015). The RTL froze at 4a8a98d and changed twice before release 1.0, each
+for a failing test named in its commit: the arbiter's fill-in (906621b) and
+the crowded read-ahead (f346f5a). The outline is frozen in
+`flow/settings.tcl` (da0d09a).
 
 Open:
 
-- Two mutant survivors remain, both judged equivalent by reading the RTL and
-  not by a proof (`runs/r008_clean_signoff.rst`): the write enable at an
-  SRAM's macro pin stuck at 1 (`rpe_sram_128x64.sv:38`) and `r3_early_known`
-  stuck at 1 (`rpe_receive_pipe.sv:349`). The catch of line 214 by `fill_meets_load`
-  rests on a timing meet, `stash_park_sweep` parks stashes only in entries
-  11 to 15, and the whole-visit check judges only messages of one-put
-  windows in two crowded settings (R015).
+- Release 1.0, as handed off, has the fault P4: a message that takes a
+  released slot can inherit up to 65,535 bytes of deficit and break the
+  fairness bound. Release 1.1 fixes it.
+- Mutant 94 of release 1.1's draw, a parked entry of the prefetch buffer that
+  stays parked (`rpe_put_segmenter.sv:651`), survives every run (R018), and
+  no test catches it yet. The two other survivors are release 1.0's own,
+  judged equivalent by reading the RTL and not by a proof
+  (`rpe_sram_128x64.sv:38`, `rpe_receive_pipe.sv:349`).
 - The sign-off's rtl check compares one point, the segmenter's `crowded`
-  flag, over 20,000 random cycles and not by proof (R015).
+  flag, over 20,000 random cycles and not by proof (R018, as in R015).
+- The port rule for a read of CMD_ERRORS after a clear holds its lower bound
+  only when no earlier packet is held in the ingress; the bench cannot see
+  the ingress, so it checks that bound only where no output was held around
+  the clear. The bench infers that the two error paths met in one cycle from
+  each error's latency measured alone at the ports.
+- A message that takes a slot within three cycles of its release can still
+  inherit the refunds of the last two puts of the slot's previous message,
+  less than 8,192 bytes (F1), which the carry term of the bound covers.
 - The router's own check keeps 392 markers where the `cmd_in` and `cpl_out`
   pins end on the notch's edges, because it counts the notch as an
-  obstruction (R011). The layout has none there: the sign-off's routing check
-  and DRC count none, and the router's check without fixed pairs, which both
-  routing stages run, counts 0 on wires. So detailed routing does not end
-  with a router count of zero.
-- The sign-off's DRC ran on 89 of the die's 441 windows; one of them covers the
-  inner corner of the notch, no other a notch edge (R015, the windows of R013).
+  obstruction (R011). The sign-off's routing check and DRC count none, and
+  the router's check without fixed pairs counts 0 on wires in both releases.
+- The sign-off's DRC ran on 89 of the die's 441 windows in each release.
 - Power, IR and every path through an SRAM rest on the SRAM's abstract,
   typical-only model and are estimates.
-- The block has 66,587 logic cells at the least accepted slot count against
-  the planned 50,000; barring the full adder (for exact timing models) and the
-  two fairness fixes added about 2,500 since R008.
+- The block has 67,466 logic cells at the least accepted slot count against
+  the planned 50,000.
 - The weakest crowded DRR setting found (quantum 28672, put_out at 20%, two-put
   windows) is 107,466 bytes from its share against a bound of 120,293 (R012).
 - The timing model check covers the functional mode at one slew and load;
-  the abstract was not placed in a top level, and hold was not timed flat
-  with the NIC top.
+  neither release's abstract was placed in a top level, and hold was not
+  timed flat with the NIC top.
