@@ -350,7 +350,7 @@ cycles of the grant-return and RTS-to-CTS budgets stay unused.
 ``BUS_SLACK_REPORT`` where the parasitics and the report are elsewhere.
 
 Release 1.1 adds no bus and no station and moves no cell of these stages.
-On its layout (``make eco1-bus-slack``, on the ECO layout of run R019) every
+On its layout (``make eco1-bus-slack`` on the ECO layout of runs R016 and R019) every
 stage slack lies within 5.3 ps of the figures above, the largest change
 on the put station's output to the egress port queue (+466.1 ps setup), the
 worst setup is still +71.0 ps on the next-window stage, and the worst hold

@@ -44,7 +44,7 @@ keeps its floorplan and its routes to the block. What changes for you:
      - CMD_ERRORS, and a message's deficit when it takes a slot, as the
        interface specification gives them
 
-The clock figures of the ECO layout (run R019) are those of release 1.0
+The clock figures of the ECO layout (runs R018 and R019) are those of release 1.0
 within 0.1 ps: insertion delay from the ``clk`` pin at a 20 ps slew of 168.1
 to 218.2 ps at SS and 102.9 to 134.0 ps at FF, the sign-off's mean arrival
 at SS 207.8 ps, skew over the registers 36.8 ps, every register on a port

@@ -93,7 +93,7 @@ ports in R008 (``rpe_sram_128x64.sv:38``, ``rpe_receive_pipe.sv:349``). The
 third is new to this draw: mutant 94, the condition ``fetch_valid &
 (fetch_entry == ENTRY_BITS'(entry))`` stuck at 1 in the logic of the prefetch
 buffer's ``entry_parked`` (``rpe_put_segmenter.sv:651``), which keeps a parked
-entry parked. No run of the patched bench fails with it, so it stays listed
-as open until a test catches it.
+entry parked. No run of the patched bench fails with it. A stronger
+``send/stash_park_sweep`` (R020) catches it on the sign-off's mutated RTL.
 
 Not run here: a rebuild from a clean checkout (that is R019).
