@@ -190,6 +190,36 @@ in um2, macros aside.
      - n/a
      - n/a
      - n/a
+   * - R018
+     - eea514a
+     - whole sign-off of rpe_eco1 on the R016 build, with --record: SIGNOFF PASS, 31 passed; mutants 29 of 30 and 18 of 20
+     - +50.1 signed off
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0 (sign-off); router 392 at the notch pins, 0 on wires
+     - 67,466 at synthesis
+     - 13,194 placed and routed
+   * - R019
+     - 09d49bf
+     - release 1.1: clean checkout beside the locked limits, both releases to GDS and views, sign-off of rpe and of rpe_eco1 with --release, own checks of both
+     - +50.1 signed off
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0 (sign-off); router 392 at the notch pins, 0 on wires
+     - 67,466 at synthesis
+     - 13,194 placed and routed
+   * - R020
+     - c7c6f7f
+     - the ECO's bench against the sign-off's mutated RTL: a stronger stash_park_sweep fails with mutant 94 and passes without it
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Synthesis slacks are the synthesis tool's own report with ideal clocks and
 wires estimated by fan-out. Placement slacks use wires estimated from the
@@ -198,7 +228,7 @@ R005 and R008 are the sign-off's, on extracted parasitics with propagated
 clocks, and their DRC is the sign-off's count; so are R013's and R015's. R007 gives placed slacks of
 the working build only.
 
-``signoff.csv`` holds the main figures of R015 as ``make signoff
-SIGNOFF_RUN_FLAGS=--record`` wrote them; the file is byte for byte the one
-that R013 wrote, since every recorded figure repeated. The sign-off's record check compares
-later whole runs and release runs with it.
+``signoff.csv`` holds the main figures of ``rpe`` as R015 wrote them (the
+same as R013's, since every recorded figure repeated), and those of
+``rpe_eco1`` as R018 wrote them. The sign-off's record check compares later
+whole runs and release runs of each configuration with them.

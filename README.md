@@ -17,7 +17,7 @@ The picture shows release 1.1's routed block, wires coloured by layer.
 of 09d49bf, placed beside the locked limits, rebuilt release 1.0 from RTL to
 GDS, applied the ECO to it and wrote both releases' hand-off views with `make
 signoff ECO1_SIGNOFF_RUN_FLAGS=--release` (run R019,
-`runs/r019_release_1_1.rst`). RESULT_R019
+`runs/r019_release_1_1.rst`). The sign-off of `rpe` ended `SIGNOFF PASS rpe: 31 passed; not applicable: frozen, antenna, levels`, with its record check against R015, and the sign-off of `rpe_eco1`, run with `--release` as release 1.1's release run, ended `SIGNOFF PASS rpe_eco1: 32 passed; not applicable: antenna, levels`. The lock check applied to both, and every own check of both releases passed (34 of 34 make steps). Commit 09d49bf keeps release 1.0's RTL, constraints and flow scripts, and the commits after it change `README.md`, `doc/`, `runs/` and, in c7c6f7f, one test of the ECO's bench.
 
 Release 1.1 adds the register CMD_ERRORS at 0x016, which counts the host
 commands rejected with a CMD_ERROR completion, and fixes a fault of release
@@ -33,7 +33,7 @@ removes and resizes none, reroutes 401 nets (223 of them new), and moves no
 clock net but the five leaves that gained the new flops. The equivalence tool
 proves the ECO's netlist equal to the patched RTL. For the NIC top, the GDS
 and the timing models change; the abstract's outline, pins and pin order and
-the SDCs do not (`doc/integration.rst`).
+the constraints of the SDCs do not (`doc/integration.rst`).
 
 Release 1.0 is commit 5e85778, signed off by runs R013 (a clean checkout of
 5a264a3) and R014 (its release run). The name `v1.0` was given as a tag, but
@@ -67,7 +67,7 @@ the goals of the limits.
 | Routing | M1 to M7, no overflow | 0 sign-off routing faults, 0 router markers on wires | same |
 | DRC and LVS | clean | clean | clean |
 | Coverage | 90% of lines and branches | 100% lines, 99.5% branches | same |
-| Mutants | 85% of 30, 70% of 20 in control logic | 96.7% (29 of 30), 90% (18 of 20) | 96.7%, 95% |
+| Mutants | 85% of 30, 70% of 20 in control logic | 96.7% (29 of 30), 90% (18 of 20); mutant 94 caught after the release (R020) | 96.7%, 95% |
 
 The ECO's own goals (`signoff/rpe_eco1.toml`, from the trial ECO R016):
 
@@ -173,10 +173,12 @@ Open:
   released slot can inherit up to 65,535 bytes of deficit and break the
   fairness bound. Release 1.1 fixes it.
 - Mutant 94 of release 1.1's draw, a parked entry of the prefetch buffer that
-  stays parked (`rpe_put_segmenter.sv:651`), survives every run (R018), and
-  no test catches it yet. The two other survivors are release 1.0's own,
-  judged equivalent by reading the RTL and not by a proof
-  (`rpe_sram_128x64.sv:38`, `rpe_receive_pipe.sv:349`).
+  stays parked (`rpe_put_segmenter.sv:651`), survived every run of the
+  release's bench (R018, R019). The stronger `send/stash_park_sweep` of
+  commit c7c6f7f, after the release, fails with it on the sign-off's mutated
+  RTL (R020), but no sign-off mutant check has run with that bench yet. The
+  two other survivors are release 1.0's own, judged equivalent by reading the
+  RTL and not by a proof (`rpe_sram_128x64.sv:38`, `rpe_receive_pipe.sv:349`).
 - The sign-off's rtl check compares one point, the segmenter's `crowded`
   flag, over 20,000 random cycles and not by proof (R018, as in R015).
 - The port rule for a read of CMD_ERRORS after a clear holds its lower bound
