@@ -17,6 +17,7 @@ include mk/bus.mk
 include mk/signoff.mk
 include mk/eco1.mk
 include mk/eco1_checks.mk
+include mk/grade.mk
 
 help:
 	@echo "make sim        run every testbench run in the simulator and in Verilator"

@@ -11,8 +11,11 @@ read_spef $view_dir/rpe.spef
 # Read this mode's constraints as the block was closed
 # The port budgets are then written against the register clock pin that
 # lies nearest the mean arrival of this layout's tree.
+# The functional mode keeps the flow's own constraints, which a speed grade names.
 set mode $::env(VIEW_MODE)
-set ::env(FLOW_SDC) constraints/rpe_$mode.sdc
+if {$mode ne "func"} {
+  set ::env(FLOW_SDC) constraints/rpe_$mode.sdc
+}
 set ::clock_tree_built 1
 read_constraints
 check_endpoints

@@ -8,7 +8,7 @@ export BUS_SLACK_REPORT BUS_SLACK_SPEF
 # Per-stage slack and layers of the buses on the routed design
 bus-slack: $(BUS_SLACK_REPORT)
 
-$(BUS_SLACK_REPORT): $(FLOW_BUILD)/final/rpe.odb $(BUS_SLACK_SPEF) $(call stamp,flow-bus-slack,flow/bus_slack.tcl flow/regions.tcl $(FLOW_COMMON) $(wildcard constraints/*.sdc))
+$(BUS_SLACK_REPORT): $(FLOW_BUILD)/final/rpe.odb $(BUS_SLACK_SPEF) $(call stamp,flow-bus-slack,flow/bus_slack.tcl flow/regions.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS))
 	@mkdir -p $(dir $@)
 	@echo "flow: bus slack"
 	@( $(PNR_COMMAND) flow/bus_slack.tcl; echo $$? > $@.status ) 2>&1 | tee $(basename $@).log

@@ -93,7 +93,7 @@ $(ECO1_VIEW_DIR)/rpe_%.lib: $(ECO1_DIR)/final/rpe.odb $(call stamp,flow-views,fl
 	$(ECO1_MARK_VIEW) $@ $@
 
 $(ECO1_VIEW_DIR)/rpe_%.sdc: $(ECO1_DIR)/final/rpe.odb $(ECO1_VIEW_DIR)/rpe.spef \
-    $(call stamp,flow-view-constraints,flow/view_constraints.tcl $(FLOW_COMMON) $(wildcard constraints/*.sdc)) $(call stamp,view-mark,scripts/mark_view.py)
+    $(call stamp,flow-view-constraints,flow/view_constraints.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS)) $(call stamp,view-mark,scripts/mark_view.py)
 	@echo "eco1: constraints of mode $*"
 	@( $(ECO1_ENV) VIEW_MODE=$* $(PNR_COMMAND) flow/view_constraints.tcl; echo $$? > $(ECO1_VIEW_DIR)/rpe_$*.sdc.status ) 2>&1 | tee $(ECO1_VIEW_DIR)/rpe_$*.sdc.log
 	@exit $$(cat $(ECO1_VIEW_DIR)/rpe_$*.sdc.status)

@@ -4,9 +4,12 @@ THREADS ?= 4
 FLOW_BUILD ?= build/rpe
 FLOW_NETLIST ?= build/rpe/synth/rpe.v
 FLOW_SDC ?= constraints/rpe_func.sdc
-export FLOW_BUILD FLOW_NETLIST FLOW_SDC
+FLOW_GRADE_SETTINGS ?=
+export FLOW_BUILD FLOW_NETLIST FLOW_SDC FLOW_GRADE_SETTINGS
 
-FLOW_COMMON = flow/open.tcl flow/settings.tcl
+FLOW_COMMON = flow/open.tcl flow/settings.tcl $(FLOW_GRADE_SETTINGS)
+# Constraints of the flow's stages: a grade names its own functional file
+FLOW_CONSTRAINTS = constraints/rpe_common.sdc constraints/rpe_shift.sdc $(FLOW_SDC)
 FLOW_IMAGE ?= doc/images/placed.png
 FLOW_EARLY_DIR ?= build/signoff-early
 KLAYOUT ?= klayout
@@ -32,9 +35,9 @@ $(eval $(call FLOW_STAGE,macros,macros,$(FLOW_BUILD)/floorplan/rpe.odb))
 $(eval $(call FLOW_STAGE,pins,pins,$(FLOW_BUILD)/macros/rpe.odb $(call stamp,pin-order,flow/transmit_pin_order.txt)))
 $(eval $(call FLOW_STAGE,power_grid,power-grid,$(FLOW_BUILD)/pins/rpe.odb))
 $(eval $(call FLOW_STAGE,scan_swap,scan-swap,$(FLOW_BUILD)/power_grid/rpe.odb))
-$(eval $(call FLOW_STAGE,global_place,global-place,$(FLOW_BUILD)/scan_swap/rpe.odb $(call stamp,constraints,$(wildcard constraints/*.sdc))))
+$(eval $(call FLOW_STAGE,global_place,global-place,$(FLOW_BUILD)/scan_swap/rpe.odb $(call stamp,constraints,$(FLOW_CONSTRAINTS))))
 $(eval $(call FLOW_STAGE,scan_stitch,scan-stitch,$(FLOW_BUILD)/global_place/rpe.odb))
-$(eval $(call FLOW_STAGE,place,place,$(FLOW_BUILD)/scan_stitch/rpe.odb $(call stamp,constraints,$(wildcard constraints/*.sdc))))
+$(eval $(call FLOW_STAGE,place,place,$(FLOW_BUILD)/scan_stitch/rpe.odb $(call stamp,constraints,$(FLOW_CONSTRAINTS))))
 
 # Density by floorplan region
 density: $(FLOW_BUILD)/place/density.txt
@@ -68,7 +71,7 @@ flow-clean:
 
 # Clock tree, routing and hand-off
 
-$(eval $(call FLOW_STAGE,clock_tree,clock-tree,$(FLOW_BUILD)/place/rpe.odb $(call stamp,constraints,$(wildcard constraints/*.sdc)) $(call stamp,clock-tree-hook,$(PRE_CLOCK_TREE_TCL))))
+$(eval $(call FLOW_STAGE,clock_tree,clock-tree,$(FLOW_BUILD)/place/rpe.odb $(call stamp,constraints,$(FLOW_CONSTRAINTS)) $(call stamp,clock-tree-hook,$(PRE_CLOCK_TREE_TCL))))
 $(eval $(call FLOW_STAGE,global_route,global-route,$(FLOW_BUILD)/clock_tree/rpe.odb))
 $(eval $(call FLOW_STAGE,detail_route,detail-route,$(FLOW_BUILD)/global_route/rpe.odb $(call stamp,route-check-hook,$(POST_DETAIL_ROUTE_TCL))))
 $(eval $(call FLOW_STAGE,eco,eco,$(FLOW_BUILD)/detail_route/rpe.odb $(call stamp,route-check-hook,$(POST_DETAIL_ROUTE_TCL))))
@@ -112,7 +115,7 @@ $(VIEW_DIR)/rpe_%.lib: $(FLOW_BUILD)/final/rpe.odb $(call stamp,flow-views,flow/
 
 # Constraints, one session for each mode
 $(VIEW_DIR)/rpe_%.sdc: $(FLOW_BUILD)/final/rpe.odb $(VIEW_DIR)/rpe.spef \
-    $(call stamp,flow-view-constraints,flow/view_constraints.tcl $(FLOW_COMMON) $(wildcard constraints/*.sdc)) $(call stamp,view-mark,scripts/mark_view.py)
+    $(call stamp,flow-view-constraints,flow/view_constraints.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS)) $(call stamp,view-mark,scripts/mark_view.py)
 	@mkdir -p $(VIEW_DIR)
 	@echo "flow: constraints of mode $*"
 	@( VIEW_MODE=$* $(PNR_COMMAND) flow/view_constraints.tcl; echo $$? > $(VIEW_DIR)/rpe_$*.sdc.status ) 2>&1 | tee $(VIEW_DIR)/rpe_$*.sdc.log
@@ -146,3 +149,17 @@ back-end-clean:
 	rm -rf $(addprefix $(FLOW_BUILD)/,clock_tree global_route detail_route eco final) $(VIEW_DIR)
 
 .PHONY: route gds views commit-views pin-table routed-picture back-end-clean
+
+# Setup misses by class and the ten worst paths of one stage (a report, no pass mark)
+TIMING_STAGE ?= place
+
+timing-classes:
+	@[ -f $(FLOW_BUILD)/$(TIMING_STAGE)/rpe.odb ] || { echo "timing-classes: $(FLOW_BUILD)/$(TIMING_STAGE)/rpe.odb is missing"; exit 1; }
+	@echo "flow: timing classes, $(TIMING_STAGE)"
+	@( TIMING_STAGE=$(TIMING_STAGE) $(PNR_COMMAND) flow/timing_classes.tcl; echo $$? > $(FLOW_BUILD)/$(TIMING_STAGE)/timing_classes.status ) \
+	    > $(FLOW_BUILD)/$(TIMING_STAGE)/timing_classes.log 2>&1
+	@status=$$(cat $(FLOW_BUILD)/$(TIMING_STAGE)/timing_classes.status); \
+	  [ "$$status" = 0 ] || { tail -n 20 $(FLOW_BUILD)/$(TIMING_STAGE)/timing_classes.log; exit $$status; }
+	@cat $(FLOW_BUILD)/$(TIMING_STAGE)/timing_classes.txt
+
+.PHONY: timing-classes

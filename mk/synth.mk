@@ -34,7 +34,7 @@ export SYNTH_DONT_USE = DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* *x1p*_ASAP7* 
 
 synth: $(SYNTH_DIR)/$(SYNTH_TOP).v
 
-$(SYNTH_DIR)/$(SYNTH_TOP).v: $(call stamp,synth,$(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl mk/synth.mk)
+$(SYNTH_DIR)/$(SYNTH_TOP).v: $(call stamp,synth,$(RTL_FILES) constraints/rpe_common.sdc $(SYNTH_SDC) tools/synth.tcl mk/synth.mk)
 	@mkdir -p $(SYNTH_DIR)
 	@rm -f $@
 	@echo "synth: $(SYNTH_TOP) at SLOTS=$(SLOTS), $(words $(RTL_FILES)) RTL files, $(THREADS) threads"

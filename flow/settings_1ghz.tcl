@@ -1,0 +1,1 @@
+# Gazania-RPE layout settings, speed grade 1,000 MHz
