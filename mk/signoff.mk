@@ -2,7 +2,6 @@
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/rpe.toml
-SIGNOFF_JOBS ?= 4
 SIGNOFF_DIR ?= build/signoff/rpe
 PLACED_DEF = $(FLOW_BUILD)/place/rpe.def
 TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
@@ -65,6 +64,7 @@ equiv-placed: $(FLOW_BUILD)/place/rpe.odb
 CI_DIR ?= build/ci
 CI_THREADS ?= 8
 CI_SIGNOFF_JOBS ?= 6
+CI_EARLY_JOBS ?= 4
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 CI_FUNCTION_STEPS = ci-function
 CI_ECO1_CHECKS ?= lock,design,bench
@@ -75,14 +75,20 @@ NEEDS_ci-equiv = ci-place
 NEEDS_ci-early = ci-place
 NEEDS_ci-floorplan = ci-place
 
+CI_GRADE_CHECKS ?= lock,design,bench
+CI_GRADE_STEPS = ci-grade
+
 ci:
-	@$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) -j 2 ci-function-steps ci-flow-steps
+	@$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) -j 3 ci-function-steps ci-flow-steps ci-grade-steps
 
 ci-function-steps:
 	$(call RUN_STEPS,$(CI_DIR)/logs/function,$(CI_FUNCTION_STEPS),THREADS=$(CI_THREADS))
 
 ci-flow-steps:
 	$(call RUN_STEPS,$(CI_DIR)/logs/flow,$(CI_FLOW_STEPS),THREADS=$(CI_THREADS))
+
+ci-grade-steps:
+	$(call RUN_STEPS,$(CI_DIR)/logs/grade,$(CI_GRADE_STEPS),THREADS=$(CI_THREADS))
 
 # Design, testbench and the lock
 ci-function:
@@ -91,6 +97,10 @@ ci-function:
 # The ECO's patched copy: lock, design and testbench
 ci-eco1: eco1-source
 	$(SIGNOFF) run $(ECO1_SIGNOFF_CONFIG) --only $(CI_ECO1_CHECKS) --out $(CI_DIR)/eco1 -j $(CI_SIGNOFF_JOBS)
+
+# The speed grade's description of the patched copy: lock, design and testbench at 1.000 ns
+ci-grade: grade-source
+	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --only $(CI_GRADE_CHECKS) --out $(CI_DIR)/rpe_1ghz -j $(CI_SIGNOFF_JOBS)
 
 ci-synth: synth
 
@@ -103,7 +113,7 @@ ci-equiv: equiv-placed
 # Check the constraints and taps of the placed DEF, for which SIGNOFF PARTIAL is the best verdict
 ci-early: $(FLOW_BUILD)/place/rpe.odb
 	@mkdir -p $(CI_DIR)
-	set -o pipefail; $(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/early -j $(SIGNOFF_JOBS) \
+	set -o pipefail; $(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/early -j $(CI_EARLY_JOBS) \
 	    | tee $(CI_DIR)/early.txt
 	@tail -n 1 $(CI_DIR)/early.txt | grep -q '^SIGNOFF PARTIAL ' \
 	    || { echo "ci-early: the early sign-off did not end with SIGNOFF PARTIAL"; exit 1; }
@@ -112,10 +122,16 @@ ci-early: $(FLOW_BUILD)/place/rpe.odb
 
 ci-floorplan: check-floorplan
 
-.PHONY: ci ci-function-steps ci-flow-steps $(CI_FUNCTION_STEPS) $(CI_FLOW_STEPS)
+.PHONY: ci ci-function-steps ci-flow-steps ci-grade-steps $(CI_FUNCTION_STEPS) $(CI_FLOW_STEPS) $(CI_GRADE_STEPS)
 
 # Clean rebuild to GDS, the whole sign-off and the project's own checks
+# Release 1.0 (rpe), release 1.1's ECO (rpe_eco1) and the speed grade (rpe_1ghz) are
+# built one after another, since each flow takes minutes, and signed off side by side,
+# each sign-off with its share of the cores. SIGNOFF_CONFIGS picks a subset for a
+# working run; release 1.0 is always built, because the other two start from it.
 SIGNOFF_THREADS ?= 8
+SIGNOFF_CONFIGS ?= rpe rpe_eco1 rpe_1ghz
+SIGNOFF_JOBS ?= $(shell echo $$(( $$(nproc) / $(words $(SIGNOFF_CONFIGS)) > 0 ? $$(nproc) / $(words $(SIGNOFF_CONFIGS)) : 1 )))
 SIGNOFF_FLOW_GOALS = synth place route gds views
 SIGNOFF_RUN_FLAGS ?=
 OWN_CHECKS ?= xcheck check-floorplan check-routed scan-shift check-bus-stations bus-slack check-abstract check-timing-model \
@@ -123,11 +139,23 @@ OWN_CHECKS ?= xcheck check-floorplan check-routed scan-shift check-bus-stations 
 ECO1_SIGNOFF_CONFIG ?= signoff/rpe_eco1.toml
 ECO1_SIGNOFF_DIR ?= build/signoff/rpe_eco1
 ECO1_SIGNOFF_RUN_FLAGS ?=
-ECO1_FLOW_GOALS = eco1-source eco1-synth eco1-layout eco1-gds eco1-views eco1-equiv
+ECO1_FLOW_GOALS = eco1-synth eco1-layout eco1-gds eco1-views eco1-equiv
 ECO1_OWN_CHECKS ?= eco1-xcheck eco1-check-routed eco1-scan-shift eco1-check-bus-stations eco1-bus-slack eco1-check-abstract \
                    eco1-check-abstract-release eco1-check-timing-model eco1-wire-delay
-SIGNOFF_STEPS = signoff-targets signoff-clean $(SIGNOFF_FLOW_GOALS) $(ECO1_FLOW_GOALS) signoff-run eco1-signoff-run \
-                $(OWN_CHECKS) $(ECO1_OWN_CHECKS)
+GRADE_SIGNOFF_DIR ?= build/signoff/rpe_1ghz
+GRADE_SIGNOFF_RUN_FLAGS ?=
+GRADE_FLOW_GOALS = grade-source grade-synth grade-place grade-route grade-gds grade-views grade-equiv
+GRADE_OWN_CHECKS ?= grade-xcheck grade-check-floorplan grade-check-routed grade-scan-shift grade-check-bus-stations \
+                    grade-bus-slack grade-check-abstract grade-check-abstract-release grade-check-timing-model grade-wire-delay
+
+# Goals of the selected configurations
+selected = $(if $(filter $(1),$(SIGNOFF_CONFIGS)),$(2))
+SELECTED_FLOW_GOALS = $(SIGNOFF_FLOW_GOALS) \
+                      $(if $(filter rpe_eco1 rpe_1ghz,$(SIGNOFF_CONFIGS)),eco1-source) \
+                      $(call selected,rpe_eco1,$(ECO1_FLOW_GOALS)) $(call selected,rpe_1ghz,$(GRADE_FLOW_GOALS))
+SELECTED_OWN_CHECKS = $(call selected,rpe,$(OWN_CHECKS)) $(call selected,rpe_eco1,$(ECO1_OWN_CHECKS)) \
+                      $(call selected,rpe_1ghz,$(GRADE_OWN_CHECKS))
+SIGNOFF_STEPS = signoff-targets signoff-clean $(SELECTED_FLOW_GOALS) signoff-runs $(SELECTED_OWN_CHECKS)
 
 NEEDS_signoff-clean = signoff-targets
 NEEDS_synth = signoff-clean
@@ -135,7 +163,7 @@ NEEDS_place = synth
 NEEDS_route = place
 NEEDS_gds = route
 NEEDS_views = gds
-NEEDS_signoff-run = route gds
+NEEDS_signoff-runs = views $(call selected,rpe_eco1,eco1-views) $(call selected,rpe_1ghz,grade-views)
 NEEDS_xcheck = signoff-clean
 NEEDS_check-floorplan = place
 NEEDS_check-routed = gds
@@ -152,7 +180,6 @@ NEEDS_eco1-layout = views eco1-synth
 NEEDS_eco1-gds = eco1-layout
 NEEDS_eco1-views = eco1-gds
 NEEDS_eco1-equiv = eco1-layout
-NEEDS_eco1-signoff-run = eco1-views
 NEEDS_eco1-xcheck = eco1-source
 NEEDS_eco1-check-routed = eco1-layout
 NEEDS_eco1-scan-shift = eco1-layout
@@ -162,6 +189,23 @@ NEEDS_eco1-check-abstract = eco1-views
 NEEDS_eco1-check-abstract-release = eco1-views
 NEEDS_eco1-check-timing-model = eco1-views
 NEEDS_eco1-wire-delay = eco1-views
+NEEDS_grade-source = eco1-source
+NEEDS_grade-synth = grade-source
+NEEDS_grade-place = grade-synth
+NEEDS_grade-route = grade-place
+NEEDS_grade-gds = grade-route
+NEEDS_grade-views = grade-gds
+NEEDS_grade-equiv = grade-views
+NEEDS_grade-xcheck = eco1-source
+NEEDS_grade-check-floorplan = grade-place
+NEEDS_grade-check-routed = grade-gds
+NEEDS_grade-scan-shift = grade-gds
+NEEDS_grade-check-bus-stations = eco1-source
+NEEDS_grade-bus-slack = grade-views
+NEEDS_grade-check-abstract = grade-views
+NEEDS_grade-check-abstract-release = grade-views
+NEEDS_grade-check-timing-model = grade-views
+NEEDS_grade-wire-delay = grade-views
 
 signoff:
 	$(call RUN_STEPS,build/signoff/logs,$(SIGNOFF_STEPS),THREADS=$(SIGNOFF_THREADS))
@@ -169,20 +213,55 @@ signoff:
 # Stop before the clean when the flow lacks a stage that the sign-off needs
 signoff-targets:
 	@mkdir -p build/signoff
-	@for goal in $(SIGNOFF_FLOW_GOALS) $(OWN_CHECKS) $(ECO1_FLOW_GOALS) $(ECO1_OWN_CHECKS); do \
+	@echo "signoff: configurations $(SIGNOFF_CONFIGS), $(SIGNOFF_JOBS) jobs each"
+	@for goal in $(SELECTED_FLOW_GOALS) $(SELECTED_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) -n $$goal > /dev/null 2> build/signoff/targets.err \
 	    || { echo "signoff: make cannot build '$$goal' yet:"; cat build/signoff/targets.err; exit 1; }; \
 	  echo "signoff: '$$goal' can be built"; \
 	done
 
+# Release 1.0's build goes with every subset, because the others start from it
 signoff-clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_BUILD) $(SIGNOFF_DIR) $(ECO1_DIR) $(ECO1_SIGNOFF_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_BUILD) $(SIGNOFF_DIR) \
+	    $(if $(filter rpe_eco1 rpe_1ghz,$(SIGNOFF_CONFIGS)),$(ECO1_DIR)) $(call selected,rpe_eco1,$(ECO1_SIGNOFF_DIR)) \
+	    $(call selected,rpe_1ghz,$(GRADE_DIR) $(GRADE_SIGNOFF_DIR))
 
-signoff-run:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS)
+# The selected sign-offs side by side
+# Each step passes only on the verdict SIGNOFF PASS, so that an open item on the
+# pending list, which the command ends SIGNOFF OPEN with exit status 0, fails it.
+signoff-runs:
+	@$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) -k -j $(words $(SIGNOFF_CONFIGS)) $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)); \
+	status=$$?; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  echo "signoff-runs: $$config: $$(tail -n 1 build/signoff/logs/signoff-run-$$config.txt 2>/dev/null)"; \
+	done; \
+	exit $$status
 
-# The ECO's configuration, with its own build and sign-off folders
-eco1-signoff-run:
-	$(SIGNOFF) run $(ECO1_SIGNOFF_CONFIG) --out $(ECO1_SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(ECO1_SIGNOFF_RUN_FLAGS)
+# One sign-off: $(call SIGNOFF_RUN_RECIPE,CONFIG_FILE,OUT_DIR,FLAGS,NAME)
+define SIGNOFF_RUN_RECIPE
+@mkdir -p build/signoff/logs
+@echo "signoff-run-$(4): $(SIGNOFF) run $(1) --out $(2) -j $(SIGNOFF_JOBS) $(3)"
+@set -o pipefail; $(SIGNOFF) run $(1) --out $(2) -j $(SIGNOFF_JOBS) $(3) > build/signoff/logs/signoff-run-$(4).txt 2>&1; \
+status=$$?; \
+grep -E '^(PASS|FAIL|ERROR|OPEN) ' build/signoff/logs/signoff-run-$(4).txt | sed 's/^/signoff-run-$(4): /'; \
+verdict=$$(tail -n 1 build/signoff/logs/signoff-run-$(4).txt); \
+echo "signoff-run-$(4): exit $$status, $$verdict"; \
+case "$$verdict" in "SIGNOFF PASS "*) exit 0;; *) exit 1;; esac
+endef
 
-.PHONY: signoff signoff-targets signoff-clean signoff-run eco1-signoff-run
+signoff-run-rpe:
+	$(call SIGNOFF_RUN_RECIPE,$(SIGNOFF_CONFIG),$(SIGNOFF_DIR),$(SIGNOFF_RUN_FLAGS),rpe)
+
+signoff-run-rpe_eco1:
+	$(call SIGNOFF_RUN_RECIPE,$(ECO1_SIGNOFF_CONFIG),$(ECO1_SIGNOFF_DIR),$(ECO1_SIGNOFF_RUN_FLAGS),rpe_eco1)
+
+signoff-run-rpe_1ghz:
+	$(call SIGNOFF_RUN_RECIPE,$(GRADE_SIGNOFF_CONFIG),$(GRADE_SIGNOFF_DIR),$(GRADE_SIGNOFF_RUN_FLAGS),rpe_1ghz)
+
+# Older names of the single sign-offs
+signoff-run: signoff-run-rpe
+eco1-signoff-run: signoff-run-rpe_eco1
+grade-signoff-run: signoff-run-rpe_1ghz
+
+.PHONY: signoff signoff-targets signoff-clean signoff-runs signoff-run-rpe signoff-run-rpe_eco1 signoff-run-rpe_1ghz \
+        signoff-run eco1-signoff-run grade-signoff-run
