@@ -22,7 +22,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory -f $(TOP_MAKEFILE)
 # bench and the power workload run at it.
 grade-source: $(GRADE_DIR)/design.json
 
-$(GRADE_DIR)/design.json: $(ECO1_DIR)/design.json scripts/grade_design.py
+$(GRADE_DIR)/design.json: $(ECO1_DIR)/design.json scripts/grade_design.py $(call stamp,grade-source,mk/grade.mk $(GRADE_SDC))
 	@mkdir -p $(GRADE_DIR)
 	$(PYTHON) scripts/grade_design.py $(ECO1_DIR)/design.json $@ --period-ns $(GRADE_PERIOD_NS) --sdc $(GRADE_SDC)
 
