@@ -30,6 +30,11 @@ foreach bterm [$block getBTerms] {
     lappend masters [[[$iterm getInst] getMaster] getName]
   }
   if {[llength $masters] == 1 && [regexp {^(BUF|INV)} [lindex $masters 0]]} {
+    if {$keep_port_drivers} {
+      foreach iterm [$net getITerms] {
+        [$iterm getInst] setDoNotTouch 1
+      }
+    }
     continue
   }
   regsub -all {[^A-Za-z0-9_]+} [$bterm getName] _ name

@@ -162,6 +162,9 @@ set rc_rules $platform_dir/rcx_patterns.rules
 
 # Buffer at each port that meets logic
 set port_buffer BUFx4_ASAP7_75t_L
+# Also keep a buffer or inverter that synthesis left alone on a port net
+# Release 1.0 leaves these free, and its repair never moved one onto logic.
+set keep_port_drivers 0
 
 # Clock tree
 # Clock wires are estimated on M5 and the trunk is routed on M5 to M7, since
