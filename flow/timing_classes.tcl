@@ -102,9 +102,11 @@ foreach class $classes {
 
 # Show where the time of the ten worst paths goes
 # A delay on a cell's output pin is the cell's, on its input pin the wire's, and
-# on an input port the peer's budget.
+# on an input port the peer's budget. The clock column is the capture clock's
+# arrival less the launch clock's, or the reference register's on a port path,
+# each with its derate, so the 5% early and late derates of the tree show there.
 puts $out ""
-puts $out [format "%-3s %8s %-28s %6s %8s %8s %8s %8s %s" rank slack class stages cell_ps wire_ps port_ps skew_ps "start -> end"]
+puts $out [format "%-3s %8s %-28s %6s %8s %8s %8s %8s %s" rank slack class stages cell_ps wire_ps port_ps clock_ps "start -> end"]
 set rank 0
 foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1] {
   incr rank

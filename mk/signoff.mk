@@ -129,9 +129,13 @@ ci-floorplan: check-floorplan
 # built one after another, since each flow takes minutes, and signed off side by side,
 # each sign-off with its share of the cores. SIGNOFF_CONFIGS picks a subset for a
 # working run; release 1.0 is always built, because the other two start from it.
+# SIGNOFF_PARALLEL sign-offs run at once. Memory bounds it: one sign-off of this
+# block held 11.1 GB in its main process and about 20 GB in all at 10 jobs (run
+# R022), so three at once can pass the machine's 47 GB.
 SIGNOFF_THREADS ?= 8
-SIGNOFF_CONFIGS ?= rpe rpe_eco1 rpe_1ghz
-SIGNOFF_JOBS ?= $(shell echo $$(( $$(nproc) / $(words $(SIGNOFF_CONFIGS)) > 0 ? $$(nproc) / $(words $(SIGNOFF_CONFIGS)) : 1 )))
+SIGNOFF_CONFIGS ?= rpe_1ghz rpe rpe_eco1
+SIGNOFF_PARALLEL ?= $(words $(SIGNOFF_CONFIGS))
+SIGNOFF_JOBS ?= $(shell echo $$(( $$(nproc) / $(SIGNOFF_PARALLEL) > 0 ? $$(nproc) / $(SIGNOFF_PARALLEL) : 1 )))
 SIGNOFF_FLOW_GOALS = synth place route gds views
 SIGNOFF_RUN_FLAGS ?=
 OWN_CHECKS ?= xcheck check-floorplan check-routed scan-shift check-bus-stations bus-slack check-abstract check-timing-model \
@@ -213,7 +217,7 @@ signoff:
 # Stop before the clean when the flow lacks a stage that the sign-off needs
 signoff-targets:
 	@mkdir -p build/signoff
-	@echo "signoff: configurations $(SIGNOFF_CONFIGS), $(SIGNOFF_JOBS) jobs each"
+	@echo "signoff: configurations $(SIGNOFF_CONFIGS), $(SIGNOFF_PARALLEL) at once with $(SIGNOFF_JOBS) jobs each"
 	@for goal in $(SELECTED_FLOW_GOALS) $(SELECTED_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) -n $$goal > /dev/null 2> build/signoff/targets.err \
 	    || { echo "signoff: make cannot build '$$goal' yet:"; cat build/signoff/targets.err; exit 1; }; \
@@ -230,7 +234,7 @@ signoff-clean:
 # Each step passes only on the verdict SIGNOFF PASS, so that an open item on the
 # pending list, which the command ends SIGNOFF OPEN with exit status 0, fails it.
 signoff-runs:
-	@$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) -k -j $(words $(SIGNOFF_CONFIGS)) $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)); \
+	@$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) -k -j $(SIGNOFF_PARALLEL) $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)); \
 	status=$$?; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  echo "signoff-runs: $$config: $$(tail -n 1 build/signoff/logs/signoff-run-$$config.txt 2>/dev/null)"; \
