@@ -355,3 +355,107 @@ stage slack lies within 5.3 ps of the figures above, the largest change
 on the put station's output to the egress port queue (+466.1 ps setup), the
 worst setup is still +71.0 ps on the next-window stage, and the worst hold
 is +16.7 ps on the put station's input, against +18.8 ps.
+
+Speed grade 1,000 MHz
+---------------------
+
+The grade has the same buses and stations as release 1.1, held in the inner
+corner by the same region, on a layout of its own at 1.000 ns. Synthesis at
+the grade's period built the sink logic of each stage faster, so the stages
+lost less than the 66.6 ps of the shorter period, and the next-window stage,
+which the plan expected at about +5 ps, keeps +89.5 ps. No bus needs a
+second station. The table comes from ``make grade-bus-slack`` on the routed
+design of run R023, and the change is against release 1.0's figures above.
+
+.. list-table:: Worst slack of each stage in ps at 1.000 ns, from the routed design of run R023
+   :header-rows: 1
+   :widths: 16 44 12 14 14
+
+   * - Bus
+     - Stage
+     - Setup SS
+     - Change
+     - Hold FF
+   * - Classified CTS
+     - ``u_ingress`` to ``u_station_cts_0``
+     - +682.4
+     - -64.2
+     - +39.6
+   * -
+     - ``u_station_cts_0`` to ``u_send_engine.u_pipe``
+     - +108.3
+     - -0.1
+     - +37.9
+   * - Next window
+     - grant queue read register to ``u_station_window_0``
+     - +678.7
+     - -76.5
+     - +30.6
+   * -
+     - ``u_station_window_0`` to ``u_send_engine.u_segmenter``
+     - +89.5
+     - +18.3
+     - +31.8
+   * - CTS out
+     - ``u_receive`` to ``u_station_ctsout_0``
+     - +678.8
+     - -46.1
+     - +20.3
+   * -
+     - ``u_station_ctsout_0`` to ``u_cts_egress``
+     - +428.9
+     - -5.7
+     - +58.3
+   * - Host command, receive
+     - ``u_command`` to ``u_station_cmd_0``
+     - +505.0
+     - -133.9
+     - +26.7
+   * -
+     - ``u_station_cmd_0`` to ``u_receive``
+     - +497.2
+     - -7.3
+     - +34.5
+   * - Host command, send
+     - ``u_command`` to ``u_send_engine.u_pipe``
+     - +388.6
+     - +7.7
+     - +19.5
+   * - Completion
+     - ``u_send_engine.u_pipe`` to ``u_station_cpl_0``
+     - +526.1
+     - -108.1
+     - +16.8
+   * -
+     - ``u_station_cpl_0`` to ``u_completion``
+     - +425.5
+     - -6.0
+     - +33.8
+   * - Configuration
+     - ``u_config`` to ``u_station_cfg_0``
+     - +701.0
+     - -78.2
+     - +42.3
+   * -
+     - ``u_station_cfg_0`` to ``u_send_engine``
+     - +136.2
+     - +4.5
+     - +30.4
+   * - Put
+     - ``u_send_engine.u_segmenter`` to ``u_station_put_0``
+     - +741.0
+     - -96.6
+     - +18.5
+   * -
+     - ``u_station_put_0`` to ``u_send_engine.u_egress``
+     - +497.8
+     - +26.4
+     - +20.1
+
+A repeated wire on the corner buses of the grade costs 0.83 ps/um at the slow
+corner, by the measure of section Wire delay over 61 paths (45 of the
+classified CTS bus, 14 of the CTS out bus and 2 of the next-window bus;
+median 0.92 ps/um, single paths 0.38 to 1.34), against 0.92 ps/um in
+release 1.0. ``make grade-wire-delay`` writes the figures to
+``build/rpe_1ghz/final/wire_delay.txt``, and those of the placed design
+(0.85 ps/um) to ``build/rpe_1ghz/place/wire_delay.txt``.

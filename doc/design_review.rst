@@ -392,3 +392,66 @@ who had only the requirements and the plan.
        deficit logic, and the plan limits the corner statement to the
        counter.
      - the ECO stage's cell list, run R016
+
+Review of the 1,000 MHz speed grade
+-----------------------------------
+
+The plan's section on the 1,000 MHz speed grade was reviewed before work on
+the grade began. The review read it against the requirements, the plan, the
+grade's limits and the released block's files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - The locked design description clocks ``clk`` at 1.0666 ns, and the
+       patched copy's description copies it. The grade's bench and its power
+       workload would then run at 937.5 MHz, so the power check fails against
+       the 1.000 ns constraints, or hands 937.5 MHz power to the IR check.
+     - serious
+     - The grade's configuration names a description of its own, generated
+       from the patched copy's with the clock at 1.000 ns. The locked files
+       stay as they are.
+     - the grade's sign-off: bench runs and power check at 1.000 ns (run R0xx)
+   * - SG-2
+     - The integration notes give the NIC's grid 3% less release 1.0's drop
+       on each rail. The part of the power that scales with the clock raises
+       the grade's drop to about 5.6 mV on VDD and 7.9 mV on VSS before any
+       SLVT or upsizing, so the block's drop and the grid's share together
+       pass 3% on both rails.
+     - serious
+     - The grade keeps each rail's drop at or under release 1.0's figure,
+       with M5 and M6 straps of its own if needed.
+     - goal on ir_drop_mv in signoff/rpe_1ghz.toml; the grade's sign-off (run R0xx)
+   * - SG-3
+     - The locked list of open items has a row ``*`` that would also let an
+       open item of ``rpe`` or ``rpe_eco1`` stand, and make signoff counted a
+       sign-off step as passed on SIGNOFF OPEN, whose exit status is 0.
+     - minor
+     - The list holds no row of a released configuration, and make signoff
+       passes a sign-off step only on SIGNOFF PASS.
+     - tb/pending holds no row of rpe or rpe_eco1; make signoff counts a
+       sign-off step as passed only on SIGNOFF PASS (run R0xx)
+   * - SG-4
+     - Nothing holds the +6 ps of hold that the integration notes promise
+       the NIC top. The limits ask only for 0 over the 10 ps uncertainty,
+       and SLVT swaps and upsizing for 1,000 MHz shorten the fast paths, so
+       a grade at +3 ps would pass its sign-off.
+     - serious
+     - A goal on hold slack of at least 6 ps in the grade's configuration.
+     - goal hold_slack_ns >= 0.006 in signoff/rpe_1ghz.toml (run R0xx)
+   * - SG-5
+     - Run one after another, three sign-offs and the grade's flow take
+       about five hours, against 12,038 s for two in run R019. Side by side
+       at 12 jobs each they ask for 36 jobs on the machine's 15 cores.
+     - minor
+     - The three sign-offs run side by side at about five jobs each, and a
+       make variable picks a subset for working runs.
+     - make signoff runs the three sign-offs side by side at about five
+       jobs each; SIGNOFF_CONFIGS picks a subset (run R0xx)

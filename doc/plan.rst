@@ -603,3 +603,207 @@ The hand-off views are rebuilt from the ECO layout and committed as release
 equal release 1.0's. The SDCs are written against the register nearest the
 mean clock arrival, which the new sinks can move, so they are not expected to
 equal release 1.0's (EC-4).
+
+Speed grade 1,000 MHz (release 1.2)
+-----------------------------------
+
+Release 1.2 is a faster speed grade of the block. It runs release 1.1's
+function at 1,000 MHz in release 1.0's outline, with its pins in the same
+places and order, so that the NIC top can take either grade without a change
+of its floorplan. Release 1.1 is commit 09d49bf, and releases 1.0 and 1.1
+stay as they are.
+
+The grade's RTL is release 1.1's. ``make`` applies the ECO's patch
+(``eco/eco1.patch``) to a copy of ``rtl/``, as for release 1.1, and takes the
+copy through the whole flow at 1.000 ns. The RTL does not change. Scan shift
+stays at 100 MHz, and the clock uncertainty stays 35 ps for setup and 10 ps
+for hold.
+
+The grade's functional constraints are in
+``constraints/rpe_1ghz_func.sdc``. They set the period to 1000 ps and keep
+the peers' budgets in picoseconds, because the NIC top's wires and logic do
+not get faster with the block. The reset and test ports keep 40% of the
+period. The shift mode's constraints are release 1.0's.
+
+The flow takes the grade as a setting. You build it with the ``make`` goals
+named ``grade-*``, which work in ``build/rpe_1ghz``. They name the grade's
+settings file, ``flow/settings_1ghz.tcl``, and ``flow/settings.tcl`` sources
+it at its end, over release 1.0's settings. Without those goals, ``make``
+builds release 1.0 exactly as before. The grade is signed off with its own
+configuration, ``rpe_1ghz``, whose limits are the block's with the
+functional period at 1.000 ns.
+
+Stage budget
+~~~~~~~~~~~~
+
+At the grade's period the derivation of section Timing budget gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 34
+
+   * - Item
+     - ps
+     - Source
+   * - Period
+     - 1000
+     - 1,000 MHz
+   * - Setup uncertainty
+     - 35
+     - specification
+   * - Clock-to-output and setup of a DFFHQN flop at SS
+     - about 90
+     - Liberty, at typical loads
+   * - Late derate of 5% on the remaining path
+     - about 44
+     - sign-off rule
+   * - Left for logic and wire in one stage
+     - about 830
+     -
+
+That is about 65 ps less than the 895 ps at 937.5 MHz. Release 1.0's routed
+design has +49.5 ps of setup slack at SS (run R013), so at 1.000 ns its worst
+paths would miss by about 17 ps, and every path with less than 66.6 ps of
+slack would fail.
+
+Port paths
+~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers, so with the
+peers' budgets unchanged every port path loses the whole 66.6 ps of the
+shorter period inside the block. The table gives what is left inside, which
+is the period less the budget and the setup uncertainty. Clock-to-output,
+setup and derate still come out of it.
+
+.. list-table:: Time left inside the block on port paths, ps
+   :header-rows: 1
+   :widths: 34 24 21 21
+
+   * - Interface
+     - Budget outside
+     - Left inside at 937.5 MHz
+     - Left inside at 1,000 MHz
+   * - Packet parser (``pkt_in``)
+     - 400
+     - 631.6
+     - 565
+   * - Transmit pipeline (``cts_out``, ``put_out``)
+     - 560
+     - 471.6
+     - 405
+   * - Host controller (``cmd_in``, ``cpl_out``)
+     - 380
+     - 651.6
+     - 585
+   * - NIC reset and test controller (``rst_n``, ``scan_en``, ``scan_in``,
+       ``scan_out``)
+     - 426.6 at 937.5 MHz, 400 at 1,000 MHz
+     - 605.0
+     - 565
+
+The transmit pipeline's ready inputs are the tightest. ``cts_out_ready`` and
+``put_out_ready`` each fan out to more than 256 flops, the hold enables of
+their egress output registers, and the worst setup path of releases 1.0 and
+1.1 starts at ``cts_out_ready`` (run R015). Both are fixed at their cause, by
+the ready's buffer tree, registers under the pins and Vt, and never by a
+kinder budget or a timing exception.
+
+Corner buses
+~~~~~~~~~~~~
+
+*Bus plan* (section Stage slack) gives the setup slack of each stage at
+1,066.6 ps, from the routed design of run R013 at 937.5 MHz. At 1.000 ns
+each stage loses 66.6 ps, which gives the estimates below. Hold slack does
+not depend on the period.
+
+.. list-table:: Estimated setup slack at SS at 1.000 ns, ps
+   :header-rows: 1
+   :widths: 18 60 22
+
+   * - Bus
+     - Stage
+     - Setup SS
+   * - Classified CTS
+     - ``u_ingress`` to ``u_station_cts_0``
+     - +680.0
+   * -
+     - ``u_station_cts_0`` to ``u_send_engine.u_pipe``
+     - +41.8
+   * - Next window
+     - grant queue read register to ``u_station_window_0``
+     - +688.6
+   * -
+     - ``u_station_window_0`` to ``u_send_engine.u_segmenter``
+     - +4.6
+   * - CTS out
+     - ``u_receive`` to ``u_station_ctsout_0``
+     - +658.3
+   * -
+     - ``u_station_ctsout_0`` to ``u_cts_egress``
+     - +368.0
+   * - Host command, receive
+     - ``u_command`` to ``u_station_cmd_0``
+     - +572.3
+   * -
+     - ``u_station_cmd_0`` to ``u_receive``
+     - +437.9
+   * - Host command, send
+     - ``u_command`` to ``u_send_engine.u_pipe``
+     - +314.3
+   * - Completion
+     - ``u_send_engine.u_pipe`` to ``u_station_cpl_0``
+     - +567.6
+   * -
+     - ``u_station_cpl_0`` to ``u_completion``
+     - +364.9
+   * - Configuration
+     - ``u_config`` to ``u_station_cfg_0``
+     - +712.6
+   * -
+     - ``u_station_cfg_0`` to ``u_send_engine``
+     - +65.1
+   * - Put
+     - ``u_send_engine.u_segmenter`` to ``u_station_put_0``
+     - +771.0
+   * -
+     - ``u_station_put_0`` to ``u_send_engine.u_egress``
+     - +404.8
+
+The next-window stage, from its station to the clock gate of one slot's head
+window in the segmenter, is left with less than 5 ps. It cannot gain a station,
+because the RTL is held, so it must close by placement and by the layers of
+its wire.
+
+Vt
+~~
+
+LVT stays the base, and SLVT is used where a path needs it, for at most 35%
+of the cells. Release 1.0's routed design used 1.8% SLVT (run R013), so the
+share leaves ample room.
+
+Floorplan
+~~~~~~~~~
+
+The grade starts from release 1.0's floorplan: the outline and notch, the
+macro places, the channels, the power grid, the pin places and order, and the
+bus stations held in the inner corner. Any change to it needs a reason from a
+report of the grade's placed or routed timing or congestion. The outline, the
+pins and their order cannot change, and the grade's sign-off holds them to
+release 1.0's final layout.
+
+Hold and IR drop
+~~~~~~~~~~~~~~~~
+
+The grade keeps at least +6 ps of hold at every corner, the margin that
+*Integration notes* (section Hold margin) give the NIC top for its flat
+timing. Its static drop on each rail stays at or under release 1.0's figure
+in *Integration notes* (section Power), so that the share of the 3% given
+there to the NIC's grid stays valid. If the grade's higher power needs it,
+you add M5 and M6 straps to its grid. The grade's sign-off configuration has
+goals on the hold slack and on the worse rail's drop, and the VDD rail's
+drop is read from the IR check's items.
+
+Results
+~~~~~~~
+
+Results of the trial and closure runs are in runs/.
