@@ -42,7 +42,7 @@ foreach {layer adjustment} $routing_adjustments {
 
 run_hook PRE_GLOBAL_ROUTE_TCL
 
-# Route every net; overflow stops the stage
+# Route every net
 file mkdir $build_dir/global_route
 global_route -congestion_report_file $build_dir/global_route/congestion.rpt -verbose
 
@@ -64,7 +64,16 @@ global_connect
 # Route every net again from scratch
 # The incremental routes of the repaired nets leave a few gcell edges a track
 # over, which a whole route with its rip-up passes clears in seconds.
-global_route -congestion_report_file $build_dir/global_route/congestion.rpt -verbose
+set congestion_report $build_dir/global_route/congestion.rpt
+file delete -force $congestion_report
+global_route -congestion_report_file $congestion_report -verbose
+
+# Stop on any overflow left
+# The router ends without an error when a few edges stay over, and writes the
+# congestion report only then.
+if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+  error "Global routing left overflow, see $congestion_report"
+}
 
 # Report timing, limits and wire
 estimate_parasitics -global_routing
