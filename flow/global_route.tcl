@@ -68,11 +68,28 @@ set congestion_report $build_dir/global_route/congestion.rpt
 file delete -force $congestion_report
 global_route -congestion_report_file $congestion_report -verbose
 
-# Stop on any overflow left
+# Stop on overflow left
 # The router ends without an error when a few edges stay over, and writes the
-# congestion report only then.
-if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
-  error "Global routing left overflow, see $congestion_report"
+# congestion report only then. Each violation of the report gives its edge's
+# overflow in tracks; more than the settings allow stops the stage.
+set overflow_tracks 0
+set overflow_edges 0
+if {[file exists $congestion_report]} {
+  set report [open $congestion_report]
+  while {[gets $report line] >= 0} {
+    if {[regexp {congestion:([0-9]+)} $line - tracks]} {
+      incr overflow_tracks $tracks
+      incr overflow_edges
+    }
+  }
+  close $report
+  if {$overflow_edges == 0 && [file size $congestion_report] > 0} {
+    error "Global routing left a congestion report with no overflow that this stage can read: $congestion_report"
+  }
+}
+puts "Global routing left $overflow_tracks tracks of overflow on $overflow_edges gcell edges"
+if {$overflow_tracks > $final_route_overflow_limit} {
+  error "Global routing left overflow over the limit of $final_route_overflow_limit tracks, see $congestion_report"
 }
 
 # Report timing, limits and wire

@@ -30,11 +30,40 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAM grid: M5 straps across the macros' M4 supply bars, tied to the M6 straps
-define_pdn_grid -name sram -macro -cells $macro_master -halo [list $macro_halo_x $macro_grid_halo_y $macro_halo_x $macro_grid_halo_y]
-add_pdn_stripe -grid sram -layer M5 -width $strap_m5_width -spacing $strap_m5_spacing \
-  -pitch $macro_strap_pitch -offset [expr {$macro_strap_pitch / 2.0}]
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
+proc add_sram_grid {name selection pitch} {
+  global macro_halo_x macro_grid_halo_y strap_m5_width strap_m5_spacing
+  define_pdn_grid -name $name -macro {*}$selection \
+    -halo [list $macro_halo_x $macro_grid_halo_y $macro_halo_x $macro_grid_halo_y]
+  add_pdn_stripe -grid $name -layer M5 -width $strap_m5_width -spacing $strap_m5_spacing \
+    -pitch $pitch -offset [expr {$pitch / 2.0}]
+  add_pdn_connect -grid $name -layers {M4 M5}
+  add_pdn_connect -grid $name -layers {M5 M6}
+}
+if {[llength $macro_dense_instances] == 0} {
+  add_sram_grid sram [list -cells $macro_master] $macro_strap_pitch
+} else {
+  # The macros named in macro_dense_instances get their straps at a pitch of
+  # their own; each name is matched whole
+  set dense {}
+  set other {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} {
+      continue
+    }
+    set inst_name [$inst getName]
+    set pattern "^[string map {. \\. \[ \\\[ \] \\\]} $inst_name]\$"
+    if {[lsearch -exact $macro_dense_instances $inst_name] >= 0} {
+      lappend dense $pattern
+    } else {
+      lappend other $pattern
+    }
+  }
+  if {[llength $dense] != [llength $macro_dense_instances]} {
+    error "macro_dense_instances names [llength $macro_dense_instances] macros, found [llength $dense]"
+  }
+  add_sram_grid sram [list -instances $other] $macro_strap_pitch
+  add_sram_grid sram_dense [list -instances $dense] $macro_dense_strap_pitch
+}
 
 pdngen
 

@@ -99,6 +99,9 @@ set strap_m7_width 0.544
 set strap_m7_spacing 0.16
 set strap_m7_pitch 10.8
 set macro_strap_pitch 2.16
+# Macros whose M5 straps stand at a pitch of their own, and that pitch; none
+set macro_dense_instances {}
+set macro_dense_strap_pitch 2.16
 # Core straps stop this far from a macro, inside its row halo, so that
 # the last rail below it still meets a strap
 set macro_grid_halo_y 0.54
@@ -193,6 +196,8 @@ set eco_hold_margin 10
 # Global routing
 # Share of each layer's tracks kept back from the global router
 set routing_adjustments {M2 0.20 M3 0.10 M4 0.00 M5 0.00 M6 0.00 M7 0.00}
+# Tracks of overflow that the last whole route may leave; none
+set final_route_overflow_limit 0
 # M5 obstruction over the macro pin edges, inside and outside the macro
 set pin_edge_layer M5
 set pin_edge_inside 0.100
