@@ -220,6 +220,56 @@ in um2, macros aside.
      - n/a
      - n/a
      - n/a
+   * - R021
+     - 2d1ae9e
+     - 1,000 MHz grade, trial: release 1.1's flow at 1.000 ns through placement, carried on to views; sign-off's slack, electrical and clocks checks
+     - -89.8 placed; +17.5 signed off
+     - -2650.7 placed; 0
+     - +9.7 (FF)
+     - 1 track on 1 M2 edge at global route, 0 routed
+     - not run
+     - 67,265 at synthesis
+     - not measured
+   * - R022
+     - 68e9ebc
+     - grade, closure run 1 (skew bound 20 ps, setup repair aim +20 ps) and its first whole sign-off with --record: fails design, electrical and the IR goal
+     - +54.5 signed off
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 67,265 at synthesis
+     - 13,507 placed and routed
+   * - R023
+     - 6bd0bec
+     - grade, closure run 2 (release 1.0's skew bound, kept port drivers, M5 straps at 2.7 um) to views; sign-off's power and ir checks
+     - +39.9 in the flow
+     - 0
+     - +11.2 (FF, flow)
+     - 0
+     - not run
+     - 67,265 at synthesis
+     - not measured
+   * - R024
+     - 37586d4
+     - clean-checkout make signoff of all three configurations, stopped with the machine during the sign-offs; no verdict, no record
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R025
+     - b23c530, then 9f767e8
+     - grade, closure run 3 (the SRAMs' own feed): 14 builds judged at global routing, two carried on to views with sign-off's power and ir checks
+     - +62.8 in the flow (c9x)
+     - 0
+     - +10.8 (FF, flow)
+     - 1 to 137 tracks at global route in every build; c9: 2 tracks, 0 routed
+     - not run
+     - 67,265 at synthesis
+     - not measured
 
 Synthesis slacks are the synthesis tool's own report with ideal clocks and
 wires estimated by fan-out. Placement slacks use wires estimated from the

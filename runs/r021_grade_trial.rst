@@ -90,9 +90,11 @@ Routed
 
 The clock tree stage's repair met setup (+32.8 ps at SS in the flow's
 placement estimate). Global routing read -37.9 ps before its repair and
-+13.7 ps after it, with no overflow. Detailed routing ended with 0 markers on
-wires and the router's known 392 markers at the notch pins (R011), and the
-hold ECO added 1,421 buffers. The flow's own figures after the ECO:
++13.7 ps after it, and its final congestion report kept one track of
+overflow on one M2 gcell edge, although the stage's comment promises a stop
+on overflow. Detailed routing cleared it, with 0 markers on wires and the
+router's known 392 markers at the notch pins (R011), and the hold ECO added
+1,421 buffers. The flow's own figures after the ECO:
 
 .. code-block:: text
 
