@@ -360,14 +360,17 @@ Speed grade 1,000 MHz
 ---------------------
 
 The grade has the same buses and stations as release 1.1, held in the inner
-corner by the same region, on a layout of its own at 1.000 ns. Synthesis at
-the grade's period built the sink logic of each stage faster, so the stages
-lost less than the 66.6 ps of the shorter period, and the next-window stage,
-which the plan expected at about +5 ps, keeps +89.5 ps. No bus needs a
-second station. The table comes from ``make grade-bus-slack`` on the routed
-design of run R023, and the change is against release 1.0's figures above.
+corner by the same region, on a layout of its own at 1.000 ns. The stages
+into the stations, which keep over 500 ps, lost 64 to 127 ps against release
+1.0. The stages out of the stations changed by -50.6 to +65.4 ps, and the
+three tightest of release 1.0 (next window, classified CTS to the pipe, and
+configuration) gained 30 to 43 ps, because synthesis at the grade's period
+built their sink logic faster. The next-window stage, which the plan
+expected at about +5 ps, keeps +114.1 ps. No bus needs a second station. The table comes from ``make grade-bus-slack`` on the routed
+design of run R026, the release build, and the change is against release
+1.0's figures above.
 
-.. list-table:: Worst slack of each stage in ps at 1.000 ns, from the routed design of run R023
+.. list-table:: Worst slack of each stage in ps at 1.000 ns, from the routed design of run R026
    :header-rows: 1
    :widths: 16 44 12 14 14
 
@@ -378,84 +381,84 @@ design of run R023, and the change is against release 1.0's figures above.
      - Hold FF
    * - Classified CTS
      - ``u_ingress`` to ``u_station_cts_0``
-     - +682.4
-     - -64.2
-     - +39.6
+     - +682.8
+     - -63.8
+     - +37.2
    * -
      - ``u_station_cts_0`` to ``u_send_engine.u_pipe``
-     - +108.3
-     - -0.1
-     - +37.9
+     - +138.3
+     - +29.9
+     - +27.8
    * - Next window
      - grant queue read register to ``u_station_window_0``
-     - +678.7
-     - -76.5
-     - +30.6
+     - +652.3
+     - -102.9
+     - +25.7
    * -
      - ``u_station_window_0`` to ``u_send_engine.u_segmenter``
-     - +89.5
-     - +18.3
-     - +31.8
+     - +114.1
+     - +42.9
+     - +35.3
    * - CTS out
      - ``u_receive`` to ``u_station_ctsout_0``
-     - +678.8
-     - -46.1
-     - +20.3
+     - +651.2
+     - -73.7
+     - +21.8
    * -
      - ``u_station_ctsout_0`` to ``u_cts_egress``
-     - +428.9
-     - -5.7
-     - +58.3
+     - +418.6
+     - -16.0
+     - +51.3
    * - Host command, receive
      - ``u_command`` to ``u_station_cmd_0``
-     - +505.0
-     - -133.9
-     - +26.7
+     - +511.9
+     - -127.0
+     - +26.9
    * -
      - ``u_station_cmd_0`` to ``u_receive``
-     - +497.2
-     - -7.3
-     - +34.5
+     - +453.9
+     - -50.6
+     - +26.8
    * - Host command, send
      - ``u_command`` to ``u_send_engine.u_pipe``
-     - +388.6
-     - +7.7
-     - +19.5
+     - +386.3
+     - +5.4
+     - +15.3
    * - Completion
      - ``u_send_engine.u_pipe`` to ``u_station_cpl_0``
-     - +526.1
-     - -108.1
-     - +16.8
+     - +511.1
+     - -123.1
+     - +20.7
    * -
      - ``u_station_cpl_0`` to ``u_completion``
-     - +425.5
-     - -6.0
-     - +33.8
+     - +460.2
+     - +28.7
+     - +28.9
    * - Configuration
      - ``u_config`` to ``u_station_cfg_0``
-     - +701.0
-     - -78.2
-     - +42.3
+     - +708.0
+     - -71.2
+     - +40.1
    * -
      - ``u_station_cfg_0`` to ``u_send_engine``
-     - +136.2
-     - +4.5
-     - +30.4
+     - +165.5
+     - +33.8
+     - +26.7
    * - Put
      - ``u_send_engine.u_segmenter`` to ``u_station_put_0``
-     - +741.0
-     - -96.6
-     - +18.5
+     - +743.6
+     - -94.0
+     - +18.2
    * -
      - ``u_station_put_0`` to ``u_send_engine.u_egress``
-     - +497.8
-     - +26.4
-     - +20.1
+     - +536.8
+     - +65.4
+     - +22.5
 
-A repeated wire on the corner buses of the grade costs 0.83 ps/um at the slow
-corner, by the measure of section Wire delay over 61 paths (45 of the
-classified CTS bus, 14 of the CTS out bus and 2 of the next-window bus;
-median 0.92 ps/um, single paths 0.38 to 1.34), against 0.92 ps/um in
-release 1.0. ``make grade-wire-delay`` writes the figures to
-``build/rpe_1ghz/final/wire_delay.txt``, and those of the placed design
-(0.85 ps/um) to ``build/rpe_1ghz/place/wire_delay.txt``.
+A repeated wire on the corner buses of the grade costs 0.70 ps/um at the slow
+corner, by the measure of section Wire delay over 58 paths (44 of the
+classified CTS bus, 12 of the CTS out bus and 2 of the next-window bus;
+median 0.62 ps/um, single paths 0.40 to 1.11), against 0.92 ps/um in
+release 1.0, from the same run. ``make grade-wire-delay`` writes the figures
+to ``build/rpe_1ghz/final/wire_delay.txt``, and those of the placed design
+(0.83 ps/um over 60 paths) to ``build/rpe_1ghz/place/wire_delay.txt``.

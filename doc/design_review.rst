@@ -418,7 +418,9 @@ grade's limits and the released block's files.
      - The grade's configuration names a description of its own, generated
        from the patched copy's with the clock at 1.000 ns. The locked files
        stay as they are.
-     - the grade's sign-off: bench runs and power check at 1.000 ns (run R0xx)
+     - the grade's sign-off: every bench run applied 1.0 ns, and the power
+       check found the workload and the functional mode both at 1 ns (runs
+       R022 and R026)
    * - SG-2
      - The integration notes give the NIC's grid 3% less release 1.0's drop
        on each rail. The part of the power that scales with the clock raises
@@ -428,7 +430,11 @@ grade's limits and the released block's files.
      - serious
      - The grade keeps each rail's drop at or under release 1.0's figure,
        with M5 and M6 straps of its own if needed.
-     - goal on ir_drop_mv in signoff/rpe_1ghz.toml; the grade's sign-off (run R0xx)
+     - the goal on ``ir_drop_mv`` in ``signoff/rpe_1ghz.toml``: 7.96 mV in
+       run R022, 7.65 mV with the core's M5 straps at half the pitch in run
+       R023, and 6.86 mV with the macro straps at half the pitch over the
+       receive unit's south-row SRAMs in run R025 and in the clean run R026,
+       against 7.64; VDD 4.83 mV in R026, against release 1.0's 5.41
    * - SG-3
      - The locked list of open items has a row ``*`` that would also let an
        open item of ``rpe`` or ``rpe_eco1`` stand, and make signoff counted a
@@ -436,8 +442,8 @@ grade's limits and the released block's files.
      - minor
      - The list holds no row of a released configuration, and make signoff
        passes a sign-off step only on SIGNOFF PASS.
-     - tb/pending holds no row of rpe or rpe_eco1; make signoff counts a
-       sign-off step as passed only on SIGNOFF PASS (run R0xx)
+     - ``tb/pending`` holds no row of ``rpe`` or ``rpe_eco1``, and make
+       signoff's sign-off step passes only on SIGNOFF PASS (run R026)
    * - SG-4
      - Nothing holds the +6 ps of hold that the integration notes promise
        the NIC top. The limits ask only for 0 over the 10 ps uncertainty,
@@ -445,7 +451,8 @@ grade's limits and the released block's files.
        a grade at +3 ps would pass its sign-off.
      - serious
      - A goal on hold slack of at least 6 ps in the grade's configuration.
-     - goal hold_slack_ns >= 0.006 in signoff/rpe_1ghz.toml (run R0xx)
+     - the goal on ``hold_slack_ns`` in ``signoff/rpe_1ghz.toml``: +9.7 ps
+       at FF in run R022, +10.5 ps at FF in the clean run R026
    * - SG-5
      - Run one after another, three sign-offs and the grade's flow take
        about five hours, against 12,038 s for two in run R019. Side by side
@@ -453,5 +460,8 @@ grade's limits and the released block's files.
      - minor
      - The three sign-offs run side by side at about five jobs each, and a
        make variable picks a subset for working runs.
-     - make signoff runs the three sign-offs side by side at about five
-       jobs each; SIGNOFF_CONFIGS picks a subset (run R0xx)
+     - make signoff runs the sign-offs side by side, ``SIGNOFF_PARALLEL``
+       at once with the cores shared, and ``SIGNOFF_CONFIGS`` picks a
+       subset. One sign-off held 11.1 GB in its main process and about
+       20 GB in all at 10 jobs (run R022), so the clean run R026 ran two at
+       once, at 7 jobs each, in 5,622 s for the three

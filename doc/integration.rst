@@ -53,6 +53,67 @@ keeps +22.8 ps at SS, +16.1 ps at TT and +10.1 ps at FF, at least the +6 ps
 that flat timing needs. The workload draws 77.96 mW (an estimate), and the
 static drop is 1.08% on the worse rail at the feed points below.
 
+Release 1.2, the 1,000 MHz grade
+--------------------------------
+
+Release 1.2 is a speed grade of release 1.1's function at 1,000 MHz
+(1.000 ns), built through the whole flow in release 1.0's outline with its
+pins in the same places and order. The NIC top takes either grade without a
+change of its floorplan or of its routes to the block. What changes for you:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Release 1.2
+   * - GDS
+     - ``build/rpe_1ghz/final/rpe.gds``, a layout of its own (its cells,
+       clock tree and routes are not release 1.1's)
+   * - Timing models
+     - ``views/rpe_1ghz/rpe_slow.lib`` and ``views/rpe_1ghz/rpe_fast.lib``,
+       written in the same way as release 1.0's, one corner to a session
+   * - Abstract
+     - ``views/rpe_1ghz/rpe.lef`` equals release 1.0's and release 1.1's
+       but for its first line: the same outline, obstructions, pins and pin
+       order (``make grade-check-abstract-release`` checks outline, pins and
+       pin order)
+   * - Constraints
+     - ``views/rpe_1ghz/rpe_func.sdc`` clocks ``clk`` at 1000 ps. The peers'
+       budgets stay in picoseconds (the table Port budgets below), but the
+       reset and test ports keep 40% of the period, 400 ps. The port budgets
+       count from a reference register of the grade's own layout,
+       ``u_send_engine.u_segmenter.g_slot[31].local_stored[31]``.
+       ``rpe_shift.sdc`` keeps the shift mode's 10 ns
+   * - Netlist and parasitics
+     - ``build/rpe_1ghz/views/rpe.v`` and ``rpe.spef``
+   * - Behaviour at the ports
+     - release 1.1's, cycle for cycle
+
+The grade's clock figures, from its sign-off in run R026 and the timing
+models' check of that run: insertion delay from the ``clk`` pin at a 20 ps
+slew of 171.2 to 226.4 ps at SS (mean 197.4 ps over the registers) and
+106.5 to 141.5 ps at FF (mean 123.0 ps), the sign-off's mean arrival at
+SS 218.7 ps (it counts from the input of the BUFx4 driver that the
+constraints put on ``clk``), skew over the registers 38.0 ps, every register
+on a port path within 15.5 ps of the mean at SS (the limit is 50.0 ps, 5% of
+the period), and clock slew at TT at most 44.4 ps. Present the grade to the
+NIC's tree with these figures in place of release 1.1's. Hold keeps +25.0 ps
+at SS, +17.3 ps at TT and +10.5 ps at FF in both modes, at least the +6 ps
+that flat timing needs, and the grade's sign-off holds it there with a goal.
+
+The grade draws 80.95 mW on the sustained workload at 1.000 ns (an
+estimate), against release 1.1's 77.96 mW. Its static drop at the feed
+points below is 0.69% (4.83 mV) on VDD and 0.98% (6.86 mV) on VSS, both at
+the receive-context SRAM ``u_receive.rc_bank0_half1`` (68.1, 19.1 and
+18.7), so each rail stays under release 1.0's figures in section Power
+(0.77% and 1.09%), and the share of the 3% that section Power gives the
+NIC's grid, 2.2% (15.6 mV) on VDD and 1.9% (13.4 mV) on VSS, holds for the
+grade too. The grade's own M5 straps reach that: every 2.7 um in the core in
+place of 5.4 um, and every 1.08 um over the four SRAMs of the receive unit's
+south row in place of 2.16 um. Its supply pins, the M7 straps, and the feed
+points are release 1.0's.
+
 The sections below give release 1.0's figures, from R013 unless they name
 another run.
 

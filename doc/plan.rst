@@ -791,6 +791,26 @@ report of the grade's placed or routed timing or congestion. The outline, the
 pins and their order cannot change, and the grade's sign-off holds them to
 release 1.0's final layout.
 
+The grade changes two things of release 1.0's floorplan, both in its power
+grid and each for a cause that a report of the grade showed (runs R022,
+R023 and R025):
+
+- The core's M5 straps stand every 2.7 um in place of 5.4 um, because the
+  grade's higher power dropped more than release 1.0's figure in the M1 and
+  M2 rails between the straps.
+- The M5 straps of the macro grid stand every 1.08 um in place of 2.16 um
+  over the four SRAMs of the receive unit's south row
+  (``u_receive.rc_bank0_half0``, ``rc_bank0_half1``, ``om_ram0`` and
+  ``om_ram2``), because both rails' worst point moved onto the first of them
+  once the core's straps were denser. The other sixteen SRAMs keep 2.16 um.
+
+The M6 and M7 straps, the macro places, the channels, the pins and the bus
+stations are release 1.0's. The grade's last global route leaves 2 tracks of
+overflow at the east mouth of the grant queue's bank gap, where the grade
+places more of the SRAMs' read-data selects east of the column than release
+1.0 does; detailed routing clears them (run R025). The flow allows those 2
+tracks for the grade only.
+
 Hold and IR drop
 ~~~~~~~~~~~~~~~~
 
@@ -806,4 +826,16 @@ drop is read from the IR check's items.
 Results
 ~~~~~~~
 
-Results of the trial and closure runs are in runs/.
+The trial (run R021) missed the clock at placement by 89.8 ps, on the
+receive pipeline and the arbiter, and met it after the tree and routing with
++17.5 ps at the sign-off. Closure run 1 (R022) let setup repair aim at
++20 ps, which gave the ready paths SLVT and larger cells; closure run 2
+(R023) kept the buffer or inverter that synthesis leaves on a port and put
+the core's M5 straps at 2.7 um; closure run 3 (R025) put the macro straps
+at 1.08 um over the receive unit's south-row SRAMs. The clean-checkout run
+R026 signed the grade off at 1.000 ns with +66.4 ps of setup at SS, +10.5 ps
+of hold at FF, 16.5% SLVT, 80.95 mW on the workload and a static drop of
+0.69% on VDD and 0.98% on VSS, and R027 was its release run. The worst path
+at SS is still a ready input of the transmit pipeline (``put_out_ready``
+into the egress's credit count), so the ready inputs limit the grade as
+they limit releases 1.0 and 1.1. The records are in ``runs/``.
