@@ -270,15 +270,36 @@ in um2, macros aside.
      - not run
      - 67,265 at synthesis
      - not measured
+   * - R026
+     - aafb65c
+     - clean-checkout make signoff of rpe, rpe_eco1 and rpe_1ghz (release 1.2), the grade with --record: SIGNOFF PASS for all three, 50 of 50 make steps
+     - rpe_1ghz +66.4; rpe_eco1 +50.1; rpe +49.5
+     - 0
+     - rpe_1ghz +10.5 (FF); rpe_eco1 +10.1; rpe +10.2
+     - rpe_1ghz 2 tracks at global route, 0 routed; the others 0
+     - 0
+     - rpe_1ghz 90,719 placed and routed
+     - rpe_1ghz 13,608
+   * - R027
+     - aafb65c
+     - release run of rpe_1ghz on R026's build (signoff run --release)
+     - +66.4
+     - 0
+     - +10.5 (FF)
+     - as R026
+     - 0
+     - as R026
+     - as R026
 
 Synthesis slacks are the synthesis tool's own report with ideal clocks and
 wires estimated by fan-out. Placement slacks use wires estimated from the
 placement, with ideal clocks and no hold repair. The routed slacks of R004,
 R005 and R008 are the sign-off's, on extracted parasitics with propagated
-clocks, and their DRC is the sign-off's count; so are R013's and R015's. R007 gives placed slacks of
-the working build only.
+clocks, and their DRC is the sign-off's count; so are R013's, R015's,
+R022's and R026's. R007 gives placed slacks of the working build only.
 
 ``signoff.csv`` holds the main figures of ``rpe`` as R015 wrote them (the
-same as R013's, since every recorded figure repeated), and those of
-``rpe_eco1`` as R018 wrote them. The sign-off's record check compares later
+same as R013's, since every recorded figure repeated), those of
+``rpe_eco1`` as R018 wrote them, and those of ``rpe_1ghz`` as R026 wrote
+them. The sign-off's record check compares later
 whole runs and release runs of each configuration with them.

@@ -18,6 +18,25 @@ rpe,setup_slack_ns,0.049536
 rpe,synth_cells,67577
 rpe,timed_endpoints,71858
 rpe,wire_length_um,745449
+rpe_1ghz,bench_cycles,4693
+rpe_1ghz,bench_grant_latency_cycles,9
+rpe_1ghz,bench_ingress_rate_pct,100
+rpe_1ghz,bench_put_rate_pct,100
+rpe_1ghz,bench_rts_cts_latency_cycles,7
+rpe_1ghz,bench_traffic_end_ns,4215.5
+rpe_1ghz,bench_traffic_start_ns,1214.5
+rpe_1ghz,cell_area_um2,13607.9
+rpe_1ghz,core_area_um2,40352.8
+rpe_1ghz,die_area_um2,42107
+rpe_1ghz,excepted_endpoints,0
+rpe_1ghz,exceptions,2
+rpe_1ghz,hold_slack_ns,0.010498
+rpe_1ghz,period_ns,1
+rpe_1ghz,power_mw,80.9458
+rpe_1ghz,setup_slack_ns,0.066353
+rpe_1ghz,synth_cells,68303
+rpe_1ghz,timed_endpoints,71922
+rpe_1ghz,wire_length_um,785976
 rpe_eco1,bench_cycles,4693
 rpe_eco1,bench_grant_latency_cycles,9
 rpe_eco1,bench_ingress_rate_pct,100

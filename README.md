@@ -5,13 +5,45 @@ answers each peer's request to send with a clear to send that grants a window
 of a posted receive buffer, and it cuts the windows granted to the NIC's own
 sends into put descriptors for the transmit DMA. It is one flat ASAP7 block
 at 937.5 MHz with 20 two-port SRAM macros in an L-shaped outline, whose
-north-east notch holds the NIC's host-interface controller.
+north-east notch holds the NIC's host-interface controller, and a speed grade
+of the same block at 1,000 MHz in the same outline and pins.
 
-![Routed block](doc/images/routed_release_1_1.png)
+![Routed block](doc/images/routed_1ghz.png)
 
-The picture shows release 1.1's routed block, wires coloured by layer.
+The picture shows release 1.2's routed block, the 1,000 MHz grade, wires
+coloured by layer.
 
 ## Releases
+
+**Release 1.2 is commit aafb65c, signed off by runs R026 and R027.** It is
+the 1,000 MHz speed grade of release 1.1: release 1.1's function (the
+patched copy of the RTL that `make` writes) through the whole flow at
+1.000 ns, in release 1.0's outline with its pins in the same places and
+order, so that the NIC top can take either grade without a change of its
+floorplan. A clean checkout of aafb65c, placed beside the locked limits, ran
+`make signoff SIGNOFF_PARALLEL=2 GRADE_SIGNOFF_RUN_FLAGS=--record` (run R026,
+`runs/r026_clean_signoff_1_2.rst`): it rebuilt release 1.0, release 1.1's
+ECO and the grade from RTL to GDS, and signed off the three configurations,
+two at once.
+
+```
+signoff-runs: rpe_1ghz: SIGNOFF PASS rpe_1ghz: 31 passed; not applicable: antenna, levels, record
+signoff-runs: rpe: SIGNOFF PASS rpe: 31 passed; not applicable: frozen, antenna, levels
+signoff-runs: rpe_eco1: SIGNOFF PASS rpe_eco1: 32 passed; not applicable: antenna, levels
+```
+
+The lock check applied to all three, and every own check of the three
+configurations passed (50 of 50 make steps). `signoff run signoff/rpe_1ghz.toml
+--release` on that build (run R027) ended `SIGNOFF PASS rpe_1ghz: 32 passed; not applicable: antenna, levels`, its
+record check comparing 21 figures with R026's. The grade's
+flow takes it as a setting (`flow/settings_1ghz.tcl`), and release 1.0's
+build repeats exactly: its sign-off's record check passed against R015, and
+its rebuilt views equal `views/`. The RTL, the constraints of release 1.0 and
+the ECO's files are unchanged; the grade adds its functional SDC
+(`constraints/rpe_1ghz_func.sdc`, 1000 ps), its settings and its sign-off
+configuration (`signoff/rpe_1ghz.toml`). Commit aafb65c is the release; the
+commits after it change `README.md`, `doc/`, `runs/` (with R026's record of
+the grade's figures in `runs/signoff.csv`) and `doc/images/`.
 
 **Release 1.1 is commit 09d49bf, signed off by run R019.** A clean checkout
 of 09d49bf, placed beside the locked limits, rebuilt release 1.0 from RTL to
@@ -41,33 +73,39 @@ this checkout has no tag, so each release is named here by its commit.
 
 ## Targets and results
 
-Release 1.1's figures come from its sign-off, R019, and release 1.0's from
+Release 1.2's figures come from its sign-off in R026 and the own checks of
+that run, release 1.1's from its sign-off, R019, and release 1.0's from
 R015, which rebuilt release 1.0's layout. The testbench figures come from the
 sign-off's bench check of the workload run, which also judges them against
-the goals of the limits.
+the goals of the limits; the grade's bench runs at 1.000 ns.
 
-| Target | Specification | Release 1.1 | Release 1.0 |
-|---|---|---|---|
-| Core clock, setup at SS with OCV | 937.5 MHz (1066.6 ps) | met, +50.1 ps worst slack, TNS 0 | met, +49.5 ps |
-| Hold in both modes | no violation, and +6 ps kept for flat timing at the top | +22.8 ps at SS, +16.1 at TT, +10.1 at FF | +22.8, +16.0, +10.2 |
-| Scan shift at 100 MHz | met | met, +5.42 ns setup | met, +5.43 ns |
-| Ingress rate | 100% | 100% | 100% |
-| Put rate | 100% | 100% | 100% |
-| Grant return, CTS in to first put out | at most 12 cycles | 9 | 9 |
-| RTS to CTS | at most 10 cycles | 7 | 7 |
-| DRR fairness | the bound of the interface specification | every DRR test within it, a message in a released slot too | broken by a message in a released slot (P4) |
-| Size | about 50,000 cells, SLOTS 32 to 96 | 67,466 logic cells at SLOTS = 32 | 66,587 |
-| Outline | L-shaped, notch 40% W x 45% H, die area at most 42,107.1 um2 | 205.20 x 205.20 um, 42,107.0 um2, as release 1.0 | same |
-| Starting utilization | 52% of the L-shaped core | 51.56% at the freeze, 57.5% routed | 51.56%, 57.4% routed |
-| SLVT share | at most 35% of cells | 1.8% routed | 1.8% |
-| Static IR drop | at most 3% per rail | 1.08% on the worse rail (estimate) | 1.09% |
-| Clock slew at typical | at most 60 ps | 41.8 ps | 41.8 ps |
-| Port-register skew | within 5% of the period | 13.8 ps at SS (limit 53.3 ps) | 13.7 ps |
-| Scan | 12 chains | 12 chains of 1,416 to 1,433 flops, each shifted in simulation | 1,416 to 1,417 |
-| Routing | M1 to M7, no overflow | 0 sign-off routing faults, 0 router markers on wires | same |
-| DRC and LVS | clean | clean | clean |
-| Coverage | 90% of lines and branches | 100% lines, 99.5% branches | same |
-| Mutants | 85% of 30, 70% of 20 in control logic | 96.7% (29 of 30), 90% (18 of 20); mutant 94 caught after the release (R020) | 96.7%, 95% |
+| Target | Specification | Release 1.2 (1,000 MHz) | Release 1.1 | Release 1.0 |
+|---|---|---|---|---|
+| Core clock, setup at SS with OCV | 937.5 MHz (1066.6 ps); the grade 1,000 MHz (1000 ps) | met at 1000 ps, +66.4 ps worst slack, TNS 0 | met, +50.1 ps worst slack, TNS 0 | met, +49.5 ps |
+| Setup at TT and FF | no violation | +158.9 ps, +200.5 ps | not in this table | not in this table |
+| Hold in both modes | no violation, and +6 ps kept for flat timing at the top | +25.0 ps at SS, +17.3 at TT, +10.5 at FF | +22.8 ps at SS, +16.1 at TT, +10.1 at FF | +22.8, +16.0, +10.2 |
+| Scan shift at 100 MHz | met | met, +5.46 ns setup | met, +5.42 ns setup | met, +5.43 ns |
+| Ingress rate | 100% | 100% | 100% | 100% |
+| Put rate | 100% | 100% | 100% | 100% |
+| Grant return, CTS in to first put out | at most 12 cycles | 9 | 9 | 9 |
+| RTS to CTS | at most 10 cycles | 7 | 7 | 7 |
+| DRR fairness | the bound of the interface specification | every DRR test within it, as release 1.1 | every DRR test within it, a message in a released slot too | broken by a message in a released slot (P4) |
+| Size | about 50,000 cells, SLOTS 32 to 96 | 67,265 logic cells at SLOTS = 32 | 67,466 logic cells at SLOTS = 32 | 66,587 |
+| Outline | L-shaped, notch 40% W x 45% H, die area at most 42,107.1 um2 | 205.20 x 205.20 um, 42,107.0 um2, as release 1.0, with its pins and pin order | 205.20 x 205.20 um, 42,107.0 um2, as release 1.0 | same |
+| Starting utilization | 52% of the L-shaped core | 54.8% placed, 58.7% routed, on release 1.0's floorplan (ceiling 60%) | 51.56% at the freeze, 57.5% routed | 51.56%, 57.4% routed |
+| SLVT share | at most 35% of cells | 16.5% routed (17.2% placed) | 1.8% routed | 1.8% |
+| Power on the workload at TT (estimate) | not a target | 80.95 mW | 77.96 mW | 77.1 mW |
+| Static IR drop | at most 3% per rail; the grade at most release 1.0's 0.77% VDD and 1.09% VSS | 0.69% VDD (4.83 mV), 0.98% VSS (6.86 mV) (estimate) | 1.08% on the worse rail (estimate) | 0.77% VDD, 1.09% VSS |
+| Clock slew at typical | at most 60 ps | 44.4 ps | 41.8 ps | 41.8 ps |
+| Clock insertion from the `clk` pin at SS, earliest to latest register | not a target | 171.2 to 226.4 ps | 168.1 to 218.2 ps | same |
+| Port-register skew | within 5% of the period | 15.5 ps at SS (limit 50.0 ps) | 13.8 ps at SS (limit 53.3 ps) | 13.7 ps |
+| Scan | 12 chains | 12 chains of 1,417 to 1,418 flops, each shifted in simulation | 12 chains of 1,416 to 1,433 flops, each shifted in simulation | 1,416 to 1,417 |
+| Routing | M1 to M7, no overflow | 0 sign-off routing faults, 0 router markers on wires; global routing leaves 2 tracks of overflow (open, below) | 0 sign-off routing faults, 0 router markers on wires | same |
+| DRC and LVS | clean | clean | clean | clean |
+| Coverage | 90% of lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | same |
+| Mutants | 85% of 30, 70% of 20 in control logic | 96.7% (29 of 30), 95% (19 of 20); mutant 94 caught | 96.7% (29 of 30), 90% (18 of 20); mutant 94 caught after the release (R020) | 96.7%, 95% |
+
+Cells by Vt in release 1.2's routed design: 90,719 standard cells, 75,772 LVT, 0 RVT and 14,947 SLVT (`make grade-check-routed`, R026).
 
 The ECO's own goals (`signoff/rpe_eco1.toml`, from the trial ECO R016):
 
@@ -97,11 +135,15 @@ team's synthesis, layout, simulation and equivalence tools, which
 | `make model` | the protocol models (needs the Debian package rumur; not run in CI) |
 | `make eco1-views` | release 1.1: the patched copy and its synthesis, the ECO stages on release 1.0's final database, the GDS and the hand-off views |
 | `make eco1-equiv` | the ECO's netlist proved equal to the patched RTL |
-| `make signoff` | a clean rebuild of both releases to GDS, the whole sign-off of both configurations (`rpe`, `rpe_eco1`) and the project's own checks of both |
+| `make grade-views` | release 1.2, the 1,000 MHz grade: release 1.1's patched copy through synthesis, the whole flow on release 1.0's floorplan with the grade's settings (`flow/settings_1ghz.tcl`), the GDS and the hand-off views, in `build/rpe_1ghz` |
+| `make grade-equiv` | the grade's final netlist, scan chains included, proved equal to the patched RTL |
+| `make signoff` | a clean rebuild of release 1.0, release 1.1's ECO and the grade to GDS, the whole sign-off of the three configurations (`rpe`, `rpe_eco1`, `rpe_1ghz`) side by side, and the project's own checks of all three. `SIGNOFF_CONFIGS` picks a subset, `SIGNOFF_PARALLEL` sets how many sign-offs run at once (all by default, the cores shared among them) |
 
 The project's own checks cover what the sign-off does not measure, and
-`make signoff` runs each of them. Each has a fault in `signoff/rpe.toml` that
-it must catch, which the sign-off's faults check plants.
+`make signoff` runs each of them. Each has a fault in the configuration of
+its release (`signoff/rpe.toml`, `signoff/rpe_eco1.toml`,
+`signoff/rpe_1ghz.toml`) that it must catch, which the sign-off's faults
+check plants.
 
 | Command | Check |
 |---|---|
@@ -114,22 +156,27 @@ it must catch, which the sign-off's faults check plants.
 | `make bus-slack`, `make wire-delay`, `make pin-table` | the per-stage slack and layers of the corner buses, the wire delay per um, and the pin table of the integration notes (reports, no pass mark) |
 | `make eco1-xcheck`, `eco1-check-routed`, `eco1-scan-shift`, `eco1-check-abstract`, `eco1-check-timing-model`, `eco1-check-bus-stations`, `eco1-bus-slack`, `eco1-wire-delay` | the same checks and reports on release 1.1; the floorplan check reads the ECO's chain record and allows the 16 flops that the ECO adds to one chain |
 | `make eco1-check-abstract-release` | release 1.1's abstract against release 1.0's: outline, pins and pin order |
+| `make grade-xcheck`, `grade-check-floorplan`, `grade-check-routed`, `grade-scan-shift`, `grade-check-abstract`, `grade-check-timing-model`, `grade-check-bus-stations`, `grade-bus-slack`, `grade-wire-delay` | the same checks and reports on the grade's layout, the reset check at 1.000 ns |
+| `make grade-check-abstract-release` | the grade's abstract against release 1.0's: outline, pins and pin order |
+| `make grade-timing-classes` | the grade's setup misses of one flow stage, counted by class (report, no pass mark) |
 
 The ECO's own report, `build/eco1/final/rerouted_nets.txt`, lists every net
 whose wires the ECO moved and fails the build on a moved clock net that kept
 its pins.
 
-The hand-off views that are committed (`views/` for release 1.0 and
-`views/eco1/` for release 1.1: abstract, timing models at SS and FF, the SDC
-of each mode) are compared with every rebuild by the sign-off's rebuilt check
-of each configuration. The GDS, netlist and SPEF are built by `make views` and
-`make eco1-views` and not committed.
+The hand-off views that are committed (`views/` for release 1.0,
+`views/eco1/` for release 1.1 and `views/rpe_1ghz/` for the grade: abstract,
+timing models at SS and FF, the SDC of each mode) are compared with every
+rebuild by the sign-off's rebuilt check of each configuration. The GDS,
+netlist and SPEF are built by `make views`, `make eco1-views` and `make
+grade-views` and not committed.
 
 The latency and throughput targets are not among the own checks, because the
 sign-off's goals check judges the figures of the workload run against them.
 
-Builds go to `build/` (release 1.1's to `build/eco1/`). A stage is redone
-when the content of its inputs changes.
+Builds go to `build/` (release 1.1's to `build/eco1/`, the grade's to
+`build/rpe_1ghz/`). A stage is redone when the content of its inputs
+changes.
 
 ## Documents
 
@@ -147,6 +194,25 @@ when the content of its inputs changes.
 - `runs/`: the table of runs and a record of each
 
 ## Closed and open
+
+This section's figures come from commit aafb65c (runs R026 and R027) unless
+they name another run.
+
+Closed for release 1.2: the plan of the grade (`doc/plan.rst`, section Speed
+grade 1,000 MHz) and its review, SG-1 to SG-5, each with its run in
+`doc/design_review.rst`; the trial at 1.000 ns (R021) and three closure
+runs (R022, R023, R025), each with its record; the grade as a setting of
+release 1.0's flow, whose build of release 1.0 repeats exactly; the grade's
+views beside the other releases', compared by its rebuilt check; its own
+checks, each with a planted fault that its sign-off's faults check caught;
+its sign-off configuration with the goals on hold (+10.5 ps, at least +6)
+and IR (6.86 mV on VSS, at most 7.64, and 4.83 mV on VDD, under release
+1.0's 5.41); `make signoff` for the three configurations side by side, which
+passes a sign-off step only on SIGNOFF PASS; and the clean-checkout sign-off
+of all three (R026) with the grade's release run (R027). Mutant 94, open
+since release 1.1, is caught: the mutants checks of `rpe_eco1` and
+`rpe_1ghz` in R026 ran the current bench, with `send/stash_park_sweep`, and
+left only mutants 1 and 93.
 
 Closed for release 1.1: the ECO's plan and its three reviews (the ECO, the
 two post-freeze changes of the arbiter and the read-ahead, and the fix of
@@ -172,15 +238,24 @@ Open:
 - Release 1.0, as handed off, has the fault P4: a message that takes a
   released slot can inherit up to 65,535 bytes of deficit and break the
   fairness bound. Release 1.1 fixes it.
-- Mutant 94 of release 1.1's draw, a parked entry of the prefetch buffer that
-  stays parked (`rpe_put_segmenter.sv:651`), survived every run of the
-  release's bench (R018, R019). The stronger `send/stash_park_sweep` of
-  commit c7c6f7f, after the release, fails with it on the sign-off's mutated
-  RTL (R020), but no sign-off mutant check has run with that bench yet. The
-  two other survivors are release 1.0's own, judged equivalent by reading the
-  RTL and not by a proof (`rpe_sram_128x64.sv:38`, `rpe_receive_pipe.sv:349`).
+- The grade's last global route leaves 2 tracks of overflow on 2 gcell
+  edges at the east mouth of the grant queue's bank gap (x = 136.2 to
+  136.8 um), where the grade places more of the SRAMs' read-data selects
+  east of the column than release 1.0 does. None of the changes tried in
+  R025 cleared it; the grade's settings allow those 2 tracks
+  (`final_route_overflow_limit`, 0 for releases 1.0 and 1.1), and detailed
+  routing, the sign-off's routing check and DRC find no fault. A change of
+  the grant queue's floorplan, which would remove the cause, was not made.
+- `make signoff` runs the three sign-offs at once by default. One sign-off
+  held 11.1 GB in its main process and about 20 GB in all (R022), and two at
+  once used 27 to 31 GB of the machine's 47 GB, so the release run R026 ran
+  two at once (`SIGNOFF_PARALLEL=2`); three at once was not tried.
+- Release 1.0's own two mutant survivors stand in every configuration,
+  judged equivalent by reading the RTL and not by a proof
+  (`rpe_sram_128x64.sv:38`, `rpe_receive_pipe.sv:349`).
 - The sign-off's rtl check compares one point, the segmenter's `crowded`
-  flag, over 20,000 random cycles and not by proof (R018, as in R015).
+  flag, over 20,000 random cycles and not by proof (R018, as in R015, and in
+  each configuration of R026).
 - The port rule for a read of CMD_ERRORS after a clear holds its lower bound
   only when no earlier packet is held in the ingress; the bench cannot see
   the ingress, so it checks that bound only where no output was held around
@@ -193,13 +268,16 @@ Open:
   pins end on the notch's edges, because it counts the notch as an
   obstruction (R011). The sign-off's routing check and DRC count none, and
   the router's check without fixed pairs counts 0 on wires in both releases.
-- The sign-off's DRC ran on 89 of the die's 441 windows in each release.
+- The sign-off's DRC ran on 89 of the die's 441 windows in each release,
+  the grade's too.
 - Power, IR and every path through an SRAM rest on the SRAM's abstract,
   typical-only model and are estimates.
-- The block has 67,466 logic cells at the least accepted slot count against
-  the planned 50,000.
+- The block has 67,466 logic cells (release 1.1) and 67,265 (the grade) at
+  the least accepted slot count against the planned 50,000.
 - The weakest crowded DRR setting found (quantum 28672, put_out at 20%, two-put
   windows) is 107,466 bytes from its share against a bound of 120,293 (R012).
 - The timing model check covers the functional mode at one slew and load;
-  neither release's abstract was placed in a top level, and hold was not
-  timed flat with the NIC top.
+  no release's abstract was placed in a top level, and hold was not timed
+  flat with the NIC top.
+- Run R024, a clean-checkout `make signoff` at 37586d4, was stopped with
+  the machine during its sign-offs and gave no verdict.
