@@ -32,11 +32,12 @@ signoff-runs: rpe: SIGNOFF PASS rpe: 31 passed; not applicable: frozen, antenna,
 signoff-runs: rpe_eco1: SIGNOFF PASS rpe_eco1: 32 passed; not applicable: antenna, levels
 ```
 
-The lock check applied to all three, and every own check of the three
-configurations passed (50 of 50 make steps). `signoff run signoff/rpe_1ghz.toml
---release` on that build (run R027) ended `SIGNOFF PASS rpe_1ghz: 32 passed; not applicable: antenna, levels`, its
-record check comparing 21 figures with R026's. The grade's
-flow takes it as a setting (`flow/settings_1ghz.tcl`), and release 1.0's
+The lock check applied to all three, and every make step passed, the own
+checks of the three configurations among them (50 of 50). `signoff run
+signoff/rpe_1ghz.toml --release` on that build (run R027,
+`runs/r027_release_1_2.rst`) ended `SIGNOFF PASS rpe_1ghz: 32 passed; not
+applicable: antenna, levels`, its record check comparing 21 figures with
+R026's. The grade's flow takes it as a setting (`flow/settings_1ghz.tcl`), and release 1.0's
 build repeats exactly: its sign-off's record check passed against R015, and
 its rebuilt views equal `views/`. The RTL, the constraints of release 1.0 and
 the ECO's files are unchanged; the grade adds its functional SDC
@@ -74,15 +75,16 @@ this checkout has no tag, so each release is named here by its commit.
 ## Targets and results
 
 Release 1.2's figures come from its sign-off in R026 and the own checks of
-that run, release 1.1's from its sign-off, R019, and release 1.0's from
-R015, which rebuilt release 1.0's layout. The testbench figures come from the
+that run, at commit aafb65c, release 1.1's from its sign-off, R019, and
+release 1.0's from R015, which rebuilt release 1.0's layout, unless a cell
+names another run. The testbench figures come from the
 sign-off's bench check of the workload run, which also judges them against
 the goals of the limits; the grade's bench runs at 1.000 ns.
 
 | Target | Specification | Release 1.2 (1,000 MHz) | Release 1.1 | Release 1.0 |
 |---|---|---|---|---|
 | Core clock, setup at SS with OCV | 937.5 MHz (1066.6 ps); the grade 1,000 MHz (1000 ps) | met at 1000 ps, +66.4 ps worst slack, TNS 0 | met, +50.1 ps worst slack, TNS 0 | met, +49.5 ps |
-| Setup at TT and FF | no violation | +158.9 ps, +200.5 ps | not in this table | not in this table |
+| Setup at TT and FF | no violation | +158.9 ps, +200.5 ps | +173.2 ps, +240.1 ps (R026's rebuild) | +174.3 ps, +240.2 ps (R026's rebuild) |
 | Hold in both modes | no violation, and +6 ps kept for flat timing at the top | +25.0 ps at SS, +17.3 at TT, +10.5 at FF | +22.8 ps at SS, +16.1 at TT, +10.1 at FF | +22.8, +16.0, +10.2 |
 | Scan shift at 100 MHz | met | met, +5.46 ns setup | met, +5.42 ns setup | met, +5.43 ns |
 | Ingress rate | 100% | 100% | 100% | 100% |
@@ -103,9 +105,15 @@ the goals of the limits; the grade's bench runs at 1.000 ns.
 | Routing | M1 to M7, no overflow | 0 sign-off routing faults, 0 router markers on wires; global routing leaves 2 tracks of overflow (open, below) | 0 sign-off routing faults, 0 router markers on wires | same |
 | DRC and LVS | clean | clean | clean | clean |
 | Coverage | 90% of lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | same |
-| Mutants | 85% of 30, 70% of 20 in control logic | 96.7% (29 of 30), 95% (19 of 20); mutant 94 caught | 96.7% (29 of 30), 90% (18 of 20); mutant 94 caught after the release (R020) | 96.7%, 95% |
+| Mutants | 85% of 30, 70% of 20 in control logic | 96.7% (29 of 30), 95% (19 of 20); mutant 94 caught | 96.7% (29 of 30), 90% (18 of 20); with the current bench 95% (19 of 20), mutant 94 caught (R020, R026) | 96.7%, 95% |
 
-Cells by Vt in release 1.2's routed design: 90,719 standard cells, 75,772 LVT, 0 RVT and 14,947 SLVT (`make grade-check-routed`, R026).
+Cells by Vt in release 1.2's routed design: 90,719 standard cells, 75,772
+LVT, 0 RVT and 14,947 SLVT (`make grade-check-routed`, R026). Its worst
+setup path at SS runs from `put_out_ready` into the egress's credit count
+(`u_send_engine.u_egress.done_credits[3]`): the port buffer and ten gates of
+the count's adder take 272.7 ps of the 405 ps that the 560 ps budget leaves
+inside the block, so the transmit pipeline's ready inputs limit the grade,
+as they limit releases 1.0 and 1.1.
 
 The ECO's own goals (`signoff/rpe_eco1.toml`, from the trial ECO R016):
 
