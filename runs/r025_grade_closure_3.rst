@@ -159,7 +159,10 @@ SRAMs of the receive unit's south row, which the flow now takes as a setting
 (``macro_dense_instances``, empty for releases 1.0 and 1.1). Its last global
 route leaves 2 tracks of overflow on 2 edges at the grant queue's bank gap,
 which the grade's settings allow (``final_route_overflow_limit``, 0 for
-releases 1.0 and 1.1); the stage still fails on more. Detailed routing
+releases 1.0 and 1.1); the stage still fails on more. It was seen to: with
+the limit at 1 track the same build stopped in global routing
+(``Global routing left overflow over the limit of 1 tracks``), and release
+1.0's build reports 0 tracks on 0 edges. Detailed routing
 leaves no marker on the wires. The overflow at global routing stays open in
 the README, with its cause; a change of the grant queue's floorplan is what
 would remove it, and was not tried beyond c17.
