@@ -176,20 +176,40 @@ foreach {group patterns} {
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 
-# Share of SLVT cells
-set cells 0
-set slvt 0
+# Share of SLVT among the standard cells
+# Cells are sorted by the LEF class of their master, as scripts/check_floorplan.py
+# sorts them, so that both give one figure on one database. A cell's Vt is its
+# master's name suffix, and a standard cell without one stops the script.
+set counts [dict create LVT 0 RVT 0 SLVT 0 none 0 macro 0 fill 0 decap 0 tap 0]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* [$master getName]]} {
-    continue
+  set name [$master getName]
+  set type [$master getType]
+  if {[string match BLOCK* $type]} {
+    set kind macro
+  } elseif {$type eq "CORE_WELLTAP"} {
+    set kind tap
+  } elseif {$type eq "CORE_SPACER"} {
+    set kind [expr {[string match DECAP* $name] ? "decap" : "fill"}]
+  } elseif {[regexp {_(SL|R|L)$} $name -> suffix]} {
+    set kind [dict get {SL SLVT R RVT L LVT} $suffix]
+  } else {
+    set kind none
   }
-  incr cells
-  if {[string match *_SL [$master getName]]} {
-    incr slvt
-  }
+  dict incr counts $kind
 }
+set cells [expr {[dict get $counts LVT] + [dict get $counts RVT] + [dict get $counts SLVT] + [dict get $counts none]}]
 puts $out ""
-puts $out [format "SLVT share: %d of %d cells, %.1f%%" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+puts $out [format "SLVT share: %d of %d standard cells, %.1f%%, LVT %d, RVT %d%s" [dict get $counts SLVT] $cells \
+  [expr {100.0 * [dict get $counts SLVT] / max($cells, 1)}] [dict get $counts LVT] [dict get $counts RVT] \
+  [expr {[dict get $counts none] ? ", [dict get $counts none] of no Vt" : ""}]]
+puts $out [format "Left out: %d macros, %d fill, %d decap, %d taps" \
+  [dict get $counts macro] [dict get $counts fill] [dict get $counts decap] [dict get $counts tap]]
 close $out
 puts "Wrote $report_file"
+if {$cells == 0} {
+  error "SLVT share: no standard cell in $build_dir/$stage/rpe.odb"
+}
+if {[dict get $counts none]} {
+  error "SLVT share: [dict get $counts none] of $cells standard cells have no Vt suffix"
+}

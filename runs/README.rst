@@ -290,6 +290,16 @@ in um2, macros aside.
      - 0
      - as R026
      - as R026
+   * - R029
+     - fbfd86b, with the class report's SLVT count changed
+     - SLVT share by both counts on copies of R026's placed and final databases; the clock tree and global routing stages again on a copy of R026's placement at setup margins 0 and +20 ps
+     - +21.5 after global routing at margin 0 (flow)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - R026's final: 90,719 standard cells, 16.5% SLVT by both counts (placed 17.2%); 2.8% after global routing at margin 0
+     - n/a
 
 Synthesis slacks are the synthesis tool's own report with ideal clocks and
 wires estimated by fan-out. Placement slacks use wires estimated from the

@@ -150,6 +150,16 @@ by about 19 ps against the sign-off's extraction. The tree's skew at SS is
 The routed design has 3.7% SLVT (3,299 of 88,694 standard cells) and a
 utilization of 58.2% against the floorplan check's ceiling of 60%.
 
+.. note::
+
+   Added with run R029. The 3.7% was questioned because R026 gives the routed
+   grade 16.5%. R029 found that both SLVT counts give one figure on one
+   database, so 3.7% is not a counting error but the mix of this build,
+   which is no longer on disk and was not counted again. The router's setup
+   repair sets the routed mix. On a copy of R026's placement with this run's
+   setup margin of 0 it left 2.8% SLVT after global routing, against 16.7%
+   at the +20 ps margin of R022 and later runs.
+
 Outcome
 -------
 

@@ -63,6 +63,16 @@ clock gate (+54.8 ps). The worst ``cts_out_ready`` path has +57.7 ps. The
 routed design has 3.4% SLVT (3,056 of 88,649 standard cells) and 58.4% of
 the L in cells (``make grade-check-routed``).
 
+.. note::
+
+   Added with run R029. The 3.4% was questioned because R026 gives the routed
+   grade 16.5% with the same +20 ps setup margin. R029 found that both SLVT
+   counts give one figure on one database, so 3.4% is not a counting error
+   but the mix of this build, which is no longer on disk and was not counted
+   again. The router's setup repair at the clock tree and global routing
+   stages sets the routed mix. Why this build kept so much less SLVT than
+   R026's was not shown. Its clock tree, with the 20 ps skew bound, differed.
+
 The whole sign-off ended with two failing checks and one goal above its
 bound:
 

@@ -67,6 +67,16 @@ Figures
      - 
      - 3.5%
 
+.. note::
+
+   Added with run R029. These SLVT shares were questioned because R026 gives
+   the routed grade 16.5%. R029 found that both SLVT counts give one figure
+   on one database, so the shares are not counting errors but the mix of
+   each build, which the router's setup repair sets. None of these builds is
+   still on disk, so the shares were not counted again. R021's share fits
+   its setup margin of 0 (2.8% on a copy of R026's placement at that
+   margin). R022's and R023's, at the +20 ps margin, were not explained.
+
 At the final stage of c3 no endpoint misses in any class. The ten worst
 paths are eight ``cts_out_ready`` paths, the worst into
 ``u_cts_egress.u_queue.count[3]`` (+39.9 ps, 11 cells, 300 ps of cell delay)
