@@ -18,6 +18,7 @@ include mk/signoff.mk
 include mk/eco1.mk
 include mk/eco1_checks.mk
 include mk/grade.mk
+include mk/spares.mk
 
 help:
 	@echo "make sim        run every testbench run in the simulator and in Verilator"

@@ -7,7 +7,14 @@ FLOW_SDC ?= constraints/rpe_func.sdc
 FLOW_GRADE_SETTINGS ?=
 export FLOW_BUILD FLOW_NETLIST FLOW_SDC FLOW_GRADE_SETTINGS
 
-FLOW_COMMON = flow/open.tcl flow/settings.tcl $(FLOW_GRADE_SETTINGS)
+# Hooks of global placement, which only the spare-cell base sets
+PRE_GLOBAL_PLACE_TCL ?=
+POST_GLOBAL_PLACE_TCL ?=
+export PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL
+
+# Files that a grade's settings source, and its hooks, count as settings too
+FLOW_EXTRA_INPUTS ?=
+FLOW_COMMON = flow/open.tcl flow/settings.tcl $(FLOW_GRADE_SETTINGS) $(FLOW_EXTRA_INPUTS)
 # Constraints of the flow's stages: a grade names its own functional file
 FLOW_CONSTRAINTS = constraints/rpe_common.sdc constraints/rpe_shift.sdc $(FLOW_SDC)
 FLOW_IMAGE ?= doc/images/placed.png

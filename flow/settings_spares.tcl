@@ -1,0 +1,62 @@
+# Gazania-RPE layout settings, ECO-ready base
+
+# The base is the 1,000 MHz grade with spare cells
+source flow/settings_1ghz.tcl
+
+# Global routing
+# The base leaves no overflow, as releases 1.0 and 1.1.
+set final_route_overflow_limit 0
+
+# Spare cells
+# Every spare is LVT, of a size that synthesis may use, but for the scan flop,
+# which is the working flops' own SDFHx1 so that a fix that uses one stays scanned.
+set spare_prefix spare
+set spare_masters {
+  inv   INVx1_ASAP7_75t_L
+  nand2 NAND2x1_ASAP7_75t_L
+  nor2  NOR2x1_ASAP7_75t_L
+  aoi22 AOI22x1_ASAP7_75t_L
+  oai22 OAI22x1_ASAP7_75t_L
+  xnor2 XNOR2x1_ASAP7_75t_L
+  buf   BUFx2_ASAP7_75t_L
+  sdfh  SDFHx1_ASAP7_75t_L
+  tie   TIELOx1_ASAP7_75t_L
+}
+set spare_clock_net clk
+
+# Mix of a general group, and of the two groups of each slot
+set spare_general_mix {inv 2 nand2 2 nor2 2 aoi22 1 oai22 1 xnor2 1 buf 1 sdfh 2}
+set spare_slot_valid_mix {buf 1 inv 1}
+set spare_slot_deficit_mix {nor2 2 nand2 1 inv 1}
+
+# General grid over the L's rows
+set spare_grid_pitch 25.0
+set spare_edge_clearance 5.0
+set spare_group_half_width 2.2
+set spare_group_half_height 0.6
+# Macros closer than this form one field, which holds their streets and gaps
+set spare_field_gap 12.0
+set spare_field_clearance 1.0
+# A grid point needs this share of placed logic in the window around it
+set spare_density_window 10.0
+set spare_min_density 0.25
+
+# Dense groups over the command, configuration and segmenter logic, by unit
+set spare_dense_units {
+  u_command 3
+  u_config 3
+  u_send_engine.u_segmenter 12
+}
+
+# Slot state
+set spare_slot_count 32
+set spare_slot_valid_pattern {u_send_engine\.u_slot_table\.slot_valid\[([0-9]+)\].*}
+set spare_slot_deficit_pattern {u_send_engine\.u_arbiter\.g_slot\[([0-9]+)\]\.deficit_stored.*}
+
+# Grant queue read stage
+# Its selects and data_window registers are held in the street between the
+# grant queue's SRAMs, next to the read-data pins (flow/grant_queue_read.tcl).
+set grant_queue_macros u_grant_queue.u_gq_ram
+set grant_queue_read_pins rdata_out*
+set grant_queue_read_in_street 1
+set grant_queue_close_west_channel 1
