@@ -101,7 +101,7 @@ soft_street $om_west $om_east $bank0_y $pair_top
 
 # Grant queue centred below the inner corner, east of the offset map
 set pair_width [expr {2 * $macro_width + $macro_street}]
-set gq_west [expr {[snap_down [expr {$corner_x - $pair_width / 2.0}] $macro_grid_x] + $grant_queue_shift * $macro_grid_x}]
+set gq_west [snap_down [expr {$corner_x - $pair_width / 2.0}] $macro_grid_x]
 set gq_least [snap_up [expr {$om_east + $macro_width + $macro_back_gap}] $macro_grid_x]
 if {$gq_west < $gq_least} {
   puts [format "  grant queue moved %.3f um east to clear the offset map" [expr {$gq_least - $gq_west}]]

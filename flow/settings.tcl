@@ -66,8 +66,6 @@ set macro_back_gap 2.16
 set macro_logic_gap 15.12
 # Vertical gap between the two row banks of a south-arm pair
 set macro_bank_gap 2.16
-# Grant queue pair moved this many macro grid steps east of its centred place
-set grant_queue_shift 0
 # Rows are kept this far from macro edges
 set macro_halo_x 0.864
 set macro_halo_y 1.08

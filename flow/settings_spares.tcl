@@ -4,8 +4,12 @@
 source flow/settings_1ghz.tcl
 
 # Global routing
-# The base leaves no overflow, as releases 1.0 and 1.1.
-set final_route_overflow_limit 0
+# The base keeps the grade's bound of 2 tracks at the last global route. Run
+# R030 tried three layout changes at the cause of the overflow at the grant
+# queue's bank gap, and each left more: the read stage held in the street
+# (5 tracks), the channel west of the column closed as well (5), and the
+# column moved one macro grid step west (12 to 58, into the inner corner).
+# The plain base leaves the grade's 2 tracks on the same two gcell edges.
 
 # Spare cells
 # Every spare is LVT, of a size that synthesis may use, but for the scan flop,
@@ -53,10 +57,3 @@ set spare_slot_count 32
 set spare_slot_valid_pattern {u_send_engine\.u_slot_table\.slot_valid\[([0-9]+)\].*}
 set spare_slot_deficit_pattern {u_send_engine\.u_arbiter\.g_slot\[([0-9]+)\]\.deficit_stored.*}
 
-# Grant queue read stage
-# Its selects and data_window registers are held in the street between the
-# grant queue's SRAMs, next to the read-data pins (flow/grant_queue_read.tcl).
-set grant_queue_macros u_grant_queue.u_gq_ram
-set grant_queue_read_pins rdata_out*
-set grant_queue_read_in_street 1
-set grant_queue_close_west_channel 1

@@ -7,10 +7,9 @@ FLOW_SDC ?= constraints/rpe_func.sdc
 FLOW_GRADE_SETTINGS ?=
 export FLOW_BUILD FLOW_NETLIST FLOW_SDC FLOW_GRADE_SETTINGS
 
-# Hooks of global placement, which only the spare-cell base sets
-PRE_GLOBAL_PLACE_TCL ?=
+# Hook of global placement, which only the spare-cell base sets
 POST_GLOBAL_PLACE_TCL ?=
-export PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL
+export POST_GLOBAL_PLACE_TCL
 
 # Files that a grade's settings source, and its hooks, count as settings too
 FLOW_EXTRA_INPUTS ?=

@@ -5,15 +5,15 @@ SPARES = rpe_spares
 SPARES_DIR ?= build/$(SPARES)
 SPARES_SETTINGS ?= flow/settings_spares.tcl
 SPARES_SIGNOFF_CONFIG ?= signoff/$(SPARES).toml
-SPARES_HOOKS = PRE_GLOBAL_PLACE_TCL=flow/grant_queue_read.tcl POST_GLOBAL_PLACE_TCL=flow/spares.tcl
+SPARES_HOOKS = POST_GLOBAL_PLACE_TCL=flow/spares.tcl
 
 # Sub-make of the release flow's goals on the base's settings and folders
 # The base synthesizes the grade's RTL at the grade's period, and its settings
-# source the grade's. The spare stage and the grant queue's read-stage region
-# run as hooks of global placement.
+# source the grade's. The spare stage runs as a hook at the end of global
+# placement, so that releases 1.0 to 1.2 rebuild unchanged.
 SPARES_MAKE_ARGS = FLOW_BUILD=$(SPARES_DIR) FLOW_NETLIST=$(SPARES_DIR)/synth/rpe.v FLOW_SDC=$(GRADE_SDC) \
                    FLOW_GRADE_SETTINGS=$(SPARES_SETTINGS) STAMP_DIR=$(SPARES_DIR)/stamps \
-                   FLOW_EXTRA_INPUTS="$(GRADE_SETTINGS) flow/spares.tcl flow/grant_queue_read.tcl" $(SPARES_HOOKS) \
+                   FLOW_EXTRA_INPUTS="$(GRADE_SETTINGS) flow/spares.tcl" $(SPARES_HOOKS) \
                    SYNTH_DIR=$(SPARES_DIR)/synth SYNTH_SDC=$(GRADE_SDC) RTL_FILES="$(ECO1_RTL)" \
                    FLOW_EARLY_DIR=$(SPARES_DIR)/signoff-early SCAN_DIR=$(SPARES_DIR)/scan \
                    FLOW_IMAGE=doc/images/placed_spares.png ROUTED_IMAGE=doc/images/routed_spares.png
