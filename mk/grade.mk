@@ -135,3 +135,9 @@ grade-timing-classes:
 	@$(GRADE_MAKE) timing-classes $(GRADE_MAKE_ARGS)
 
 .PHONY: grade-timing-classes
+
+# Static drop of each rail of the grade against release 1.0's published figures
+grade-check-ir-rails:
+	$(PYTHON) scripts/check_ir_rails.py $(GRADE_SIGNOFF_DIR)/report.json
+
+.PHONY: grade-check-ir-rails

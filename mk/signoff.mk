@@ -76,7 +76,9 @@ NEEDS_ci-early = ci-place
 NEEDS_ci-floorplan = ci-place
 
 CI_GRADE_CHECKS ?= lock,design,bench
-CI_GRADE_STEPS = ci-grade
+CI_GRADE_STEPS = ci-grade ci-spares-lock ci-spares-place ci-spares-floorplan
+
+NEEDS_ci-spares-floorplan = ci-spares-place
 
 ci:
 	@$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) -j 3 ci-function-steps ci-flow-steps ci-grade-steps
@@ -102,6 +104,15 @@ ci-eco1: eco1-source
 ci-grade: grade-source
 	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --only $(CI_GRADE_CHECKS) --out $(CI_DIR)/rpe_1ghz -j $(CI_SIGNOFF_JOBS)
 
+# The base shares the grade's design and testbench: its lock, and its own flow
+# through placement, where the spares and the grant queue's read region go in
+ci-spares-lock:
+	$(SIGNOFF) run $(SPARES_SIGNOFF_CONFIG) --only lock --out $(CI_DIR)/rpe_spares
+
+ci-spares-place: spares-place
+
+ci-spares-floorplan: spares-check-floorplan
+
 ci-synth: synth
 
 # Placement stops on unconstrained endpoints, SDC patterns that match nothing, illegal
@@ -125,16 +136,16 @@ ci-floorplan: check-floorplan
 .PHONY: ci ci-function-steps ci-flow-steps ci-grade-steps $(CI_FUNCTION_STEPS) $(CI_FLOW_STEPS) $(CI_GRADE_STEPS)
 
 # Clean rebuild to GDS, the whole sign-off and the project's own checks
-# Release 1.0 (rpe), release 1.1's ECO (rpe_eco1) and the speed grade (rpe_1ghz) are
-# built one after another, since each flow takes minutes, and signed off side by side,
-# each sign-off with its share of the cores. SIGNOFF_CONFIGS picks a subset for a
-# working run; release 1.0 is always built, because the other two start from it.
-# SIGNOFF_PARALLEL sign-offs run at once. Memory bounds it: one sign-off of this
-# block held 11.1 GB in its main process and about 20 GB in all at 10 jobs (run
-# R022), so three at once can pass the machine's 47 GB.
+# Release 1.0 (rpe), release 1.1's ECO (rpe_eco1), the speed grade (rpe_1ghz) and the
+# ECO-ready base (rpe_spares) are built one after another, since each flow takes
+# minutes, and signed off two at a time, each sign-off with its share of the cores.
+# SIGNOFF_CONFIGS picks a subset for a working run; release 1.0 is always built,
+# because the others start from it or hold to its outline.
+# Memory bounds SIGNOFF_PARALLEL: two sign-offs at once took 27 to 31 GB of the
+# machine's 47 GB (run R026), and three at once were never run.
 SIGNOFF_THREADS ?= 8
-SIGNOFF_CONFIGS ?= rpe_1ghz rpe rpe_eco1
-SIGNOFF_PARALLEL ?= $(words $(SIGNOFF_CONFIGS))
+SIGNOFF_CONFIGS ?= rpe_1ghz rpe_spares rpe rpe_eco1
+SIGNOFF_PARALLEL ?= 2
 SIGNOFF_JOBS ?= $(shell echo $$(( $$(nproc) / $(SIGNOFF_PARALLEL) > 0 ? $$(nproc) / $(SIGNOFF_PARALLEL) : 1 )))
 SIGNOFF_FLOW_GOALS = synth place route gds views
 SIGNOFF_RUN_FLAGS ?=
@@ -150,15 +161,24 @@ GRADE_SIGNOFF_DIR ?= build/signoff/rpe_1ghz
 GRADE_SIGNOFF_RUN_FLAGS ?=
 GRADE_FLOW_GOALS = grade-source grade-synth grade-place grade-route grade-gds grade-views grade-equiv
 GRADE_OWN_CHECKS ?= grade-xcheck grade-check-floorplan grade-check-routed grade-scan-shift grade-check-bus-stations \
-                    grade-bus-slack grade-check-abstract grade-check-abstract-release grade-check-timing-model grade-wire-delay
+                    grade-bus-slack grade-check-abstract grade-check-abstract-release grade-check-timing-model grade-wire-delay \
+                    grade-check-ir-rails
+SPARES_SIGNOFF_DIR ?= build/signoff/rpe_spares
+SPARES_SIGNOFF_RUN_FLAGS ?=
+SPARES_FLOW_GOALS = spares-synth spares-place spares-route spares-gds spares-views spares-equiv
+SPARES_OWN_CHECKS ?= spares-xcheck spares-check-floorplan spares-check-routed spares-scan-shift spares-check-bus-stations \
+                     spares-bus-slack spares-check-abstract spares-check-abstract-release spares-check-timing-model \
+                     spares-wire-delay spares-check-spares spares-check-ir-rails
 
 # Goals of the selected configurations
 selected = $(if $(filter $(1),$(SIGNOFF_CONFIGS)),$(2))
 SELECTED_FLOW_GOALS = $(SIGNOFF_FLOW_GOALS) \
-                      $(if $(filter rpe_eco1 rpe_1ghz,$(SIGNOFF_CONFIGS)),eco1-source) \
-                      $(call selected,rpe_eco1,$(ECO1_FLOW_GOALS)) $(call selected,rpe_1ghz,$(GRADE_FLOW_GOALS))
+                      $(if $(filter rpe_eco1 rpe_1ghz rpe_spares,$(SIGNOFF_CONFIGS)),eco1-source) \
+                      $(if $(filter rpe_spares,$(SIGNOFF_CONFIGS)),$(if $(filter rpe_1ghz,$(SIGNOFF_CONFIGS)),,grade-source)) \
+                      $(call selected,rpe_eco1,$(ECO1_FLOW_GOALS)) $(call selected,rpe_1ghz,$(GRADE_FLOW_GOALS)) \
+                      $(call selected,rpe_spares,$(SPARES_FLOW_GOALS))
 SELECTED_OWN_CHECKS = $(call selected,rpe,$(OWN_CHECKS)) $(call selected,rpe_eco1,$(ECO1_OWN_CHECKS)) \
-                      $(call selected,rpe_1ghz,$(GRADE_OWN_CHECKS))
+                      $(call selected,rpe_1ghz,$(GRADE_OWN_CHECKS)) $(call selected,rpe_spares,$(SPARES_OWN_CHECKS))
 SIGNOFF_STEPS = signoff-targets signoff-clean $(SELECTED_FLOW_GOALS) signoff-runs $(SELECTED_OWN_CHECKS)
 
 NEEDS_signoff-clean = signoff-targets
@@ -167,7 +187,8 @@ NEEDS_place = synth
 NEEDS_route = place
 NEEDS_gds = route
 NEEDS_views = gds
-NEEDS_signoff-runs = views $(call selected,rpe_eco1,eco1-views) $(call selected,rpe_1ghz,grade-views)
+NEEDS_signoff-runs = views $(call selected,rpe_eco1,eco1-views) $(call selected,rpe_1ghz,grade-views) \
+                     $(call selected,rpe_spares,spares-views)
 NEEDS_xcheck = signoff-clean
 NEEDS_check-floorplan = place
 NEEDS_check-routed = gds
@@ -210,6 +231,25 @@ NEEDS_grade-check-abstract = grade-views
 NEEDS_grade-check-abstract-release = grade-views
 NEEDS_grade-check-timing-model = grade-views
 NEEDS_grade-wire-delay = grade-views
+NEEDS_grade-check-ir-rails = signoff-runs
+NEEDS_spares-synth = grade-source
+NEEDS_spares-place = spares-synth
+NEEDS_spares-route = spares-place
+NEEDS_spares-gds = spares-route
+NEEDS_spares-views = spares-gds
+NEEDS_spares-equiv = spares-views
+NEEDS_spares-xcheck = eco1-source
+NEEDS_spares-check-floorplan = spares-place
+NEEDS_spares-check-routed = spares-gds
+NEEDS_spares-scan-shift = spares-gds
+NEEDS_spares-check-bus-stations = eco1-source
+NEEDS_spares-bus-slack = spares-views
+NEEDS_spares-check-abstract = spares-views
+NEEDS_spares-check-abstract-release = spares-views
+NEEDS_spares-check-timing-model = spares-views
+NEEDS_spares-wire-delay = spares-views
+NEEDS_spares-check-spares = spares-views
+NEEDS_spares-check-ir-rails = signoff-runs
 
 signoff:
 	$(call RUN_STEPS,build/signoff/logs,$(SIGNOFF_STEPS),THREADS=$(SIGNOFF_THREADS))
@@ -227,8 +267,9 @@ signoff-targets:
 # Release 1.0's build goes with every subset, because the others start from it
 signoff-clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_BUILD) $(SIGNOFF_DIR) \
-	    $(if $(filter rpe_eco1 rpe_1ghz,$(SIGNOFF_CONFIGS)),$(ECO1_DIR)) $(call selected,rpe_eco1,$(ECO1_SIGNOFF_DIR)) \
-	    $(call selected,rpe_1ghz,$(GRADE_DIR) $(GRADE_SIGNOFF_DIR))
+	    $(if $(filter rpe_eco1 rpe_1ghz rpe_spares,$(SIGNOFF_CONFIGS)),$(ECO1_DIR)) $(call selected,rpe_eco1,$(ECO1_SIGNOFF_DIR)) \
+	    $(if $(filter rpe_1ghz rpe_spares,$(SIGNOFF_CONFIGS)),$(GRADE_DIR)) $(call selected,rpe_1ghz,$(GRADE_SIGNOFF_DIR)) \
+	    $(call selected,rpe_spares,$(SPARES_DIR) $(SPARES_SIGNOFF_DIR))
 
 # The selected sign-offs side by side
 # Each step passes only on the verdict SIGNOFF PASS, so that an open item on the
@@ -262,10 +303,13 @@ signoff-run-rpe_eco1:
 signoff-run-rpe_1ghz:
 	$(call SIGNOFF_RUN_RECIPE,$(GRADE_SIGNOFF_CONFIG),$(GRADE_SIGNOFF_DIR),$(GRADE_SIGNOFF_RUN_FLAGS),rpe_1ghz)
 
+signoff-run-rpe_spares:
+	$(call SIGNOFF_RUN_RECIPE,$(SPARES_SIGNOFF_CONFIG),$(SPARES_SIGNOFF_DIR),$(SPARES_SIGNOFF_RUN_FLAGS),rpe_spares)
+
 # Older names of the single sign-offs
 signoff-run: signoff-run-rpe
 eco1-signoff-run: signoff-run-rpe_eco1
 grade-signoff-run: signoff-run-rpe_1ghz
 
-.PHONY: signoff signoff-targets signoff-clean signoff-runs signoff-run-rpe signoff-run-rpe_eco1 signoff-run-rpe_1ghz \
+.PHONY: signoff signoff-targets signoff-clean signoff-runs signoff-run-rpe signoff-run-rpe_eco1 signoff-run-rpe_1ghz signoff-run-rpe_spares \
         signoff-run eco1-signoff-run grade-signoff-run

@@ -63,7 +63,7 @@ spares-placed-picture spares-routed-picture: spares-%-picture:
 # Spare map and fingerprint of the final layout
 spares-map: $(SPARES_DIR)/views/spare_map.txt
 
-$(SPARES_DIR)/views/spare_map.txt: $(SPARES_DIR)/final/rpe.def scripts/spare_map.py
+$(SPARES_DIR)/views/spare_map.txt: $(SPARES_DIR)/final/rpe.def $(SPARES_DIR)/spares/groups.txt scripts/spare_map.py scripts/check_floorplan.py
 	@mkdir -p $(dir $@)
 	$(PYTHON) scripts/spare_map.py $(SPARES_DIR)/final/rpe.def $(SPARES_DIR)/spares/groups.txt $@
 
@@ -129,3 +129,25 @@ spares-timing-classes:
 	@$(SPARES_MAKE) timing-classes $(SPARES_MAKE_ARGS)
 
 .PHONY: spares-timing-classes
+
+# Spare cells of the final layout
+# dont_touch is only in the database, so the router runs the check.
+spares-check-spares:
+	@$(call GRADE_NEED,spares-check-spares,$(addprefix $(SPARES_DIR)/,final/rpe.odb spares/groups.txt scan_stitch/chains.txt))
+	@FLOW_BUILD=$(SPARES_DIR) FLOW_GRADE_SETTINGS=$(SPARES_SETTINGS) $(PNR_COMMAND) scripts/check_spares.tcl
+
+# Planted faults of the spare check, in the final database: SPARE_FAULT=removed or floating
+spares-plant-fault:
+	@$(call GRADE_NEED,spares-plant-fault,$(SPARES_DIR)/final/rpe.odb)
+	@SPARE_FAULT=$(SPARE_FAULT) FLOW_BUILD=$(SPARES_DIR) $(PNR_COMMAND) tests/faults/spare_fault.tcl
+
+# Static drop of each rail of the base against release 1.0's published figures
+spares-check-ir-rails:
+	$(PYTHON) scripts/check_ir_rails.py build/signoff/$(SPARES)/report.json
+
+# Table of the spare groups for the integration notes
+spares-map-doc: $(SPARES_DIR)/final/rpe.def scripts/spare_map.py
+	$(PYTHON) scripts/spare_map.py $(SPARES_DIR)/final/rpe.def $(SPARES_DIR)/spares/groups.txt \
+	    $(SPARES_DIR)/views/spare_map.txt --rst doc/spare_map.rst
+
+.PHONY: spares-check-spares spares-plant-fault spares-check-ir-rails spares-map-doc
