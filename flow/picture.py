@@ -50,19 +50,23 @@ top = layout.top_cell()
 scale = 1.0 / layout.dbu
 print("picture: read %s" % def_file)
 
-# Gather cell outlines by module, taps left out
+# Gather cell outlines by module, taps left out, spare cells apart
 cells = []
 macros = pya.Region()
+spares = pya.Region()
 for inst in top.each_inst():
     master = inst.cell.name
     if master not in sizes or master.startswith("TAPCELL"):
         continue
     width, height = sizes[master]
     box = inst.trans * pya.Box(0, 0, round(width * scale), round(height * scale))
+    name = inst.properties().get(1, "")
     if master.startswith("fakeregfile"):
         macros.insert(box)
+    elif name.startswith("spare_"):
+        spares.insert(box)
     else:
-        cells.append((re.split(r"[./]", inst.properties().get(1, "")), box))
+        cells.append((re.split(r"[./]", name), box))
 
 # Split a top-level module that holds over a third of the cells into its parts
 level_one = {}
@@ -130,6 +134,11 @@ else:
         add_layer(module, modules[module].sized(gap).sized(-gap // 2), colour, colour)
     add_layer("other", rest.sized(gap).sized(-gap // 2), other_colour, other_colour)
     keys = list(zip(shown, palette)) + [("other", other_colour)]
+
+# Spare cells in black over the rest
+if not spares.is_empty():
+    add_layer("spare cells", spares.sized(round(0.5 * scale)), "#000000", "#000000")
+    keys.append(("spare cells", "#000000"))
 
 # Macros, soft blockages and pins
 add_layer("macros", macros, "#f0f0d0", "#404040")
