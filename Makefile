@@ -19,6 +19,7 @@ include mk/eco1.mk
 include mk/eco1_checks.mk
 include mk/grade.mk
 include mk/spares.mk
+include mk/rehearsal.mk
 
 help:
 	@echo "make sim        run every testbench run in the simulator and in Verilator"
