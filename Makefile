@@ -7,6 +7,7 @@ SLOTS ?= 32
 
 include mk/stamp.mk
 include tools/tools.mk
+include tools/mutant_equiv.mk
 include mk/synth.mk
 include mk/flow.mk
 include mk/sim.mk
@@ -20,6 +21,7 @@ include mk/eco1_checks.mk
 include mk/grade.mk
 include mk/spares.mk
 include mk/rehearsal.mk
+include mk/mutants.mk
 
 help:
 	@echo "make sim        run every testbench run in the simulator and in Verilator"
