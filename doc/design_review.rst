@@ -465,3 +465,82 @@ grade's limits and the released block's files.
        subset. One sign-off held 11.1 GB in its main process and about
        20 GB in all at 10 jobs (run R022), so the clean run R026 ran two at
        once, at 7 jobs each, in 5,622 s for the three
+
+Review of the ECO-ready base
+----------------------------
+
+The plan's section on the ECO-ready base (release 1.2's grade with spare
+cells, as release 1.3) was reviewed before work on it began. The review
+read it against the requirements, the plan, the locked limits, the released
+project's files and the sign-off command's help, and looked for cases where
+the base, or the metal-only change that it is for, fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP-1
+     - Synthesis may use no scan flop, so a spare flop from the allowed cells
+       is a plain DFFHQN. The floorplan check fails on a plain flop, the
+       scan shift fails on a scan flop that is in no chain, and a fix that
+       used a plain spare would add an unscanned register to a full-scan
+       block, which no metal change can mend.
+     - serious
+     - Spare flops are SDFHx1, inserted before the scan stitch with SE on
+       the ``scan_en`` tree and D tied low, so that the stitcher takes them
+       into the 12 chains. They are no dont_touch, so that the tree builder
+       takes them as ordinary sinks.
+     - the base's floorplan, routed and scan shift checks, and the flop
+       items of the spare check (``make spares-check-spares``)
+   * - SP-2
+     - The one fault found after a release, P4, took in each of 32 slots a
+       buffer at the slot's valid register and an OR2 and a NOR2 in its
+       deficit logic, 96 cells. A 25 um grid gives the slot region about
+       ten groups, none aligned to a slot's registers.
+     - serious
+     - Each slot has two groups of its own, placed by query: a buffer and an
+       inverter at its valid register, and two NOR2, a NAND2 and an
+       inverter at the centre of its deficit registers, each side with its
+       own tie cell, because the two registers lie 45 to 68 um apart.
+     - the spare check's slot items, and the rehearsal's per-slot change
+   * - SP-3
+     - An inverter pair in a net passes equivalence by construction. Such a
+       rehearsal never tries a resynthesized netlist as the reference, a
+       spare flop in a register's place, timing near the free-slot search
+       at 1.000 ns or clock wires moved by the router, while hold at FF
+       stands at +10.5 ps against the +6 ps goal.
+     - serious
+     - The rehearsal builds a scratch functional change (a per-slot change
+       in all 32 slots and one new configuration bit) from spares only, and
+       a scratch configuration judges it with frozen (base layers and clock
+       tree kept), equiv and rtl against the patched RTL, slack with hold
+       at least +6 ps, the scan shift and the moved-net report.
+     - the rehearsal's record
+   * - SP-4
+     - No database is committed, and the record check allows 2%, the
+       abstract shows no cells and the Liberty may differ by 1%. A rebuild
+       that moves one hold buffer by two sites passes them all, and a later
+       ECO's base-layer check would pass against a base that is not the one
+       on the wafers.
+     - serious
+     - The release commits a fingerprint of the base, a hash of every
+       instance's name, master, place and orientation (fill, decap and taps
+       included) and of the spare map, and a ``[[rebuilt]]`` entry compares
+       it exactly on every rebuild.
+     - the rebuilt check of ``rpe_spares``, and its planted fault that moves
+       one cell
+   * - SP-5
+     - The goal on ``ir_drop_mv`` reads the worse rail only. A base with VDD
+       at 5.6 mV and VSS at 6.9 mV passes it, while the integration notes
+       give the NIC's grid 15.6 mV on VDD, and the two pass 3% of 0.7 V.
+     - minor
+     - A short own check reads each rail's drop from the sign-off's ir items
+       and holds VDD to 5.41 mV and VSS to 7.64 mV, for the grade and the
+       base, with a planted fault.
+     - ``make grade-check-ir-rails`` and ``make spares-check-ir-rails`` in
+       make signoff

@@ -839,3 +839,168 @@ of hold at FF, 16.5% SLVT, 80.95 mW on the workload and a static drop of
 at SS is still a ready input of the transmit pipeline (``put_out_ready``
 into the egress's credit count), so the ready inputs limit the grade as
 they limit releases 1.0 and 1.1. The records are in ``runs/``.
+
+ECO-ready base (release 1.3)
+----------------------------
+
+The base is the block that goes to tape-out: release 1.2's grade (release
+1.1's function at 1.000 ns, in release 1.0's outline and pins) with spare
+cells spread over the L, so that a functional fix found later can be made in
+the metal layers alone. Its RTL, constraints, targets, design description and
+goals are the grade's, and its flow is the grade's with one more step: the
+spare stage, a hook at the end of global placement
+(``flow/spares.tcl``, settings in ``flow/settings_spares.tcl``). Releases
+1.0 to 1.2 do not run the hook, so they rebuild as released.
+
+Spare groups
+~~~~~~~~~~~~
+
+A fix in metal can only use cells that are already placed near the logic it
+changes, so the spares come in groups of two kinds.
+
+General groups cover the L's standard-cell rows on a 25 um grid, and more of
+them sit over the command, configuration and segmenter units, where most
+fixes of the past releases fell (the command error counter of release 1.1,
+and the read-ahead rules of the segmenter). Each general group holds what a
+small change of control logic takes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Kind
+     - Cells
+     - Use
+   * - ``inv``
+     - 2 INVx1
+     - polarity, and a cell to drive a long net
+   * - ``nand2``, ``nor2``
+     - 2 NAND2x1, 2 NOR2x1
+     - any two-input function with the inverters
+   * - ``aoi22``, ``oai22``
+     - 1 AOI22x1, 1 OAI22x1
+     - a two-way select, such as the hold mux of a new register
+   * - ``xnor2``
+     - 1 XNOR2x1
+     - a compare or a parity bit
+   * - ``buf``
+     - 1 BUFx2
+     - splitting a load, as P4's fix did at each slot's valid register
+   * - ``sdfh``
+     - 2 SDFHx1
+     - a new register bit
+   * - ``tie``
+     - 1 TIELOx1
+     - holds every spare input of the group low
+
+Slot groups follow the one fault that this block has had after a release,
+P4, whose fix took a buffer at each slot's valid register and an OR2 and a
+NOR2 in each slot's deficit logic. The valid register in the slot table and
+the deficit registers in the arbiter lie 45 to 68 um apart, so each slot has
+two groups, each with its own tie cell: ``sKKv`` (a BUFx2 and an INVx1) at
+the slot's valid register, and ``sKKd`` (two NOR2x1, a NAND2x1 and an INVx1)
+at the centre of the slot's deficit registers. The stage finds both by
+query from the register names.
+
+Spread
+~~~~~~
+
+A grid point gets a group only where it lies among placed logic: at least 5
+um from every edge of the L, where the pins are, outside every macro field
+(macros closer than 12 um merged into one box, which holds their streets,
+back gaps and bank gaps), and with at least 25% of a 10 um window around it
+in placed cells, which leaves out the empty areas west of the notch. Of the
+64 points of the 25 um grid, 32 get a group. The dense groups go to the
+median cell of each part of their unit, cut into columns along the unit's
+longer side (3 for ``u_command``, 3 for ``u_config`` and 12 for
+``u_send_engine.u_segmenter``), pulled inside the same edge clearance.
+Detailed placement then legalizes every spare next to its group's place.
+
+Connection and names
+~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare gate is tied to its group's tie cell, and its output
+is left open, so a spare gate makes no timing path. The spare gates, the tie
+cells and the tie nets are dont_touch, so that repair neither uses, sizes
+nor removes them. The spare flops are SDFHx1 like every working flop: D on
+the tie net, SE on the ``scan_en`` branch of the nearest working flop, CLK
+on ``clk``. They are inserted before the scan stitch, so the location
+stitcher puts them into the 12 chains, and a fix that uses one keeps it
+scanned. They are not dont_touch, because the clock tree builder stops on a
+dont_touch sink, and it must take them as ordinary leaves.
+
+Every spare is named ``spare_<group>_<kind>_<n>``, its tie cell
+``spare_<group>_tie`` and the tie net ``spare_<group>_tie_lo``, with groups
+``gNN`` (grid), ``dNN`` (dense), ``sKKv`` and ``sKKd`` (slot ``KK``). The
+own spare check, the equivalence tool and a later ECO find them by these
+names.
+
+Count and cost
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Groups
+     - Number
+     - Cells each
+     - Cells
+     - Area each (um2)
+     - Area (um2)
+   * - General, grid
+     - 32
+     - 13
+     - 416
+     - 1.750
+     - 56.0
+   * - General, dense
+     - 18
+     - 13
+     - 234
+     - 1.750
+     - 31.5
+   * - Slot, valid register side
+     - 32
+     - 3
+     - 96
+     - 0.160
+     - 5.1
+   * - Slot, deficit side
+     - 32
+     - 5
+     - 160
+     - 0.350
+     - 11.2
+   * - Total
+     - 114
+     -
+     - 906
+     -
+     - 103.8
+
+The 906 cells are 1.35% of the grade's 67,265 logic cells after synthesis,
+within the 2% that the plan allows, and 100 of them are scan flops, eight
+or nine more in each chain. The cell ceiling of the limits judges the
+synthesized netlist, which the spares do not enter.
+
+Fingerprint
+~~~~~~~~~~~
+
+No database is committed, so a later metal-only change must start from a
+rebuild that is exactly the base on the wafers. The release commits
+``views/rpe_spares/fingerprint.txt``: a hash of every instance's name,
+master, place and orientation in the final DEF, fill, decaps, taps and
+macros included, and a hash of the spare map. The base's sign-off compares
+it exactly with each rebuild.
+
+Global routing
+~~~~~~~~~~~~~~
+
+The base keeps the grade's bound of 2 tracks at the last global route. Run
+R030 removed the cause that the review named, the grant queue's read-data
+selects east of the column, and the 2 tracks at the east mouth of its bank
+gap stayed: most nets over those edges are the receive unit's, whose SRAMs
+stand west of the grant queue and whose pipeline stands largely east of it.
+Two further layout attempts left more overflow. The item stands in
+``tb/pending``.

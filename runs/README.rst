@@ -290,8 +290,18 @@ in um2, macros aside.
      - 0
      - as R026
      - as R026
+   * - R028
+     - b2c68b1
+     - mutant survivors 1 and 93 against the unmutated RTL with the equivalence tool, on their units with a cycle model of the SRAM: mutant 1 proved in functional mode, mutant 93 undecided
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - R029
-     - fbfd86b, with the class report's SLVT count changed
+     - 39804b4 (fbfd86b with the class report's SLVT count changed)
      - SLVT share by both counts on copies of R026's placed and final databases; the clock tree and global routing stages again on a copy of R026's placement at setup margins 0 and +20 ps
      - +21.5 after global routing at margin 0 (flow)
      - 0
