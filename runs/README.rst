@@ -310,6 +310,36 @@ in um2, macros aside.
      - n/a
      - R026's final: 90,719 standard cells, 16.5% SLVT by both counts (placed 17.2%); 2.8% after global routing at margin 0
      - n/a
+   * - R030
+     - f67a05d
+     - base, three attempts at the cause of the bank-gap overflow, six builds judged at the last global route
+     - -16.5 to -207.0 at placement
+     - n/a
+     - n/a
+     - a0 (spares only) 2 tracks; attempts 5, 5 and 12 to 58 tracks
+     - not run
+     - n/a
+     - n/a
+   * - R031
+     - 02d7037
+     - base, first build to views, own checks and whole sign-off: SIGNOFF FAIL on record alone (no rows yet); the base's faults with --only faults, 15 of 15
+     - +48.7
+     - 0
+     - +10.1 (FF)
+     - 2 tracks at global route, 0 routed
+     - 0
+     - 90,241 routed, 906 of them spares
+     - 13,624
+   * - R033
+     - d80d832 and the rehearsal's files (committed as eef7b8b)
+     - rehearsal of a metal-only change on R031's base: 0 cells added, removed, moved or resized, 276 nets rerouted; scratch sign-off frozen, equiv, rtl and slack passed
+     - +28.9
+     - 0
+     - +10.1 (FF)
+     - n/a
+     - not run
+     - as R031
+     - as R031
 
 Synthesis slacks are the synthesis tool's own report with ideal clocks and
 wires estimated by fan-out. Placement slacks use wires estimated from the
