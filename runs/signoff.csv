@@ -56,3 +56,22 @@ rpe_eco1,setup_slack_ns,0.05007
 rpe_eco1,synth_cells,68422
 rpe_eco1,timed_endpoints,71922
 rpe_eco1,wire_length_um,752134
+rpe_spares,bench_cycles,4693
+rpe_spares,bench_grant_latency_cycles,9
+rpe_spares,bench_ingress_rate_pct,100
+rpe_spares,bench_put_rate_pct,100
+rpe_spares,bench_rts_cts_latency_cycles,7
+rpe_spares,bench_traffic_end_ns,4215.5
+rpe_spares,bench_traffic_start_ns,1214.5
+rpe_spares,cell_area_um2,13624.3
+rpe_spares,core_area_um2,40352.8
+rpe_spares,die_area_um2,42107
+rpe_spares,excepted_endpoints,0
+rpe_spares,exceptions,2
+rpe_spares,hold_slack_ns,0.010095
+rpe_spares,period_ns,1
+rpe_spares,power_mw,80.9465
+rpe_spares,setup_slack_ns,0.048689
+rpe_spares,synth_cells,68303
+rpe_spares,timed_endpoints,72122
+rpe_spares,wire_length_um,783503
