@@ -495,8 +495,10 @@ the base, or the metal-only change that it is for, fails.
        the ``scan_en`` tree and D tied low, so that the stitcher takes them
        into the 12 chains. They are no dont_touch, so that the tree builder
        takes them as ordinary sinks.
-     - the base's floorplan, routed and scan shift checks, and the flop
-       items of the spare check (``make spares-check-spares``)
+     - the base's floorplan, routed and scan shift checks with 100 spare
+       flops in the chains (1,426 to 1,427 flops a chain), and the flop
+       items of the spare check (``make spares-check-spares``), in runs R031
+       and R035
    * - SP-2
      - The one fault found after a release, P4, took in each of 32 slots a
        buffer at the slot's valid register and an OR2 and a NOR2 in its
@@ -507,7 +509,8 @@ the base, or the metal-only change that it is for, fails.
        inverter at its valid register, and two NOR2, a NAND2 and an
        inverter at the centre of its deficit registers, each side with its
        own tie cell, because the two registers lie 45 to 68 um apart.
-     - the spare check's slot items, and the rehearsal's per-slot change
+     - the spare check's slot items (R031, R035), and the rehearsal's
+       per-slot change, which used ``sKKv`` and ``sKKd`` of every slot (R033)
    * - SP-3
      - An inverter pair in a net passes equivalence by construction. Such a
        rehearsal never tries a resynthesized netlist as the reference, a
@@ -520,7 +523,9 @@ the base, or the metal-only change that it is for, fails.
        a scratch configuration judges it with frozen (base layers and clock
        tree kept), equiv and rtl against the patched RTL, slack with hold
        at least +6 ps, the scan shift and the moved-net report.
-     - the rehearsal's record
+     - the rehearsal's record, R033: 0 cells added, removed, resized or
+       moved, 276 nets rerouted, no clock net moved; equiv, rtl and slack
+       passed, hold +10.1 ps at FF
    * - SP-4
      - No database is committed, and the record check allows 2%, the
        abstract shows no cells and the Liberty may differ by 1%. A rebuild
@@ -532,8 +537,9 @@ the base, or the metal-only change that it is for, fails.
        instance's name, master, place and orientation (fill, decap and taps
        included) and of the spare map, and a ``[[rebuilt]]`` entry compares
        it exactly on every rebuild.
-     - the rebuilt check of ``rpe_spares``, and its planted fault that moves
-       one cell
+     - the rebuilt check of ``rpe_spares``, which found the clean-checkout
+       rebuild equal (R035), and its planted fault that moves one cell,
+       caught in R031 and R035
    * - SP-5
      - The goal on ``ir_drop_mv`` reads the worse rail only. A base with VDD
        at 5.6 mV and VSS at 6.9 mV passes it, while the integration notes
@@ -543,4 +549,4 @@ the base, or the metal-only change that it is for, fails.
        and holds VDD to 5.41 mV and VSS to 7.64 mV, for the grade and the
        base, with a planted fault.
      - ``make grade-check-ir-rails`` and ``make spares-check-ir-rails`` in
-       make signoff
+       make signoff (R035), and the planted fault on R026's items

@@ -114,6 +114,63 @@ place of 5.4 um, and every 1.08 um over the four SRAMs of the receive unit's
 south row in place of 2.16 um. Its supply pins, the M7 straps, and the feed
 points are release 1.0's.
 
+Release 1.3, the ECO-ready base
+-------------------------------
+
+Release 1.3 is the block that goes to tape-out: release 1.2's grade with 906
+spare cells in 114 groups spread over the L, so that a later functional fix
+can be made in the metal layers alone. Its function, ports, constraints,
+outline, pins and pin order are the grade's. What changes for you:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Release 1.3
+   * - GDS
+     - ``build/rpe_spares/final/rpe.gds``, a layout of its own with the
+       spares placed, tied and routed
+   * - Timing models
+     - ``views/rpe_spares/rpe_slow.lib`` and ``views/rpe_spares/rpe_fast.lib``,
+       written in the same way as the grade's, one corner to a session
+   * - Abstract
+     - ``views/rpe_spares/rpe.lef`` has release 1.0's outline, pins and pin
+       order (``make spares-check-abstract-release``)
+   * - Constraints
+     - ``views/rpe_spares/rpe_func.sdc`` (1000 ps) and ``rpe_shift.sdc``, as
+       the grade's
+   * - Spare map
+     - ``views/rpe_spares/spare_map.txt``: each group's kind, planned place,
+       placed box and cells with their masters and places; the table
+       below is written from it
+   * - Fingerprint
+     - ``views/rpe_spares/fingerprint.txt``: a hash of every instance's
+       name, master, place and orientation in the final layout, fill,
+       decaps, taps and macros included, and of the spare map. A rebuild of
+       the base is the base on the wafers only if its fingerprint equals
+       this one, and the base's sign-off compares them exactly
+   * - Behaviour at the ports
+     - release 1.1's, cycle for cycle
+
+A metal-only change connects spares by their names: ``spare_<group>_<kind>_<n>``,
+the group's tie cell ``spare_<group>_tie`` and its tie net
+``spare_<group>_tie_lo``. The spare gates and ties are dont_touch in the
+database. The 100 spare flops (SDFHx1) sit in the 12 scan chains, eight or
+nine in each, with D tied low, so a flop that a change uses stays scanned.
+Run R033 rehearsed such a change from 136 spares, with no cell added, moved
+or resized.
+
+The base's clock, hold and power figures are within a few picoseconds of the
+grade's (runs R031 and R035, which gave the same figures): insertion at SS from the sign-off's mean arrival of
+224.2 ps, every register on a port path within 10.4 ps of it, clock slew at
+TT at most 43.8 ps, hold +27.0 ps at SS, +17.0 ps at TT and +10.1 ps at FF.
+The workload draws 80.95 mW (an estimate), and the static drop is 0.69%
+(4.84 mV) on VDD and 0.98% (6.87 mV) on VSS, under release 1.0's figures in
+section Power, so the NIC grid's share holds for the base too.
+
+.. include:: spare_map.rst
+
 The sections below give release 1.0's figures, from R013 unless they name
 another run.
 

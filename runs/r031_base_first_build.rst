@@ -76,8 +76,10 @@ Sign-off
    SIGNOFF FAIL rpe_spares (not signed off): 31 passed; failed: record; not applicable: antenna, levels
 
 The record check failed because ``runs/signoff.csv`` had no row of
-``rpe_spares`` yet; the clean-checkout run R032 records them. Every other
-check passed.
+``rpe_spares`` yet; the clean-checkout run R034 wrote them (note: this
+line first named R032, the clean-checkout run planned for it, which was
+stopped with the machine before its verdicts; R034, at 23997b5, wrote the
+rows and R035 compared against them). Every other check passed.
 
 .. list-table:: The base against the grade (R026)
    :header-rows: 1
