@@ -330,6 +330,16 @@ in um2, macros aside.
      - 0
      - 90,241 routed, 906 of them spares
      - 13,624
+   * - R032
+     - 455ac47
+     - clean-checkout make signoff of the four configurations, stopped with the machine during the sign-offs; no verdict, no record
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - R033
      - d80d832 and the rehearsal's files (committed as eef7b8b)
      - rehearsal of a metal-only change on R031's base: 0 cells added, removed, moved or resized, 276 nets rerouted; scratch sign-off frozen, equiv, rtl and slack passed
@@ -340,16 +350,46 @@ in um2, macros aside.
      - not run
      - as R031
      - as R031
+   * - R034
+     - 23997b5
+     - clean-checkout make signoff of the four configurations with the base's --record, stopped with the machine while rpe and rpe_eco1 signed off: SIGNOFF PASS for rpe_spares (19 figures written, committed as 1352fb4) and rpe_1ghz, no verdict for the others
+     - +48.7
+     - 0
+     - +10.1 (FF)
+     - 2 tracks at global route, 0 routed
+     - 0
+     - 90,241 routed, 906 of them spares
+     - 13,624
+   * - R035
+     - 1352fb4
+     - clean-checkout make signoff: SIGNOFF PASS for rpe, rpe_eco1, rpe_1ghz and rpe_spares, record checks against R015, R018, R026 and R034; 69 of 69 make steps
+     - +48.7 (base)
+     - 0
+     - +10.1 (FF)
+     - 2 tracks at global route, 0 routed
+     - 0
+     - 90,241 routed, 906 of them spares
+     - 13,624
+   * - R036
+     - 1352fb4
+     - release run of rpe_spares on R035's build: SIGNOFF PASS rpe_spares, 32 passed, record check 21 of 21 against R034
+     - +48.7
+     - 0
+     - +10.1 (FF)
+     - as R035
+     - 0
+     - as R035
+     - as R035
 
 Synthesis slacks are the synthesis tool's own report with ideal clocks and
 wires estimated by fan-out. Placement slacks use wires estimated from the
 placement, with ideal clocks and no hold repair. The routed slacks of R004,
 R005 and R008 are the sign-off's, on extracted parasitics with propagated
 clocks, and their DRC is the sign-off's count; so are R013's, R015's,
-R022's and R026's. R007 gives placed slacks of the working build only.
+R022's, R026's, R031's, R034's and R035's. R007 gives placed slacks of the working build only.
 
 ``signoff.csv`` holds the main figures of ``rpe`` as R015 wrote them (the
 same as R013's, since every recorded figure repeated), those of
-``rpe_eco1`` as R018 wrote them, and those of ``rpe_1ghz`` as R026 wrote
-them. The sign-off's record check compares later
+``rpe_eco1`` as R018 wrote them, those of ``rpe_1ghz`` as R026 wrote
+them, and those of ``rpe_spares`` as R034 wrote them. The sign-off's record check compares later
 whole runs and release runs of each configuration with them.

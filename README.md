@@ -5,15 +5,47 @@ answers each peer's request to send with a clear to send that grants a window
 of a posted receive buffer, and it cuts the windows granted to the NIC's own
 sends into put descriptors for the transmit DMA. It is one flat ASAP7 block
 at 937.5 MHz with 20 two-port SRAM macros in an L-shaped outline, whose
-north-east notch holds the NIC's host-interface controller, and a speed grade
-of the same block at 1,000 MHz in the same outline and pins.
+north-east notch holds the NIC's host-interface controller, a speed grade
+of the same block at 1,000 MHz in the same outline and pins, and that grade
+with spare cells for metal-only changes, the base that goes to tape-out.
 
-![Routed block](doc/images/routed_1ghz.png)
+![Routed block](doc/images/routed_spares.png)
 
-The picture shows release 1.2's routed block, the 1,000 MHz grade, wires
-coloured by layer.
+The picture shows release 1.3's routed block, the ECO-ready base, wires
+coloured by layer and the 906 spare cells in black.
 
 ## Releases
+
+**Release 1.3 is commit 1352fb4, signed off by runs R035 and R036.** It is
+the ECO-ready base that goes to tape-out: release 1.2's grade (release 1.1's
+function at 1.000 ns in release 1.0's outline, pins and pin order) with 906
+spare cells in 114 groups, 100 of them scan flops in the 12 chains, so that a
+fault found after tape-out can be mended in the metal layers alone. A clean
+checkout of 1352fb4, placed beside the locked limits, ran `make signoff`
+with an empty HOME (run R035, `runs/r035_clean_signoff_1_3.rst`): it rebuilt
+release 1.0, release 1.1's ECO, the grade and the base from RTL to GDS, and
+signed off the four configurations, two at a time.
+
+```
+signoff-runs: rpe_1ghz: SIGNOFF PASS rpe_1ghz: 32 passed; not applicable: antenna, levels
+signoff-runs: rpe_spares: SIGNOFF PASS rpe_spares: 32 passed; not applicable: antenna, levels
+signoff-runs: rpe: SIGNOFF PASS rpe: 31 passed; not applicable: frozen, antenna, levels
+signoff-runs: rpe_eco1: SIGNOFF PASS rpe_eco1: 32 passed; not applicable: antenna, levels
+```
+
+The lock check applied to all four, the record checks compared each with
+its earlier run (R015, R018, R026, and R034 for the base), the rebuilt checks
+found every committed view equal, and every make step passed, the own checks
+of the four configurations among them (69 of 69). `signoff run
+signoff/rpe_spares.toml --release` on that build (run R036,
+`runs/r036_release_1_3.rst`) ended `SIGNOFF PASS rpe_spares: 32 passed; not applicable: antenna, levels`, its record check comparing 21 figures with R034's. The base is a setting of
+the grade's flow (`flow/settings_spares.tcl`, with the spare stage
+`flow/spares.tcl`), so releases 1.0 to 1.2 rebuild exactly. The RTL is
+unchanged; the base adds its settings, the spare stage, its views under
+`views/rpe_spares/` with the spare map and the fingerprint, its sign-off
+configuration (`signoff/rpe_spares.toml`), its own checks and the
+rehearsal's scripts. Commit 1352fb4 is the release; the commits after it
+change `README.md`, `doc/` and `runs/`.
 
 **Release 1.2 is commit aafb65c, signed off by runs R026 and R027.** It is
 the 1,000 MHz speed grade of release 1.1: release 1.1's function (the
@@ -74,38 +106,39 @@ this checkout has no tag, so each release is named here by its commit.
 
 ## Targets and results
 
-Release 1.2's figures come from its sign-off in R026 and the own checks of
-that run, at commit aafb65c, release 1.1's from its sign-off, R019, and
+Release 1.3's figures come from its sign-off in R035 and the own checks of
+that run, at commit 1352fb4, release 1.2's from its sign-off in R026 and the
+own checks of that run, at commit aafb65c, release 1.1's from its sign-off, R019, and
 release 1.0's from R015, which rebuilt release 1.0's layout, unless a cell
 names another run. The testbench figures come from the
 sign-off's bench check of the workload run, which also judges them against
 the goals of the limits; the grade's bench runs at 1.000 ns.
 
-| Target | Specification | Release 1.2 (1,000 MHz) | Release 1.1 | Release 1.0 |
-|---|---|---|---|---|
-| Core clock, setup at SS with OCV | 937.5 MHz (1066.6 ps); the grade 1,000 MHz (1000 ps) | met at 1000 ps, +66.4 ps worst slack, TNS 0 | met, +50.1 ps worst slack, TNS 0 | met, +49.5 ps |
-| Setup at TT and FF | no violation | +158.9 ps, +200.5 ps | +173.2 ps, +240.1 ps (R026's rebuild) | +174.3 ps, +240.2 ps (R026's rebuild) |
-| Hold in both modes | no violation, and +6 ps kept for flat timing at the top | +25.0 ps at SS, +17.3 at TT, +10.5 at FF | +22.8 ps at SS, +16.1 at TT, +10.1 at FF | +22.8, +16.0, +10.2 |
-| Scan shift at 100 MHz | met | met, +5.46 ns setup | met, +5.42 ns setup | met, +5.43 ns |
-| Ingress rate | 100% | 100% | 100% | 100% |
-| Put rate | 100% | 100% | 100% | 100% |
-| Grant return, CTS in to first put out | at most 12 cycles | 9 | 9 | 9 |
-| RTS to CTS | at most 10 cycles | 7 | 7 | 7 |
-| DRR fairness | the bound of the interface specification | every DRR test within it, as release 1.1 | every DRR test within it, a message in a released slot too | broken by a message in a released slot (P4) |
-| Size | about 50,000 cells, SLOTS 32 to 96 | 67,265 logic cells at SLOTS = 32 | 67,466 logic cells at SLOTS = 32 | 66,587 |
-| Outline | L-shaped, notch 40% W x 45% H, die area at most 42,107.1 um2 | 205.20 x 205.20 um, 42,107.0 um2, as release 1.0, with its pins and pin order | 205.20 x 205.20 um, 42,107.0 um2, as release 1.0 | same |
-| Starting utilization | 52% of the L-shaped core | 54.8% placed, 58.7% routed, on release 1.0's floorplan (ceiling 60%) | 51.56% at the freeze, 57.5% routed | 51.56%, 57.4% routed |
-| SLVT share | at most 35% of cells | 16.5% routed (17.2% placed) | 1.8% routed | 1.8% |
-| Power on the workload at TT (estimate) | not a target | 80.95 mW | 77.96 mW | 77.1 mW |
-| Static IR drop | at most 3% per rail; the grade at most release 1.0's 0.77% VDD and 1.09% VSS | 0.69% VDD (4.83 mV), 0.98% VSS (6.86 mV) (estimate) | 1.08% on the worse rail (estimate) | 0.77% VDD, 1.09% VSS |
-| Clock slew at typical | at most 60 ps | 44.4 ps | 41.8 ps | 41.8 ps |
-| Clock insertion from the `clk` pin at SS, earliest to latest register | not a target | 171.2 to 226.4 ps | 168.1 to 218.2 ps | same |
-| Port-register skew | within 5% of the period | 15.5 ps at SS (limit 50.0 ps) | 13.8 ps at SS (limit 53.3 ps) | 13.7 ps |
-| Scan | 12 chains | 12 chains of 1,417 to 1,418 flops, each shifted in simulation | 12 chains of 1,416 to 1,433 flops, each shifted in simulation | 1,416 to 1,417 |
-| Routing | M1 to M7, no overflow | 0 sign-off routing faults, 0 router markers on wires; global routing leaves 2 tracks of overflow (open, below) | 0 sign-off routing faults, 0 router markers on wires | same |
-| DRC and LVS | clean | clean | clean | clean |
-| Coverage | 90% of lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | same |
-| Mutants | 85% of 30, 70% of 20 in control logic | 96.7% (29 of 30), 95% (19 of 20); mutant 94 caught | 96.7% (29 of 30), 90% (18 of 20); with the current bench 95% (19 of 20), mutant 94 caught (R020, R026) | 96.7%, 95% |
+| Target | Specification | Release 1.3 (base) | Release 1.2 (1,000 MHz) | Release 1.1 | Release 1.0 |
+|---|---|---|---|---|---|
+| Core clock, setup at SS with OCV | 937.5 MHz (1066.6 ps); the grade 1,000 MHz (1000 ps) | met at 1000 ps, +48.7 ps worst slack, TNS 0 | met at 1000 ps, +66.4 ps worst slack, TNS 0 | met, +50.1 ps worst slack, TNS 0 | met, +49.5 ps |
+| Setup at TT and FF | no violation | +160.7 ps, +211.2 ps | +158.9 ps, +200.5 ps | +173.2 ps, +240.1 ps (R026's rebuild) | +174.3 ps, +240.2 ps (R026's rebuild) |
+| Hold in both modes | no violation, and +6 ps kept for flat timing at the top | +27.0 ps at SS, +17.0 at TT, +10.1 at FF | +25.0 ps at SS, +17.3 at TT, +10.5 at FF | +22.8 ps at SS, +16.1 at TT, +10.1 at FF | +22.8, +16.0, +10.2 |
+| Scan shift at 100 MHz | met | met, +5.43 ns setup | met, +5.46 ns setup | met, +5.42 ns setup | met, +5.43 ns |
+| Ingress rate | 100% | 100% | 100% | 100% | 100% |
+| Put rate | 100% | 100% | 100% | 100% | 100% |
+| Grant return, CTS in to first put out | at most 12 cycles | 9 | 9 | 9 | 9 |
+| RTS to CTS | at most 10 cycles | 7 | 7 | 7 | 7 |
+| DRR fairness | the bound of the interface specification | as release 1.2 | every DRR test within it, as release 1.1 | every DRR test within it, a message in a released slot too | broken by a message in a released slot (P4) |
+| Size | about 50,000 cells, SLOTS 32 to 96 | 67,265 logic cells at SLOTS = 32, and 906 spare cells (1.35%, 103.8 um2) | 67,265 logic cells at SLOTS = 32 | 67,466 logic cells at SLOTS = 32 | 66,587 |
+| Outline | L-shaped, notch 40% W x 45% H, die area at most 42,107.1 um2 | as release 1.0, with its pins and pin order | 205.20 x 205.20 um, 42,107.0 um2, as release 1.0, with its pins and pin order | 205.20 x 205.20 um, 42,107.0 um2, as release 1.0 | same |
+| Starting utilization | 52% of the L-shaped core | 55.1% placed, 58.8% routed (ceiling 60%) | 54.8% placed, 58.7% routed, on release 1.0's floorplan (ceiling 60%) | 51.56% at the freeze, 57.5% routed | 51.56%, 57.4% routed |
+| SLVT share | at most 35% of cells | 3.7% routed (17.0% placed) | 16.5% routed (17.2% placed) | 1.8% routed | 1.8% |
+| Power on the workload at TT (estimate) | not a target | 80.95 mW | 80.95 mW | 77.96 mW | 77.1 mW |
+| Static IR drop | at most 3% per rail; the grade at most release 1.0's 0.77% VDD and 1.09% VSS | 0.69% VDD (4.84 mV), 0.98% VSS (6.87 mV) (estimate) | 0.69% VDD (4.83 mV), 0.98% VSS (6.86 mV) (estimate) | 1.08% on the worse rail (estimate) | 0.77% VDD, 1.09% VSS |
+| Clock slew at typical | at most 60 ps | 43.8 ps | 44.4 ps | 41.8 ps | 41.8 ps |
+| Clock insertion from the `clk` pin at SS, earliest to latest register | not a target | 185.3 to 220.2 ps | 171.2 to 226.4 ps | 168.1 to 218.2 ps | same |
+| Port-register skew | within 5% of the period | 10.4 ps at SS (limit 50.0 ps) | 15.5 ps at SS (limit 50.0 ps) | 13.8 ps at SS (limit 53.3 ps) | 13.7 ps |
+| Scan | 12 chains | 12 chains of 1,426 to 1,427 flops, 100 spare flops among them, each chain shifted in simulation | 12 chains of 1,417 to 1,418 flops, each shifted in simulation | 12 chains of 1,416 to 1,433 flops, each shifted in simulation | 1,416 to 1,417 |
+| Routing | M1 to M7, no overflow | 0 sign-off routing faults, 0 router markers on wires; global routing leaves the grade's 2 tracks (open, below) | 0 sign-off routing faults, 0 router markers on wires; global routing leaves 2 tracks of overflow (open, below) | 0 sign-off routing faults, 0 router markers on wires | same |
+| DRC and LVS | clean | clean | clean | clean | clean |
+| Coverage | 90% of lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | same |
+| Mutants | 85% of 30, 70% of 20 in control logic | 96.7% (29 of 30), 95% (19 of 20) | 96.7% (29 of 30), 95% (19 of 20); mutant 94 caught | 96.7% (29 of 30), 90% (18 of 20); with the current bench 95% (19 of 20), mutant 94 caught (R020, R026) | 96.7%, 95% |
 
 Cells by Vt in release 1.2's routed design: 90,719 standard cells, 75,772
 LVT, 0 RVT and 14,947 SLVT (`make grade-check-routed`, R026). Its worst
@@ -114,6 +147,15 @@ setup path at SS runs from `put_out_ready` into the egress's credit count
 the count's adder take 272.7 ps of the 405 ps that the 560 ps budget leaves
 inside the block, so the transmit pipeline's ready inputs limit the grade,
 as they limit releases 1.0 and 1.1.
+
+Cells by Vt in release 1.3's routed design: 90,241 standard cells, 906 of
+them spares, 86,879 LVT, 0 RVT and 3,362 SLVT (3.7%; placed 17.0%, as the
+grade's) (`make spares-check-routed`, R035). The router's setup repair sets
+the routed mix (R029), and the base, which differs from the grade by its
+spares alone, kept fewer SLVT cells. Its worst setup path at SS runs from
+the host command port's `cmd_in_valid` into the command port's register
+`u_command.u_port.spare_data[46]` (a register of the RTL, the port's second
+entry, not a spare cell), +48.7 ps.
 
 The ECO's own goals (`signoff/rpe_eco1.toml`, from the trial ECO R016):
 
@@ -145,13 +187,20 @@ team's synthesis, layout, simulation and equivalence tools, which
 | `make eco1-equiv` | the ECO's netlist proved equal to the patched RTL |
 | `make grade-views` | release 1.2, the 1,000 MHz grade: release 1.1's patched copy through synthesis, the whole flow on release 1.0's floorplan with the grade's settings (`flow/settings_1ghz.tcl`), the GDS and the hand-off views, in `build/rpe_1ghz` |
 | `make grade-equiv` | the grade's final netlist, scan chains included, proved equal to the patched RTL |
-| `make signoff` | a clean rebuild of release 1.0, release 1.1's ECO and the grade to GDS, the whole sign-off of the three configurations (`rpe`, `rpe_eco1`, `rpe_1ghz`) side by side, and the project's own checks of all three. `SIGNOFF_CONFIGS` picks a subset, `SIGNOFF_PARALLEL` sets how many sign-offs run at once (all by default, the cores shared among them) |
+| `make spares-views` | release 1.3, the ECO-ready base: the grade's flow with the spare stage (`flow/spares.tcl`, settings `flow/settings_spares.tcl`), the GDS, the hand-off views, the spare map and the fingerprint, in `build/rpe_spares` |
+| `make spares-equiv` | the base's final netlist, spares and scan chains included, proved equal to the patched RTL |
+| `make rehearsal` | the rehearsal of a metal-only change on the base (`tests/cases/rehearsal.patch`): its bench on the changed and the released RTL, the resynthesis, the spare ECO stage on a scratch copy of the base, the scratch sign-off (`tests/cases/rehearsal.toml`, frozen, equiv, rtl and slack), the scan shift and the moved-net report |
+| `make mutant-equiv` | the mutant survivors 1 and 93 against the unmutated RTL with the equivalence tool; fails while either is not proved |
+| `make signoff` | a clean rebuild of release 1.0, release 1.1's ECO, the grade and the base to GDS, the whole sign-off of the four configurations (`rpe`, `rpe_eco1`, `rpe_1ghz`, `rpe_spares`) two at a time with the cores shared, and the project's own checks of all four. `SIGNOFF_CONFIGS` picks a subset, `SIGNOFF_PARALLEL` sets how many sign-offs run at once (2 by default, the number that was run and seen to fit in memory, R026) |
 
 The project's own checks cover what the sign-off does not measure, and
 `make signoff` runs each of them. Each has a fault in the configuration of
 its release (`signoff/rpe.toml`, `signoff/rpe_eco1.toml`,
-`signoff/rpe_1ghz.toml`) that it must catch, which the sign-off's faults
-check plants.
+`signoff/rpe_1ghz.toml`, `signoff/rpe_spares.toml`) that it must catch,
+which the sign-off's faults check plants. The per-rail IR check's fault
+runs on a committed excerpt of run R026's ir items
+(`tests/cases/ir_items_r026_rpe_1ghz.json`), because a sign-off's own report
+does not exist while its faults run.
 
 | Command | Check |
 |---|---|
@@ -166,24 +215,28 @@ check plants.
 | `make eco1-check-abstract-release` | release 1.1's abstract against release 1.0's: outline, pins and pin order |
 | `make grade-xcheck`, `grade-check-floorplan`, `grade-check-routed`, `grade-scan-shift`, `grade-check-abstract`, `grade-check-timing-model`, `grade-check-bus-stations`, `grade-bus-slack`, `grade-wire-delay` | the same checks and reports on the grade's layout, the reset check at 1.000 ns |
 | `make grade-check-abstract-release` | the grade's abstract against release 1.0's: outline, pins and pin order |
-| `make grade-timing-classes` | the grade's setup misses of one flow stage, counted by class (report, no pass mark) |
+| `make grade-timing-classes` | the grade's setup misses of one flow stage, counted by class, and its SLVT share (report, no pass mark) |
+| `make spares-xcheck`, `spares-check-floorplan`, `spares-check-routed`, `spares-scan-shift`, `spares-check-abstract`, `spares-check-abstract-release`, `spares-check-timing-model`, `spares-check-bus-stations`, `spares-bus-slack`, `spares-wire-delay` | the grade's checks and reports on the base, the scan checks with the spare flops in the chains |
+| `make spares-check-spares` | the spares counted by group and kind against the plan, each placed in its group, of its master, with its inputs on its group's tie net, its output unloaded (a flop in its chain with D tied) and dont_touch where planned |
+| `make grade-check-ir-rails`, `make spares-check-ir-rails` | each rail's static drop from the sign-off's ir items against release 1.0's published 5.41 mV on VDD and 7.64 mV on VSS |
 
 The ECO's own report, `build/eco1/final/rerouted_nets.txt`, lists every net
 whose wires the ECO moved and fails the build on a moved clock net that kept
 its pins.
 
 The hand-off views that are committed (`views/` for release 1.0,
-`views/eco1/` for release 1.1 and `views/rpe_1ghz/` for the grade: abstract,
-timing models at SS and FF, the SDC of each mode) are compared with every
-rebuild by the sign-off's rebuilt check of each configuration. The GDS,
-netlist and SPEF are built by `make views`, `make eco1-views` and `make
-grade-views` and not committed.
+`views/eco1/` for release 1.1, `views/rpe_1ghz/` for the grade and
+`views/rpe_spares/` for the base: abstract, timing models at SS and FF, the
+SDC of each mode, and the base's spare map and fingerprint) are compared
+with every rebuild by the sign-off's rebuilt check of each configuration.
+The GDS, netlist and SPEF are built by `make views`, `make eco1-views`,
+`make grade-views` and `make spares-views` and not committed.
 
 The latency and throughput targets are not among the own checks, because the
 sign-off's goals check judges the figures of the workload run against them.
 
 Builds go to `build/` (release 1.1's to `build/eco1/`, the grade's to
-`build/rpe_1ghz/`). A stage is redone when the content of its inputs
+`build/rpe_1ghz/`, the base's to `build/rpe_spares/`). A stage is redone when the content of its inputs
 changes.
 
 ## Documents
@@ -199,12 +252,33 @@ changes.
   power feed and port budgets for the NIC top
 - `eco/eco1.patch`: release 1.1's change of the RTL, the reference model and
   the testbench, applied by make to a copy under `build/eco1/src`
+- `tests/cases/`: the rehearsal's scratch change and its bench, the mutant
+  patches of the equivalence proofs, and the excerpt of R026's ir items
 - `runs/`: the table of runs and a record of each
 
 ## Closed and open
 
-This section's figures come from commit aafb65c (runs R026 and R027) unless
-they name another run.
+This section's figures come from commit 1352fb4 (runs R035 and R036) for
+release 1.3, and from commit aafb65c (runs R026 and R027) for release 1.2,
+unless they name another run.
+
+Closed for release 1.3: the plan of the base (`doc/plan.rst`, section
+ECO-ready base) and its review, SP-1 to SP-5, each with its check or run in
+`doc/design_review.rst`; the spare stage, a hook of global placement that
+only the base runs, so that releases 1.0 to 1.2 rebuild exactly (R035); 906
+spares in 114 groups, 100 of them scan flops in the 12 chains; the spare
+check, the per-rail IR check and the fingerprint, each with its planted
+fault; the base's views, spare map and fingerprint, compared exactly by its
+rebuilt check; the rehearsal of a metal-only change from the spares (R033),
+with 0 cells added, removed, moved or resized and its scratch sign-off's
+frozen, equiv, rtl and slack checks passed; `make signoff` for four
+configurations, two at a time by default; CI with the base's lock check
+and its flow through placement; and the clean-checkout sign-off of all four
+configurations (R035) with the base's release run (R036). The findings of the review of release 1.2:
+the SLVT records (R029: both counts give 16.5% on R026's database, and the
+3.4% to 3.7% of R021 to R023 were the mix of those builds, with a note
+beside each), make signoff's default of two sign-offs at once, and mutant 1,
+proved equal to the unmutated RTL in functional mode (R028).
 
 Closed for release 1.2: the plan of the grade (`doc/plan.rst`, section Speed
 grade 1,000 MHz) and its review, SG-1 to SG-5, each with its run in
@@ -246,21 +320,35 @@ Open:
 - Release 1.0, as handed off, has the fault P4: a message that takes a
   released slot can inherit up to 65,535 bytes of deficit and break the
   fairness bound. Release 1.1 fixes it.
-- The grade's last global route leaves 2 tracks of overflow on 2 gcell
-  edges at the east mouth of the grant queue's bank gap (x = 136.2 to
-  136.8 um), where the grade places more of the SRAMs' read-data selects
-  east of the column than release 1.0 does. None of the changes tried in
-  R025 cleared it; the grade's settings allow those 2 tracks
-  (`final_route_overflow_limit`, 0 for releases 1.0 and 1.1), and detailed
-  routing, the sign-off's routing check and DRC find no fault. A change of
-  the grant queue's floorplan, which would remove the cause, was not made.
-- `make signoff` runs the three sign-offs at once by default. One sign-off
-  held 11.1 GB in its main process and about 20 GB in all (R022), and two at
-  once used 27 to 31 GB of the machine's 47 GB, so the release run R026 ran
-  two at once (`SIGNOFF_PARALLEL=2`); three at once was not tried.
-- Release 1.0's own two mutant survivors stand in every configuration,
-  judged equivalent by reading the RTL and not by a proof
-  (`rpe_sram_128x64.sv:38`, `rpe_receive_pipe.sv:349`).
+- The last global route of the grade and of the base leaves 2 tracks of
+  overflow on 2 gcell edges at the east mouth of the grant queue's bank gap
+  (x = 136.2 to 136.8 um), and both keep the grade's bound of 2 tracks
+  (`final_route_overflow_limit`, 0 for releases 1.0 and 1.1). Run R030
+  removed the cause that the review named (the read-data selects east of
+  the column: all of the read stage held in the street), and the 2 tracks
+  stayed; most nets over those edges carry the receive unit's SRAM traffic
+  across the grant queue's column. Two further attempts (the channel west
+  of the column closed, the column moved one grid step) left 5 and 12 to 58
+  tracks. Detailed routing, the routing check and DRC find no fault. The
+  base's item stands in `tb/pending` (`spares_global_route_overflow`).
+- Mutant 93 (`rpe_receive_pipe.sv:349`) stays judged equivalent by reading:
+  three proofs on the receive pipeline, with its SRAMs as cycle models, ran
+  out of their budgets with no answer (R028). Mutant 1
+  (`rpe_sram_128x64.sv:38`) is proved equal in functional mode only; with
+  `scan_en` high it writes the SRAM, which the unmutated RTL does not, and
+  the bench, which holds `scan_en` low, cannot see it. The proofs use the
+  project's cycle model of the SRAM, not the macro.
+- Why R022 and R023 kept 3.4% and 3.5% SLVT at the +20 ps setup margin,
+  against 16.5% in R026, was not shown; their builds are gone (R029). The
+  base, which differs from the grade by its spares, routed with 3.7%.
+- The rehearsal (R033) ran frozen, equiv, rtl and slack on the changed
+  layout, the scan shift and the moved-net report; routing, DRC, LVS,
+  electrical, power and IR were not run on it, and its bench ran in the
+  four-state simulator only. Its worst setup path, slot 14's new deficit
+  gate enable, kept +28.9 ps at SS, so a later change there has about 30 ps.
+- The spare check's faults name `spare_g00_nand2_0` and `_1`; a removed
+  spare flop was not planted, and the check's clock trace passes buffers
+  and inverters only.
 - The sign-off's rtl check compares one point, the segmenter's `crowded`
   flag, over 20,000 random cycles and not by proof (R018, as in R015, and in
   each configuration of R026).
@@ -277,15 +365,19 @@ Open:
   obstruction (R011). The sign-off's routing check and DRC count none, and
   the router's check without fixed pairs counts 0 on wires in both releases.
 - The sign-off's DRC ran on 89 of the die's 441 windows in each release,
-  the grade's too.
+  the grade's and the base's too.
 - Power, IR and every path through an SRAM rest on the SRAM's abstract,
   typical-only model and are estimates.
-- The block has 67,466 logic cells (release 1.1) and 67,265 (the grade) at
-  the least accepted slot count against the planned 50,000.
+- The block has 67,466 logic cells (release 1.1) and 67,265 (the grade and
+  the base, before its 906 spares) at the least accepted slot count against
+  the planned 50,000.
 - The weakest crowded DRR setting found (quantum 28672, put_out at 20%, two-put
   windows) is 107,466 bytes from its share against a bound of 120,293 (R012).
 - The timing model check covers the functional mode at one slew and load;
   no release's abstract was placed in a top level, and hold was not timed
   flat with the NIC top.
-- Run R024, a clean-checkout `make signoff` at 37586d4, was stopped with
-  the machine during its sign-offs and gave no verdict.
+- Runs R024 (at 37586d4) and R032 (at 455ac47), each a clean-checkout
+  `make signoff`, were stopped with the machine during their sign-offs and
+  gave no verdict. R034 (at 23997b5) was stopped after the sign-offs of
+  `rpe_spares` and `rpe_1ghz`, both SIGNOFF PASS, and its rows of the base's
+  figures are commit 1352fb4; its log and build were lost with the machine.
