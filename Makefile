@@ -21,6 +21,7 @@ include mk/eco1_checks.mk
 include mk/grade.mk
 include mk/spares.mk
 include mk/rehearsal.mk
+include mk/eco2.mk
 include mk/mutants.mk
 
 help:

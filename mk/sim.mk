@@ -11,7 +11,7 @@ SIM_INCLUDE_DIR ?= tb
 SIM_SOURCES = $(SIM_CELL_MODELS) $(SIM_RTL_FILES) $(SIM_BENCH_FILES)
 VERILATOR ?= verilator
 VERILATOR_DIR = $(SIM_DIR)/verilator
-VERILATOR_FLAGS = --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -Itb \
+VERILATOR_FLAGS = --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -I$(SIM_INCLUDE_DIR) \
                   --top-module $(SIM_TOP) -j $(THREADS)
 FOUR_STATE_DIR = $(SIM_DIR)/four_state
 

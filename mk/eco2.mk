@@ -1,0 +1,68 @@
+# Engineering change 2: put rate with one-put messages and the share of short windows, on the base
+
+PYTHON ?= python3
+ECO2 = rpe_eco2
+ECO2_DIR = build/eco2
+ECO2_SRC = $(ECO2_DIR)/src
+ECO2_WORK = $(ECO2_DIR)/work
+ECO2_PATCH = eco/eco2.patch
+ECO2_RTL = $(sort $(wildcard $(ECO2_SRC)/rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(ECO2_SRC)/rtl/*.sv)))
+ECO2_PATCHED = rtl model tb design.json
+
+# Patched copy: release 1.1's copy with the change's patch on top
+# The copy's description names the copied files and carries the grade's period,
+# so that the sign-off reads the patched sources at 1.000 ns.
+eco2-source: $(ECO2_DIR)/design.json
+
+$(ECO2_DIR)/design.json: $(ECO1_DIR)/design.json $(ECO2_PATCH) scripts/eco_design.py scripts/grade_design.py \
+    $(call stamp,eco2-source,$(ECO2_PATCH) mk/eco2.mk $(GRADE_SDC))
+	@echo "eco2: applying $(ECO2_PATCH) to a copy of release 1.1's sources in $(ECO2_SRC)"
+	@rm -rf $(ECO2_SRC)
+	@mkdir -p $(ECO2_SRC)
+	@cp -r $(addprefix $(ECO1_SRC)/,$(ECO1_COPIED)) $(ECO2_SRC)/
+	[ ! -s $(ECO2_PATCH) ] || patch -p1 --no-backup-if-mismatch -d $(ECO2_SRC) < $(ECO2_PATCH)
+	$(PYTHON) scripts/eco_design.py $(ECO2_SRC)/design.json $(ECO2_SRC) $(ECO2_DIR)/design_copy.json
+	$(PYTHON) scripts/grade_design.py $(ECO2_DIR)/design_copy.json $@ --period-ns $(GRADE_PERIOD_NS) --sdc $(GRADE_SDC)
+
+$(ECO2_SRC)/%: | $(ECO2_DIR)/design.json ;
+
+# Working copy for edits, and the patch written back from it
+# eco2-work copies the patched sources once; eco2-patch writes the difference
+# between release 1.1's copy and the working copy into eco/eco2.patch.
+eco2-work: eco2-source
+	@[ ! -e $(ECO2_WORK) ] || { echo "eco2-work: $(ECO2_WORK) exists; remove it to start again"; exit 1; }
+	@mkdir -p $(ECO2_WORK)
+	cp -r $(addprefix $(ECO2_SRC)/,$(ECO1_COPIED)) $(ECO2_WORK)/
+
+eco2-patch:
+	@[ -d $(ECO2_WORK) ] || { echo "eco2-patch: no working copy in $(ECO2_WORK)"; exit 1; }
+	@rm -rf $(ECO2_DIR)/a $(ECO2_DIR)/b
+	@mkdir -p $(ECO2_DIR)/a $(ECO2_DIR)/b
+	@cp -r $(addprefix $(ECO1_SRC)/,$(ECO2_PATCHED)) $(ECO2_DIR)/a/
+	@cp -r $(addprefix $(ECO2_WORK)/,$(ECO2_PATCHED)) $(ECO2_DIR)/b/
+	@cd $(ECO2_DIR) && { diff -ruN -x pending a b > patch.new; [ $$? -le 1 ]; }
+	@mv $(ECO2_DIR)/patch.new $(ECO2_PATCH)
+	@rm -rf $(ECO2_DIR)/a $(ECO2_DIR)/b
+	@echo "eco2-patch: wrote $(ECO2_PATCH), $$(grep -c '^+++ ' $(ECO2_PATCH)) files"
+
+# Testbench runs of a copy: the patched copy by default, ECO2_BENCH_SRC=$(ECO2_WORK) for the working copy
+# ECO2_RUNS picks a run list; the copy's tb/runs.txt is the whole bench.
+ECO2_BENCH_SRC ?= $(ECO2_SRC)
+ECO2_SIM_DIR ?= $(ECO2_DIR)/sim
+ECO2_RUNS ?= $(ECO2_BENCH_SRC)/tb/runs.txt
+ECO2_BENCH_RTL = $(sort $(wildcard $(ECO2_BENCH_SRC)/rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(ECO2_BENCH_SRC)/rtl/*.sv)))
+ECO2_SIM_ARGS = SIM_DIR=$(ECO2_SIM_DIR) SIM_PERIOD_NS=$(GRADE_PERIOD_NS) SIM_RTL_FILES="$(ECO2_BENCH_RTL)" \
+                SIM_CELL_MODELS="$(sort $(wildcard $(ECO2_BENCH_SRC)/models/*.sv))" SIM_INCLUDE_DIR=$(ECO2_BENCH_SRC)/tb \
+                SIM_BENCH_FILES="$(addprefix $(ECO2_BENCH_SRC)/,model/rpe_model_pkg.sv tb/rpe_tb.sv tb/rpe_park_monitor.sv)" \
+                SIM_RUNS_FILE=$(ECO2_RUNS)
+
+eco2-sim: $(if $(filter $(ECO2_SRC),$(ECO2_BENCH_SRC)),eco2-source)
+	@$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) sim-verilator $(ECO2_SIM_ARGS)
+
+eco2-sim-four-state: $(if $(filter $(ECO2_SRC),$(ECO2_BENCH_SRC)),eco2-source)
+	@$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) sim-four-state $(ECO2_SIM_ARGS)
+
+eco2-xcheck: $(if $(filter $(ECO2_SRC),$(ECO2_BENCH_SRC)),eco2-source)
+	@$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) xcheck $(ECO2_SIM_ARGS)
+
+.PHONY: eco2-source eco2-work eco2-patch eco2-sim eco2-sim-four-state eco2-xcheck
