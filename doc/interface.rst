@@ -330,12 +330,12 @@ Completions on ``cpl_out``
      - Status
      - Data
    * - MSG_DONE
-     - the message's last put is issued
+     - the message's last put has been taken from ``put_out``
      - 0
      - message length
    * - GRANT
-     - a CTS leaves its message short of its length (window 0, or a
-       partial window)
+     - a CTS for an open message has window 0, or a window leaves the
+       message short of its length
      - 0 PARTIAL, else the CTS's own status (1, 2 or 3)
      - bytes granted so far
    * - CMD_ERROR
@@ -372,7 +372,7 @@ UNMAPPED and also counts.
      - QUANTUM[class]
      - 8192
      - deficit round robin quantum of the class in bytes, bits [16:0]; a write
-       below 4096 stores 4096, and bits [31:17] read 0
+       whose bits [16:0] are below 4096 stores 4096, and bits [31:17] read 0
    * - 0x008
      - CLASS_ENABLE
      - 0xFF
@@ -413,10 +413,14 @@ The counters at 0x010 to 0x016 are 16 bits wide, stop at 65,535 and read 0 in
 bits [31:16]. A CFG_WR of any value to a counter clears it (it does not count
 as an unmapped access), and a CFG_RD of a counter returns status OK.
 
-A counter counts a packet a few cycles after the packet is accepted. A CFG_RD
-accepted 8 or more cycles after a counted packet returns a count that
-includes it, and one accepted earlier may or may not. When a clearing CFG_WR
-and an increment meet, the clear wins.
+A counter counts a packet a few cycles after it leaves the ingress, and a CTS
+a few cycles after it leaves the CTS queue. A CFG_RD accepted 8 or more cycles
+after a counted packet returns a count that includes it, unless the packet
+waited on its way (an RTS for room at ``cts_out`` or for a host command's
+forced cycle, a CTS in the CTS queue). Such a packet can be counted after a
+CFG_RD or a clearing CFG_WR accepted after it. When a clearing CFG_WR and an
+increment meet, the clear wins. A packet accepted after a clearing CFG_WR is
+always counted.
 
 CMD_ERRORS counts each CMD_ERROR completion once, at the edge at which the
 completion enters the ``cpl_out`` output register, whichever path the error
@@ -434,8 +438,9 @@ on ``cpl_out``. The count that it returns is
   an edge after W and no later than V (and at most 65,535), and
 * at least the number first valid at an edge from W + 8 to T (or 65,535 if
   that number is larger), when no packet accepted before the CFG_WR was
-  still held in the ingress 8 edges after W. A CTS that waits for a slot or
-  a ring entry, and a CFG_RD that waits for completion space, are held there.
+  still held in the ingress 8 edges after W. An RTS that waits for room at
+  ``cts_out``, a CFG_RD that waits for completion space and a CTS that finds
+  the CTS queue full are held there.
 
 So a CFG_RD accepted at or after the first edge at which a CMD_ERROR
 completion is valid on ``cpl_out`` includes that completion, unless a clear
@@ -456,10 +461,10 @@ bytes used in the current buffer. After reset every receive context has credit
 
 POST
   If the current buffer is not posted, the new buffer is posted there.
-  Otherwise, if the other buffer is not posted, it is posted there.
-  Otherwise the command is rejected with CMD_ERROR status BUFFERS_FULL. A POST
-  of length 0 is rejected with status ZERO_LENGTH. Note that while only one
-  buffer is posted it is always the current one.
+  Otherwise, if the other buffer is not posted, it is posted there. Otherwise
+  the command is rejected with CMD_ERROR status BUFFERS_FULL. A POST of length
+  0 is rejected with status ZERO_LENGTH, whatever its buffers hold. Note that
+  while only one buffer is posted it is always the current one.
 
 CREDIT
   Adds its credit to the context's balance. The balance stops at
@@ -490,18 +495,23 @@ Send side
 
 A send context holds the message's source address, length, traffic class,
 tag and the bytes granted so far. It is open from the SEND that opens it
-until its MSG_DONE completion.
+until its MSG_DONE completion is queued, after its last put has been taken
+from ``put_out`` and no later than the MSG_DONE is presented on ``cpl_out``. A
+CTS that reaches it in between may find it open or closed.
 
 SEND
   Rejected with ZERO_LENGTH if the length is 0, with CONTEXT_OPEN if the
   context is open, and with CLASS_DISABLED if its class is disabled, checked
-  in that order. Otherwise it opens the context with 0 bytes granted.
+  in that order. Otherwise it opens the context with 0 bytes granted. The
+  class is checked against ``CLASS_ENABLE`` when the SEND takes effect.
 
 A SEND takes effect within 20 cycles of its acceptance on ``cmd_in`` when no
-other command waits ahead of it. The host sends the message's RTS only after
-that, so that the CTS that answers it finds the context open. A CTS that
-arrives before its SEND has taken effect is counted as for a closed context,
-and the message then waits for the host to send its RTS again.
+other command waits ahead of it. A command behind others takes effect within 10
+cycles after the one ahead of it. Cycles in which an output is held off or the
+ingress holds do not count toward either bound. The host sends the message's
+RTS only after that, so that the CTS that answers it finds the context open. A
+CTS that arrives before its SEND has taken effect is counted as for a closed
+context, and the message then waits for the host to send its RTS again.
 
 CTS (on ``pkt_in``)
   A CTS for a context that is not open is dropped and counts in
@@ -514,11 +524,11 @@ CTS (on ``pkt_in``)
 
 Puts
   Each window is cut into puts of 4096 bytes and a last put of the rest, in
-  address order. The first put of a window starts at the window's remote
-  offset and at the local address equal to the source plus the bytes granted
-  before the window. Windows of one message are put out in the order of their
-  CTS packets. The put that completes the message has ``last`` set, and its
-  MSG_DONE completion follows it. The context then closes.
+  address order. The first put of a window starts at the window's remote offset
+  and at the local address equal to the source plus the bytes granted before
+  the window (modulo 2^48; remote offsets modulo 2^39). Windows of one message
+  are put out in the order of their CTS packets. The put that completes the
+  message has ``last`` set, and its MSG_DONE completion follows it.
 
 Messages share the put port by deficit round robin. A message that has puts
 ready is served for at least one put per visit. Each put is charged its length
@@ -570,11 +580,15 @@ take over the whole deficit of the message that last held its slot, up to
 P4 of the design review).
 
 The engine has SLOTS message slots (32 in this build). Each message with
-granted bytes not yet put out holds a slot, and each slot queues up to
-512/SLOTS windows (16 in this build) beside the one being put out. A CTS that
-needs a slot when none is free, or a queue entry when its message's queue is
-full, waits at the ingress, and so does every packet behind it. Slots free up
-as their puts go out, without any new input.
+granted bytes not yet issued to the put port's queue, which holds up to 6
+puts, holds a slot, and each slot queues up to 512/SLOTS windows, rounded down
+to a power of two (16 at 32 slots, 4 at 96), beside the one being put out. A
+CTS that needs a slot when none is free, or a queue entry when its message's
+queue is full, waits in the send engine's CTS queue of 12 packets with the CTS
+packets behind it, while RTS and configuration packets and host commands go
+on. The ingress stops passing CTS packets to that queue a few cycles after
+more than 4 wait there, and the next CTS then waits at the ingress with every
+packet behind it. Slots free up as their puts go out, without any new input.
 
 Where requests meet
 -------------------
@@ -594,11 +608,14 @@ Where requests meet
        ahead of it, takes effect after every RTS accepted on ``pkt_in``
        before edge c and before every RTS accepted at edge c + 16 or later.
        The order between the command and the RTS packets accepted in between
-       is free, but every packet and command takes effect exactly once.
+       is free, but every packet and command takes effect exactly once. A
+       command behind others takes effect within 10 cycles after the one
+       ahead of it. Cycles in which an output is held off or the ingress
+       holds do not count toward either bound.
    * - SEND and CTS on one send context
      - Likewise through the send pipeline, with the bound of 20 cycles given
-       under Send side. A CTS taken before the SEND that opens its context
-       counts in ``CTS_CLOSED``.
+       under Send side, except that a SEND can pass a CTS that waits in the
+       CTS queue, which then finds the context open if the SEND opened it.
    * - SEND for a context whose MSG_DONE is waiting in the block
      - Either rejected with CONTEXT_OPEN or accepted after the MSG_DONE;
        the order is free. A SEND that arrives after the MSG_DONE has left
@@ -608,7 +625,8 @@ Where requests meet
    * - Completions from different sources
      - Completions come from four sources, each in its own order: GRANT
        completions and the CMD_ERROR completions of SEND commands in the
-       order of their packets and commands, CMD_ERROR completions of POST,
+       order in which their CTS packets and SEND commands enter the send
+       pipeline, CMD_ERROR completions of POST,
        CREDIT and unknown opcodes in command order, CFG_READ completions in
        packet order, and MSG_DONE completions in the order of the messages'
        last puts. The order between sources is free. A message's MSG_DONE
@@ -623,8 +641,10 @@ Backpressure
 ------------
 
 ``pkt_in_ready`` can fall while ``cts_out`` or ``cpl_out`` is held off, while
-a CTS waits for a slot or queue entry, while a host command takes a forced
-cycle, and for 4 edges after reset as above. ``cmd_in_ready`` can fall while
+the CTS queue is full (see Send side), while a CFG_RD waits for room in its
+completion queue, which can happen with ``cpl_out_ready`` high when other
+completions share the port, while a host command takes a forced cycle, and
+for 4 edges after reset as above. ``cmd_in_ready`` can fall while
 its pipeline or completion queue is full. ``put_out`` being held off stops puts
 and never stops the ingress. Each completion source has its own small queue,
 and a full queue stops only its own source.

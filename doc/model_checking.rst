@@ -171,7 +171,8 @@ model leaves out the bytes asked, ZERO_ASK, CTS packets with window 0, buffers
 of other lengths, the CTS queue ahead of the lookup, the grant-queue read
 timing and the prefetch buffer (modelled as one queue in front of the head),
 the deficit round robin (any pick), the completion queues, ``cts_out`` and
-``put_out`` back-pressure beyond pausing input and puts, and reset.
+``put_out`` back-pressure beyond pausing input and puts, and reset. The model
+closes a context at its last put.
 
 Decisions for the specification
 -------------------------------
@@ -208,9 +209,11 @@ models changed to match.
    a SEND can be taken in that cycle and pass it. A waiting CTS for the same
    context then finds it open. A SEND that has waited 8 cycles takes the next cycle even
    from a CTS that could enter.
-#. The context closes at the edge of the message's last put. A SEND for that
-   context that is checked in the same cycle still finds it open and is
-   rejected with CONTEXT_OPEN, which the specification allows.
+#. The context closes when its MSG_DONE completion is queued, after its last
+   put has been taken from ``put_out`` and no later than the MSG_DONE is
+   presented on ``cpl_out``. A SEND for that context that is checked in the
+   same cycle still finds it open and is rejected with CONTEXT_OPEN, which the
+   specification allows.
 #. Forwarding on the send side takes only rows that were written. A rejected
    CTS or SEND writes nothing, and a CTS for a closed context reads no row.
    Forwarding from every operation on the context would also be correct, but

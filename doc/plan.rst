@@ -271,7 +271,9 @@ of ``model_checking.rst`` checks.
   takes the next cycle even from a CTS that could enter.
 * The send pipeline forwards only rows that were written. A rejected CTS or
   SEND writes nothing, and a CTS for a closed context reads no row.
-* A context closes when its message's last put is issued.
+* A context closes when its MSG_DONE completion is queued, after its last put
+  has been taken from ``put_out`` and no later than the MSG_DONE is presented
+  on ``cpl_out``.
 
 Memories
 --------
