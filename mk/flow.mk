@@ -64,9 +64,16 @@ $(FLOW_IMAGE): $(FLOW_BUILD)/place/rpe.odb $(call stamp,flow-picture,flow/pictur
 check-floorplan: $(FLOW_BUILD)/place/rpe.odb
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/place/rpe.def
 
-# Early sign-off on the placed DEF
+# Early sign-off of the given configuration on the placed DEF
+# SIGNOFF PARTIAL with no failed check is the best verdict that it can give.
 place-early-signoff: $(FLOW_BUILD)/place/rpe.odb
-	signoff run signoff/rpe.toml -j $(THREADS) --early $(FLOW_BUILD)/place/rpe.def --out $(FLOW_EARLY_DIR)
+	@mkdir -p $(dir $(FLOW_EARLY_DIR))
+	set -o pipefail; $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_BUILD)/place/rpe.def --out $(FLOW_EARLY_DIR) \
+	    | tee $(FLOW_EARLY_DIR).txt
+	@tail -n 1 $(FLOW_EARLY_DIR).txt | grep -q '^SIGNOFF PARTIAL ' \
+	    || { echo "place-early-signoff: $(SIGNOFF_CONFIG) did not end with SIGNOFF PARTIAL"; exit 1; }
+	@! grep -qE '^(FAIL|ERROR)' $(FLOW_EARLY_DIR).txt \
+	    || { echo "place-early-signoff: $(SIGNOFF_CONFIG) has failing checks"; exit 1; }
 
 flow: place density check-floorplan
 

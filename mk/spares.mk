@@ -3,6 +3,9 @@
 PYTHON ?= python3
 SPARES = rpe_spares
 SPARES_DIR ?= build/$(SPARES)
+SPARES_SRC ?= $(ECO1_SRC)
+SPARES_RTL ?= $(ECO1_RTL)
+SPARES_IMAGE ?= spares
 SPARES_SETTINGS ?= flow/settings_spares.tcl
 SPARES_SIGNOFF_CONFIG ?= signoff/$(SPARES).toml
 SPARES_HOOKS = POST_GLOBAL_PLACE_TCL=flow/spares.tcl
@@ -14,9 +17,9 @@ SPARES_HOOKS = POST_GLOBAL_PLACE_TCL=flow/spares.tcl
 SPARES_MAKE_ARGS = FLOW_BUILD=$(SPARES_DIR) FLOW_NETLIST=$(SPARES_DIR)/synth/rpe.v FLOW_SDC=$(GRADE_SDC) \
                    FLOW_GRADE_SETTINGS=$(SPARES_SETTINGS) STAMP_DIR=$(SPARES_DIR)/stamps \
                    FLOW_EXTRA_INPUTS="$(GRADE_SETTINGS) flow/spares.tcl" $(SPARES_HOOKS) \
-                   SYNTH_DIR=$(SPARES_DIR)/synth SYNTH_SDC=$(GRADE_SDC) RTL_FILES="$(ECO1_RTL)" \
+                   SYNTH_DIR=$(SPARES_DIR)/synth SYNTH_SDC=$(GRADE_SDC) RTL_FILES="$(SPARES_RTL)" \
                    FLOW_EARLY_DIR=$(SPARES_DIR)/signoff-early SCAN_DIR=$(SPARES_DIR)/scan \
-                   FLOW_IMAGE=doc/images/placed_spares.png ROUTED_IMAGE=doc/images/routed_spares.png
+                   FLOW_IMAGE=doc/images/placed_$(SPARES_IMAGE).png ROUTED_IMAGE=doc/images/routed_$(SPARES_IMAGE).png
 SPARES_MAKE = $(MAKE) --no-print-directory -f $(TOP_MAKEFILE)
 
 # The flow, on the grade's design description
@@ -40,6 +43,10 @@ spares-views: spares-gds
 spares-equiv: spares-views
 	@$(SPARES_MAKE) equiv-placed $(SPARES_MAKE_ARGS) EQUIV_PLACED_NETLIST=$(SPARES_DIR)/views/rpe.v EQUIV_PLACED_DIR=$(SPARES_DIR)/final/equiv
 
+# Equivalence of the placed netlist, scan chains and spares included, with the patched RTL
+spares-equiv-placed: spares-place
+	@$(SPARES_MAKE) equiv-placed $(SPARES_MAKE_ARGS)
+
 # Early sign-off of the placed DEF
 spares-early: spares-place
 	@$(SPARES_MAKE) place-early-signoff $(SPARES_MAKE_ARGS) SIGNOFF_CONFIG=$(SPARES_SIGNOFF_CONFIG)
@@ -57,7 +64,7 @@ spares-commit-views:
 spares-placed-picture spares-routed-picture: spares-%-picture:
 	@$(SPARES_MAKE) $*-picture $(SPARES_MAKE_ARGS)
 
-.PHONY: spares-synth spares-place spares-route spares-gds spares-views spares-equiv spares-early \
+.PHONY: spares-synth spares-place spares-route spares-gds spares-views spares-equiv spares-equiv-placed spares-early \
         spares-commit-views spares-placed-picture spares-routed-picture
 
 # Spare map and fingerprint of the final layout
@@ -78,10 +85,10 @@ $(SPARES_DIR)/views/fingerprint.txt: $(SPARES_DIR)/final/rpe.def $(SPARES_DIR)/v
 # These read the base's files as they stand and never start a flow stage, so a
 # missing file fails the check.
 spares-xcheck:
-	@$(call GRADE_NEED,spares-xcheck,$(addprefix $(ECO1_SRC)/,rtl/rpe.sv models model/rpe_model_pkg.sv tb/rpe_tb.sv))
-	@$(GRADE_MAKE) xcheck SIM_DIR=$(SPARES_DIR)/sim SIM_PERIOD_NS=$(GRADE_PERIOD_NS) SIM_RTL_FILES="$(ECO1_RTL)" \
-	    SIM_CELL_MODELS="$(sort $(wildcard $(ECO1_SRC)/models/*.sv))" SIM_INCLUDE_DIR=$(ECO1_SRC)/tb \
-	    SIM_BENCH_FILES="$(addprefix $(ECO1_SRC)/,model/rpe_model_pkg.sv tb/rpe_tb.sv tb/rpe_park_monitor.sv)"
+	@$(call GRADE_NEED,spares-xcheck,$(addprefix $(SPARES_SRC)/,rtl/rpe.sv models model/rpe_model_pkg.sv tb/rpe_tb.sv))
+	@$(GRADE_MAKE) xcheck SIM_DIR=$(SPARES_DIR)/sim SIM_PERIOD_NS=$(GRADE_PERIOD_NS) SIM_RTL_FILES="$(SPARES_RTL)" \
+	    SIM_CELL_MODELS="$(sort $(wildcard $(SPARES_SRC)/models/*.sv))" SIM_INCLUDE_DIR=$(SPARES_SRC)/tb \
+	    SIM_BENCH_FILES="$(addprefix $(SPARES_SRC)/,model/rpe_model_pkg.sv tb/rpe_tb.sv tb/rpe_park_monitor.sv)"
 
 spares-check-floorplan:
 	@$(call GRADE_NEED,spares-check-floorplan,$(SPARES_DIR)/place/rpe.def)
@@ -109,8 +116,8 @@ spares-check-timing-model:
 	@$(SPARES_MAKE) check-timing-model $(SPARES_MAKE_ARGS)
 
 spares-check-bus-stations:
-	@$(call GRADE_NEED,spares-check-bus-stations,$(ECO1_SRC)/rtl/rpe.sv)
-	@$(SPARES_MAKE) check-bus-stations BUS_RTL_DIR=$(ECO1_SRC)/rtl
+	@$(call GRADE_NEED,spares-check-bus-stations,$(SPARES_SRC)/rtl/rpe.sv)
+	@$(SPARES_MAKE) check-bus-stations BUS_RTL_DIR=$(SPARES_SRC)/rtl
 
 spares-bus-slack:
 	@$(call GRADE_NEED,spares-bus-slack,$(addprefix $(SPARES_DIR)/,final/rpe.odb views/rpe.spef))
