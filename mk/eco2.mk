@@ -15,7 +15,7 @@ ECO2_PATCHED = rtl model tb design.json
 eco2-source: $(ECO2_DIR)/design.json
 
 $(ECO2_DIR)/design.json: $(ECO1_DIR)/design.json $(ECO2_PATCH) scripts/eco_design.py scripts/grade_design.py \
-    $(call stamp,eco2-source,$(ECO2_PATCH) mk/eco2.mk $(GRADE_SDC))
+    $(call stamp,eco2-source,$(ECO2_PATCH) $(GRADE_SDC))
 	@echo "eco2: applying $(ECO2_PATCH) to a copy of release 1.1's sources in $(ECO2_SRC)"
 	@rm -rf $(ECO2_SRC)
 	@mkdir -p $(ECO2_SRC)
@@ -66,3 +66,65 @@ eco2-xcheck: $(if $(filter $(ECO2_SRC),$(ECO2_BENCH_SRC)),eco2-source)
 	@$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) xcheck $(ECO2_SIM_ARGS)
 
 .PHONY: eco2-source eco2-work eco2-patch eco2-sim eco2-sim-four-state eco2-xcheck
+
+# Layout: a new run of the base's flow on the patched copy
+# The change adds registers to the segmenter, the put egress and the completion
+# requests, beyond what the base's spare cells can make, so the base's flow, spare
+# stage included, runs again on the patched copy in the base's outline and pins.
+ECO2_BUILD = build/$(ECO2)
+ECO2_SIGNOFF_CONFIG ?= signoff/$(ECO2).toml
+ECO2_AS_BASE = SPARES=$(ECO2) SPARES_DIR=$(ECO2_BUILD) SPARES_SRC=$(ECO2_SRC) SPARES_RTL="$(ECO2_RTL)" \
+               SPARES_SIGNOFF_CONFIG=$(ECO2_SIGNOFF_CONFIG) SPARES_IMAGE=eco2
+ECO2_MAKE = $(MAKE) --no-print-directory -f $(TOP_MAKEFILE)
+
+eco2-synth: eco2-source
+	@$(ECO2_MAKE) spares-synth $(ECO2_AS_BASE)
+
+eco2-place: eco2-synth
+	@$(ECO2_MAKE) spares-place $(ECO2_AS_BASE)
+
+eco2-route: eco2-place
+	@$(ECO2_MAKE) spares-route $(ECO2_AS_BASE)
+
+eco2-gds: eco2-route
+	@$(ECO2_MAKE) spares-gds $(ECO2_AS_BASE)
+
+eco2-views: eco2-gds
+	@$(ECO2_MAKE) spares-views $(ECO2_AS_BASE)
+
+eco2-equiv: eco2-views
+	@$(ECO2_MAKE) spares-equiv $(ECO2_AS_BASE)
+
+eco2-equiv-placed: eco2-place
+	@$(ECO2_MAKE) spares-equiv-placed $(ECO2_AS_BASE)
+
+eco2-early: eco2-place
+	@$(ECO2_MAKE) spares-early $(ECO2_AS_BASE)
+
+eco2-placed-picture eco2-routed-picture: eco2-%-picture:
+	@$(ECO2_MAKE) spares-$*-picture $(ECO2_AS_BASE)
+
+# Copy the change's built views, spare map and fingerprint to views/rpe_eco2/ for a commit
+eco2-commit-views:
+	@$(ECO2_MAKE) spares-commit-views $(ECO2_AS_BASE)
+
+.PHONY: eco2-synth eco2-place eco2-route eco2-gds eco2-views eco2-equiv eco2-equiv-placed eco2-early \
+        eco2-placed-picture eco2-routed-picture eco2-commit-views
+
+# Own checks of the base, run on the change
+ECO2_OWN_CHECK_NAMES = xcheck check-floorplan check-routed scan-shift check-bus-stations bus-slack check-abstract \
+                       check-abstract-release check-timing-model wire-delay check-spares check-ir-rails
+
+$(addprefix eco2-,$(filter-out xcheck,$(ECO2_OWN_CHECK_NAMES))): eco2-%:
+	@$(ECO2_MAKE) spares-$* $(ECO2_AS_BASE)
+
+eco2-plant-fault:
+	@$(ECO2_MAKE) spares-plant-fault $(ECO2_AS_BASE) SPARE_FAULT=$(SPARE_FAULT)
+
+.PHONY: $(addprefix eco2-,$(ECO2_OWN_CHECK_NAMES)) eco2-plant-fault
+
+# Spare map and fingerprint of the change's final layout
+eco2-map eco2-fingerprint: eco2-%:
+	@$(ECO2_MAKE) spares-$* $(ECO2_AS_BASE)
+
+.PHONY: eco2-map eco2-fingerprint

@@ -76,12 +76,21 @@ NEEDS_ci-early = ci-place
 NEEDS_ci-floorplan = ci-place
 
 CI_GRADE_CHECKS ?= lock,design,bench
-CI_GRADE_STEPS = ci-grade ci-spares-lock ci-spares-place ci-spares-floorplan
+CI_GRADE_STEPS = ci-grade ci-spares-lock ci-spares-place ci-spares-floorplan ci-spares-early ci-spares-equiv
 
 NEEDS_ci-spares-floorplan = ci-spares-place
+NEEDS_ci-spares-early = ci-spares-place
+NEEDS_ci-spares-equiv = ci-spares-place
+
+CI_ECO2_CHECKS ?= lock,design,bench
+CI_ECO2_STEPS = ci-eco2 ci-eco2-place ci-eco2-floorplan ci-eco2-early ci-eco2-equiv
+
+NEEDS_ci-eco2-floorplan = ci-eco2-place
+NEEDS_ci-eco2-early = ci-eco2-place
+NEEDS_ci-eco2-equiv = ci-eco2-place
 
 ci:
-	@$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) -j 3 ci-function-steps ci-flow-steps ci-grade-steps
+	@$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) -j 4 ci-function-steps ci-flow-steps ci-grade-steps ci-eco2-steps
 
 ci-function-steps:
 	$(call RUN_STEPS,$(CI_DIR)/logs/function,$(CI_FUNCTION_STEPS),THREADS=$(CI_THREADS))
@@ -91,6 +100,9 @@ ci-flow-steps:
 
 ci-grade-steps:
 	$(call RUN_STEPS,$(CI_DIR)/logs/grade,$(CI_GRADE_STEPS),THREADS=$(CI_THREADS))
+
+ci-eco2-steps:
+	$(call RUN_STEPS,$(CI_DIR)/logs/eco2,$(CI_ECO2_STEPS),THREADS=$(CI_THREADS))
 
 # Design, testbench and the lock
 ci-function:
@@ -113,6 +125,25 @@ ci-spares-place: spares-place
 
 ci-spares-floorplan: spares-check-floorplan
 
+# The early sign-off and the placed netlist's equivalence of the base, whose spare
+# stage adds cells tied off and wired to the clock and the scan enables
+ci-spares-early: spares-early
+
+ci-spares-equiv: spares-equiv-placed
+
+# The change that goes to tape-out: its patched copy's lock, design and testbench
+# at 1.000 ns, and its flow through placement with the same checks as the base
+ci-eco2: eco2-source
+	$(SIGNOFF) run $(ECO2_SIGNOFF_CONFIG) --only $(CI_ECO2_CHECKS) --out $(CI_DIR)/rpe_eco2 -j $(CI_SIGNOFF_JOBS)
+
+ci-eco2-place: eco2-place
+
+ci-eco2-floorplan: eco2-check-floorplan
+
+ci-eco2-early: eco2-early
+
+ci-eco2-equiv: eco2-equiv-placed
+
 ci-synth: synth
 
 # Placement stops on unconstrained endpoints, SDC patterns that match nothing, illegal
@@ -133,18 +164,20 @@ ci-early: $(FLOW_BUILD)/place/rpe.odb
 
 ci-floorplan: check-floorplan
 
-.PHONY: ci ci-function-steps ci-flow-steps ci-grade-steps $(CI_FUNCTION_STEPS) $(CI_FLOW_STEPS) $(CI_GRADE_STEPS)
+.PHONY: ci ci-function-steps ci-flow-steps ci-grade-steps ci-eco2-steps $(CI_FUNCTION_STEPS) $(CI_FLOW_STEPS) $(CI_GRADE_STEPS) \
+        $(CI_ECO2_STEPS)
 
 # Clean rebuild to GDS, the whole sign-off and the project's own checks
 # Release 1.0 (rpe), release 1.1's ECO (rpe_eco1), the speed grade (rpe_1ghz) and the
-# ECO-ready base (rpe_spares) are built one after another, since each flow takes
-# minutes, and signed off two at a time, each sign-off with its share of the cores.
+# ECO-ready base (rpe_spares) and engineering change 2 on the base (rpe_eco2) are
+# built one after another, since each flow takes minutes, and signed off two at a
+# time, each sign-off with its share of the cores.
 # SIGNOFF_CONFIGS picks a subset for a working run; release 1.0 is always built,
 # because the others start from it or hold to its outline.
 # Memory bounds SIGNOFF_PARALLEL: two sign-offs at once took 27 to 31 GB of the
 # machine's 47 GB (run R026), and three at once were never run.
 SIGNOFF_THREADS ?= 8
-SIGNOFF_CONFIGS ?= rpe_1ghz rpe_spares rpe rpe_eco1
+SIGNOFF_CONFIGS ?= rpe_eco2 rpe_1ghz rpe_spares rpe rpe_eco1
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_JOBS ?= $(shell echo $$(( $$(nproc) / $(SIGNOFF_PARALLEL) > 0 ? $$(nproc) / $(SIGNOFF_PARALLEL) : 1 )))
 SIGNOFF_FLOW_GOALS = synth place route gds views
@@ -169,16 +202,22 @@ SPARES_FLOW_GOALS = spares-synth spares-place spares-route spares-gds spares-vie
 SPARES_OWN_CHECKS ?= spares-xcheck spares-check-floorplan spares-check-routed spares-scan-shift spares-check-bus-stations \
                      spares-bus-slack spares-check-abstract spares-check-abstract-release spares-check-timing-model \
                      spares-wire-delay spares-check-spares spares-check-ir-rails
+ECO2_SIGNOFF_DIR ?= build/signoff/rpe_eco2
+ECO2_SIGNOFF_RUN_FLAGS ?=
+ECO2_FLOW_GOALS = eco2-source eco2-synth eco2-place eco2-route eco2-gds eco2-views eco2-equiv
+ECO2_OWN_CHECKS ?= $(addprefix eco2-,$(ECO2_OWN_CHECK_NAMES))
 
 # Goals of the selected configurations
 selected = $(if $(filter $(1),$(SIGNOFF_CONFIGS)),$(2))
 SELECTED_FLOW_GOALS = $(SIGNOFF_FLOW_GOALS) \
                       $(if $(filter rpe_eco1 rpe_1ghz rpe_spares,$(SIGNOFF_CONFIGS)),eco1-source) \
-                      $(if $(filter rpe_spares,$(SIGNOFF_CONFIGS)),$(if $(filter rpe_1ghz,$(SIGNOFF_CONFIGS)),,grade-source)) \
+                      $(if $(filter rpe_spares rpe_eco2,$(SIGNOFF_CONFIGS)),$(if $(filter rpe_1ghz,$(SIGNOFF_CONFIGS)),,grade-source)) \
                       $(call selected,rpe_eco1,$(ECO1_FLOW_GOALS)) $(call selected,rpe_1ghz,$(GRADE_FLOW_GOALS)) \
-                      $(call selected,rpe_spares,$(SPARES_FLOW_GOALS))
+                      $(if $(filter rpe_spares rpe_eco2,$(SIGNOFF_CONFIGS)),$(SPARES_FLOW_GOALS)) \
+                      $(call selected,rpe_eco2,$(ECO2_FLOW_GOALS))
 SELECTED_OWN_CHECKS = $(call selected,rpe,$(OWN_CHECKS)) $(call selected,rpe_eco1,$(ECO1_OWN_CHECKS)) \
-                      $(call selected,rpe_1ghz,$(GRADE_OWN_CHECKS)) $(call selected,rpe_spares,$(SPARES_OWN_CHECKS))
+                      $(call selected,rpe_1ghz,$(GRADE_OWN_CHECKS)) $(call selected,rpe_spares,$(SPARES_OWN_CHECKS)) \
+                      $(call selected,rpe_eco2,$(ECO2_OWN_CHECKS))
 SIGNOFF_STEPS = signoff-targets signoff-clean $(SELECTED_FLOW_GOALS) signoff-runs $(SELECTED_OWN_CHECKS)
 
 NEEDS_signoff-clean = signoff-targets
@@ -188,7 +227,7 @@ NEEDS_route = place
 NEEDS_gds = route
 NEEDS_views = gds
 NEEDS_signoff-runs = views $(call selected,rpe_eco1,eco1-views) $(call selected,rpe_1ghz,grade-views) \
-                     $(call selected,rpe_spares,spares-views)
+                     $(call selected,rpe_spares,spares-views) $(call selected,rpe_eco2,spares-views eco2-views)
 NEEDS_xcheck = signoff-clean
 NEEDS_check-floorplan = place
 NEEDS_check-routed = gds
@@ -250,6 +289,25 @@ NEEDS_spares-check-timing-model = spares-views
 NEEDS_spares-wire-delay = spares-views
 NEEDS_spares-check-spares = spares-views
 NEEDS_spares-check-ir-rails = signoff-runs
+NEEDS_eco2-source = eco1-source
+NEEDS_eco2-synth = eco2-source
+NEEDS_eco2-place = eco2-synth
+NEEDS_eco2-route = eco2-place
+NEEDS_eco2-gds = eco2-route
+NEEDS_eco2-views = eco2-gds
+NEEDS_eco2-equiv = eco2-views
+NEEDS_eco2-xcheck = eco2-source
+NEEDS_eco2-check-floorplan = eco2-place
+NEEDS_eco2-check-routed = eco2-gds
+NEEDS_eco2-scan-shift = eco2-gds
+NEEDS_eco2-check-bus-stations = eco2-source
+NEEDS_eco2-bus-slack = eco2-views
+NEEDS_eco2-check-abstract = eco2-views
+NEEDS_eco2-check-abstract-release = eco2-views
+NEEDS_eco2-check-timing-model = eco2-views
+NEEDS_eco2-wire-delay = eco2-views
+NEEDS_eco2-check-spares = eco2-views
+NEEDS_eco2-check-ir-rails = signoff-runs
 
 signoff:
 	$(call RUN_STEPS,build/signoff/logs,$(SIGNOFF_STEPS),THREADS=$(SIGNOFF_THREADS))
@@ -269,7 +327,8 @@ signoff-clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_BUILD) $(SIGNOFF_DIR) \
 	    $(if $(filter rpe_eco1 rpe_1ghz rpe_spares,$(SIGNOFF_CONFIGS)),$(ECO1_DIR)) $(call selected,rpe_eco1,$(ECO1_SIGNOFF_DIR)) \
 	    $(if $(filter rpe_1ghz rpe_spares,$(SIGNOFF_CONFIGS)),$(GRADE_DIR)) $(call selected,rpe_1ghz,$(GRADE_SIGNOFF_DIR)) \
-	    $(call selected,rpe_spares,$(SPARES_DIR) $(SPARES_SIGNOFF_DIR))
+	    $(if $(filter rpe_spares rpe_eco2,$(SIGNOFF_CONFIGS)),$(SPARES_DIR)) $(call selected,rpe_spares,$(SPARES_SIGNOFF_DIR)) \
+	    $(call selected,rpe_eco2,$(ECO2_DIR) $(ECO2_BUILD) $(ECO2_SIGNOFF_DIR))
 
 # The selected sign-offs side by side
 # Each step passes only on the verdict SIGNOFF PASS, so that an open item on the
@@ -306,10 +365,14 @@ signoff-run-rpe_1ghz:
 signoff-run-rpe_spares:
 	$(call SIGNOFF_RUN_RECIPE,$(SPARES_SIGNOFF_CONFIG),$(SPARES_SIGNOFF_DIR),$(SPARES_SIGNOFF_RUN_FLAGS),rpe_spares)
 
+signoff-run-rpe_eco2:
+	$(call SIGNOFF_RUN_RECIPE,$(ECO2_SIGNOFF_CONFIG),$(ECO2_SIGNOFF_DIR),$(ECO2_SIGNOFF_RUN_FLAGS),rpe_eco2)
+
 # Older names of the single sign-offs
 signoff-run: signoff-run-rpe
 eco1-signoff-run: signoff-run-rpe_eco1
 grade-signoff-run: signoff-run-rpe_1ghz
 
 .PHONY: signoff signoff-targets signoff-clean signoff-runs signoff-run-rpe signoff-run-rpe_eco1 signoff-run-rpe_1ghz signoff-run-rpe_spares \
+        signoff-run-rpe_eco2 \
         signoff-run eco1-signoff-run grade-signoff-run
