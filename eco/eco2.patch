@@ -1,6 +1,6 @@
 diff -ruN -x pending a/tb/rpe_tb_tests.svh b/tb/rpe_tb_tests.svh
---- a/tb/rpe_tb_tests.svh	2026-12-23 01:24:18.079822136 +0000
-+++ b/tb/rpe_tb_tests.svh	2026-12-23 01:24:18.086178746 +0000
+--- a/tb/rpe_tb_tests.svh
++++ b/tb/rpe_tb_tests.svh
 @@ -2579,6 +2579,311 @@
      end_test();
    endtask

@@ -41,7 +41,8 @@ eco2-patch:
 	@cp -r $(addprefix $(ECO1_SRC)/,$(ECO2_PATCHED)) $(ECO2_DIR)/a/
 	@cp -r $(addprefix $(ECO2_WORK)/,$(ECO2_PATCHED)) $(ECO2_DIR)/b/
 	@cd $(ECO2_DIR) && { diff -ruN -x pending a b > patch.new; [ $$? -le 1 ]; }
-	@mv $(ECO2_DIR)/patch.new $(ECO2_PATCH)
+	@sed -E 's/^(---|\+\+\+) ([^\t]*)\t.*$$/\1 \2/' $(ECO2_DIR)/patch.new > $(ECO2_PATCH)
+	@rm $(ECO2_DIR)/patch.new
 	@rm -rf $(ECO2_DIR)/a $(ECO2_DIR)/b
 	@echo "eco2-patch: wrote $(ECO2_PATCH), $$(grep -c '^+++ ' $(ECO2_PATCH)) files"
 
