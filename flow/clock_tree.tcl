@@ -96,7 +96,14 @@ run_hook POST_CLOCK_TREE_TCL
 
 # Repair setup, then hold at every corner
 repair_timing -setup -setup_margin $setup_margin
+if {[llength $hold_delay_cells]} {
+  unset_dont_use $hold_delay_cells
+}
 repair_timing -hold -hold_margin $hold_margin
+if {[llength $hold_delay_cells]} {
+  set_dont_use $hold_delay_cells
+  repair_design
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -55,7 +55,14 @@ report_slack_by_corner
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+if {[llength $hold_delay_cells]} {
+  unset_dont_use $hold_delay_cells
+}
 repair_timing -hold -hold_margin $hold_margin
+if {[llength $hold_delay_cells]} {
+  set_dont_use $hold_delay_cells
+  repair_design
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

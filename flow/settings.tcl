@@ -192,6 +192,8 @@ set hold_margin 10
 set setup_margin 0
 # Hold margin of the ECO on the extracted routes, in ps
 set eco_hold_margin 10
+# Cells that hold repair alone may use, with slew and load repaired after it
+set hold_delay_cells {}
 
 # Global routing
 # Share of each layer's tracks kept back from the global router

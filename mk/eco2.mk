@@ -69,13 +69,16 @@ eco2-xcheck: $(if $(filter $(ECO2_SRC),$(ECO2_BENCH_SRC)),eco2-source)
 .PHONY: eco2-source eco2-work eco2-patch eco2-sim eco2-sim-four-state eco2-xcheck
 
 # Layout: a new run of the base's flow on the patched copy
-# The change adds registers to the segmenter, the put egress and the completion
-# requests, beyond what the base's spare cells can make, so the base's flow, spare
-# stage included, runs again on the patched copy in the base's outline and pins.
+# The change adds registers to the segmenter and the completion requests, beyond
+# what the base's spare cells can make, so the base's flow, spare stage included,
+# runs again on the patched copy in the base's outline and pins, with the delay
+# cells free for hold repair (flow/settings_eco2.tcl).
 ECO2_BUILD = build/$(ECO2)
 ECO2_SIGNOFF_CONFIG ?= signoff/$(ECO2).toml
+ECO2_SETTINGS = flow/settings_eco2.tcl
 ECO2_AS_BASE = SPARES=$(ECO2) SPARES_DIR=$(ECO2_BUILD) SPARES_SRC=$(ECO2_SRC) SPARES_RTL="$(ECO2_RTL)" \
-               SPARES_SIGNOFF_CONFIG=$(ECO2_SIGNOFF_CONFIG) SPARES_IMAGE=eco2
+               SPARES_SIGNOFF_CONFIG=$(ECO2_SIGNOFF_CONFIG) SPARES_IMAGE=eco2 SPARES_SETTINGS=$(ECO2_SETTINGS) \
+               SPARES_EXTRA_INPUTS=flow/settings_spares.tcl
 ECO2_MAKE = $(MAKE) --no-print-directory -f $(TOP_MAKEFILE)
 
 eco2-synth: eco2-source

@@ -6,6 +6,7 @@ SPARES_DIR ?= build/$(SPARES)
 SPARES_SRC ?= $(ECO1_SRC)
 SPARES_RTL ?= $(ECO1_RTL)
 SPARES_IMAGE ?= spares
+SPARES_EXTRA_INPUTS ?=
 SPARES_SETTINGS ?= flow/settings_spares.tcl
 SPARES_SIGNOFF_CONFIG ?= signoff/$(SPARES).toml
 SPARES_HOOKS = POST_GLOBAL_PLACE_TCL=flow/spares.tcl
@@ -16,7 +17,7 @@ SPARES_HOOKS = POST_GLOBAL_PLACE_TCL=flow/spares.tcl
 # placement, so that releases 1.0 to 1.2 rebuild unchanged.
 SPARES_MAKE_ARGS = FLOW_BUILD=$(SPARES_DIR) FLOW_NETLIST=$(SPARES_DIR)/synth/rpe.v FLOW_SDC=$(GRADE_SDC) \
                    FLOW_GRADE_SETTINGS=$(SPARES_SETTINGS) STAMP_DIR=$(SPARES_DIR)/stamps \
-                   FLOW_EXTRA_INPUTS="$(GRADE_SETTINGS) flow/spares.tcl" $(SPARES_HOOKS) \
+                   FLOW_EXTRA_INPUTS="$(GRADE_SETTINGS) flow/spares.tcl $(SPARES_EXTRA_INPUTS)" $(SPARES_HOOKS) \
                    SYNTH_DIR=$(SPARES_DIR)/synth SYNTH_SDC=$(GRADE_SDC) RTL_FILES="$(SPARES_RTL)" \
                    FLOW_EARLY_DIR=$(SPARES_DIR)/signoff-early SCAN_DIR=$(SPARES_DIR)/scan \
                    FLOW_IMAGE=doc/images/placed_$(SPARES_IMAGE).png ROUTED_IMAGE=doc/images/routed_$(SPARES_IMAGE).png
