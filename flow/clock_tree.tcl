@@ -96,6 +96,9 @@ run_hook POST_CLOCK_TREE_TCL
 
 # Repair setup, then hold at every corner
 repair_timing -setup -setup_margin $setup_margin
+if {$setup_recover_percent ne ""} {
+  repair_timing -recover_power $setup_recover_percent -setup_margin $setup_margin
+}
 if {[llength $hold_delay_cells]} {
   unset_dont_use $hold_delay_cells
 }
@@ -103,6 +106,7 @@ repair_timing -hold -hold_margin $hold_margin
 if {[llength $hold_delay_cells]} {
   set_dont_use $hold_delay_cells
   repair_design
+  repair_timing -hold -hold_margin $hold_margin
 }
 detailed_placement
 optimize_mirroring

@@ -37,14 +37,7 @@ foreach inst [$block getInsts] {
 # Setup keeps its own margin, so a hold buffer never takes a path below it.
 remove_fillers
 global_route -start_incremental
-if {[llength $hold_delay_cells]} {
-  unset_dont_use $hold_delay_cells
-}
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
-if {[llength $hold_delay_cells]} {
-  set_dont_use $hold_delay_cells
-  repair_design
-}
 detailed_placement
 check_placement -verbose
 

@@ -62,6 +62,7 @@ repair_timing -hold -hold_margin $hold_margin
 if {[llength $hold_delay_cells]} {
   set_dont_use $hold_delay_cells
   repair_design
+  repair_timing -hold -hold_margin $hold_margin
 }
 detailed_placement
 check_placement -verbose

@@ -5,12 +5,14 @@ load_stage global_place
 
 set block [ord::get_db_block]
 
-# Gather the scan flops at their placed centres
+# Gather the scan flops at their placed centres, with their clock nets
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     set box [$inst getBBox]
-    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set clock_net [[$inst findITerm CLK] getNet]
+    set clock_name [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $clock_name]
   }
 }
 set flop_count [llength $flops]
@@ -63,6 +65,32 @@ proc drive_port {name net} {
   $bterm connect $net
 }
 
+# Order one half band along x, east or west
+# With a clock window, the flops of each window that share a clock net follow
+# one another, so that a link seldom joins a gated flop to one on another
+# clock gate or on the main tree. Hold repair must otherwise pad such a link
+# for the derated clock path that the two flops do not share.
+proc order_half {half direction} {
+  global scan_clock_window
+  set order [lsort -integer -$direction -index 1 $half]
+  if {$scan_clock_window <= 0} {
+    return $order
+  }
+  set window [dbu $scan_clock_window]
+  set keyed {}
+  foreach entry $order {
+    set bucket [expr {[lindex $entry 1] / $window}]
+    set group "$bucket [lindex $entry 3]"
+    if {![info exists group_x($group)]} {
+      set group_x($group) [llength $keyed]
+    }
+    lappend keyed [list $bucket $group_x($group) $entry]
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -$direction -index 0 $keyed]
+  return [lmap item $keyed {lindex $item 2}]
+}
+
 # Cut the flops into equal bands by height; each chain runs east along the
 # lower half of its band and back west along the upper half, so that both
 # of its ends lie by its ports on the west edge
@@ -75,8 +103,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set stop [expr {($chain + 1) * $flop_count / $scan_chain_count}]
   set band [lrange $flops $start [expr {$stop - 1}]]
   set half [expr {[llength $band] / 2}]
-  set outbound [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
-  set inbound [lsort -integer -decreasing -index 1 [lrange $band $half end]]
+  set outbound [order_half [lrange $band 0 [expr {$half - 1}]] increasing]
+  set inbound [order_half [lrange $band $half end] decreasing]
   set order [concat $outbound $inbound]
 
   # Link scan_in, the flops in order, and scan_out

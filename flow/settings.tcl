@@ -125,6 +125,9 @@ set scan_swap {
   DFFHQx4_ASAP7_75t_SL SDFHx4_ASAP7_75t_SL
 }
 set scan_inverter INVx1_ASAP7_75t_L
+# Width in um of the windows in which a chain keeps the flops of one clock net
+# together; 0 orders each half band by x alone
+set scan_clock_window 0
 
 # Placement
 # Stations of the buses that cross the inner corner, placed in its region
@@ -192,7 +195,11 @@ set hold_margin 10
 set setup_margin 0
 # Hold margin of the ECO on the extracted routes, in ps
 set eco_hold_margin 10
-# Cells that hold repair alone may use, with slew and load repaired after it
+# Share of the paths with slack whose area the clock tree stage takes back
+# after setup repair, in percent; empty takes none back
+set setup_recover_percent {}
+# Cells that hold repair before routing alone may use; slew, load and then hold
+# with buffers are repaired after it
 set hold_delay_cells {}
 
 # Global routing

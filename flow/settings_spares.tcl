@@ -44,6 +44,8 @@ set spare_field_clearance 1.0
 # A grid point needs this share of placed logic in the window around it
 set spare_density_window 10.0
 set spare_min_density 0.25
+# A group that lies wholly in a placement region joins the region's group; 0 leaves it out
+set spare_join_regions 0
 
 # Dense groups over the command, configuration and segmenter logic, by unit
 set spare_dense_units {

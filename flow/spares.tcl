@@ -310,6 +310,31 @@ foreach group $groups {
     set cursor [expr {$cursor + $width}]
   }
 
+  # Join the group of a placement region that holds the whole group
+  # The placers keep every cell outside a region's group out of the region,
+  # so detailed placement would push the spares out over its edge.
+  if {$spare_join_regions} {
+    set x0 [dbu [expr {$x - $spare_group_half_width}]]
+    set x1 [dbu [expr {$x + $spare_group_half_width}]]
+    set y0 [dbu [expr {$y - $spare_group_half_height}]]
+    set y1 [dbu [expr {$y + $spare_group_half_height}]]
+    foreach region [$block getRegions] {
+      set inside 0
+      foreach box [$region getBoundaries] {
+        if {$x0 >= [$box xMin] && $x1 <= [$box xMax] && $y0 >= [$box yMin] && $y1 <= [$box yMax]} {
+          set inside 1
+        }
+      }
+      if {$inside} {
+        set region_group [lindex [$region getGroups] 0]
+        foreach inst $members {
+          $region_group addInst $inst
+        }
+        puts [format "  group %s at %.1f %.1f joins region %s" $name $x $y [$region getName]]
+      }
+    }
+  }
+
   # Keep repair off the spare gates and their ties
   # Spare flops stay free, because the clock tree builder stops on a
   # dont_touch sink and must take them as ordinary leaves.
