@@ -89,7 +89,10 @@ NEEDS_ci-eco2-floorplan = ci-eco2-place
 NEEDS_ci-eco2-early = ci-eco2-place
 NEEDS_ci-eco2-equiv = ci-eco2-place
 
+# The patched copies come first, since three of the lists read them and would
+# otherwise write them at once.
 ci:
+	@$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) eco1-source grade-source eco2-source
 	@$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) -j 4 ci-function-steps ci-flow-steps ci-grade-steps ci-eco2-steps
 
 ci-function-steps:
