@@ -550,3 +550,59 @@ the base, or the metal-only change that it is for, fails.
        base, with a planted fault.
      - ``make grade-check-ir-rails`` and ``make spares-check-ir-rails`` in
        make signoff (R035), and the planted fault on R026's items
+
+Review of engineering change 2
+------------------------------
+
+The plan's section on engineering change 2 (the completion requests, the
+read-ahead and the carried deficit) was reviewed after its first draft, with
+only the requirements, the plan and the interface specification. The review
+worked cases cycle by cycle and recomputed the change's numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E2-1
+     - 32 messages of quantum 131071, 31 with windows of 16 puts and one, m,
+       with windows of one put. m starts each visit with at most 4 puts
+       loaded, runs dry while its next window is on the 5-cycle read path,
+       finds no other message whose deficit covers a fill-in, and ends its
+       visit early. Over two visits of the others m falls about 234,000
+       bytes behind, against B = 176,127. Windows of two, one and one puts
+       do the same.
+     - serious
+     - A fill-in may go to a slot that holds no deficit, on credit of one
+       put that a later visit of that slot repays. The read order and the
+       visit's read-ahead follow the arbiter's visit pointer, not the last
+       grant, so fill-ins no longer take the visited slot's reads, and a
+       waiting slot whose head holds more than the 7-put read loop reads
+       nothing ahead once the buffer is crowded.
+     - ``drr/ec2_drr_one_put_visit``: 126,720 to 146,560 bytes in the four
+       positions and both window patterns (390,784 to 634,624 before the
+       read-ahead fix, 767,616 to 974,848 on release 1.3)
+   * - E2-2
+     - The interface specification says that a message carries less than
+       C into its next visit, while the change lets a visit that ends at a
+       gap carry up to 126,976 bytes.
+     - minor
+     - The terms hold for sets whose visits end on their deficit. Sets of
+       windows of one to three puts beside long ones still break up visits
+       and miss the bound (README, ``tb/pending``), so the specification's
+       derivation is left as it is until they are mended.
+     - the stress sets of run R039 (open)
+   * - E2-3
+     - The plan did not say when a completion credit comes back. If it came
+       back at the port transfer, a held ``cpl_out`` would let a ninth
+       request into the 8-entry queue.
+     - minor
+     - The credit of a last put comes back when its request is taken; the
+       plan says so.
+     - ``backpressure/ec2_cpl_held_stream``: 60 one-put messages with
+       ``cpl_out`` held 50 cycles at seven points, every put and MSG_DONE
+       once and in order, and SENDs to contexts whose MSG_DONE is held

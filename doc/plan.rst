@@ -1006,3 +1006,135 @@ gap stayed: most nets over those edges are the receive unit's, whose SRAMs
 stand west of the grant queue and whose pipeline stands largely east of it.
 Two further layout attempts left more overflow. The item stands in
 ``tb/pending``.
+
+Engineering change 2: put rate and short-window share (release 1.4)
+-------------------------------------------------------------------
+
+Release 1.3 misses two of its functional targets on legal traffic. With
+one-put messages whose CTS packets all fall in one row bank of the send
+contexts, the put rate drops to 57.6% and ``pkt_in_ready`` can fall with no
+output held. With a large quantum beside small ones and windows of a few
+puts, a message strays up to 1,304,907 bytes from its share, against a bound
+of 244,499. The change mends both causes in RTL, as a patch in ``eco/`` that
+``make`` applies to a copy of release 1.1's patched sources under
+``build/eco2/``, and lays the patched copy out once on the base.
+
+Completion requests
+~~~~~~~~~~~~~~~~~~~
+
+A MSG_DONE completion needs the message's send context, tag and length.
+Release 1.3 read the tag and length from the send-context macros through the
+read port of a row bank that the CTS of that cycle left idle. Each bank has
+one read port, so a stream of CTS packets in one bank and the completion
+requests of those messages need two reads a cycle from one port, which no
+arbitration can give. Every completion took 8 cycles of waiting, the egress's
+completion credits ran out and the arbiter stopped picking.
+
+The completion lane no longer reads the macros:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Unit
+     - Change
+   * - Send pipeline
+     - The write-back stage passes the context's length with the class and
+       tag that every CTS of an open context notes for its slot. The
+       completion request queue (8 entries) holds {length, tag, sctx}. A
+       request is pushed when the segmenter's put register holds a last put,
+       and may be taken once that put has left ``put_out``, counted by a
+       release count that rises at each last put's transfer. It is taken
+       whenever the MSG_DONE queue has room. The bank clash, the forced
+       completion read and the completion read stage are gone, so the
+       macros read only for the CTS or SEND at the head.
+   * - Segmenter
+     - A 32-bit message length per slot, in the clock-gated group of the
+       slot's class and tag. It is read for the slot of the put in the cycle
+       after the pick, so the pick's put multiplexer keeps its width.
+   * - Put egress
+     - Unchanged credits (6 puts, 8 completions). Each pick takes a
+       completion credit, which comes back at the port for a put that is not
+       last, and when its request is taken for a last put. The completion
+       request keeps only its valid, the transfer of a last put.
+
+A slot is released one edge after its last put is picked, a new message
+takes it one edge later at the earliest, and that message's first note lands
+two edges after that, so the read of the slot's length in the cycle after
+the pick always sees the finishing message. Requests are pushed in pick order
+and released in port order, which are the same, and the 8 completion credits
+bound the last puts between pick and take, so the queue never overflows. The
+context closes when its MSG_DONE is queued, one cycle sooner after the last
+put than in release 1.3 and still before the MSG_DONE can leave ``cpl_out``.
+The CTS path is not changed, so the grant return keeps its 9 edges.
+
+Read-ahead and carried deficit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A window reaches the arbiter 5 cycles after its read is chosen. In release
+1.3 a crowded buffer let the slot under visit read only one window ahead of a
+head of more than one put, and none behind a head of four puts or more, so
+windows shorter than about five puts ran dry at every window. The arbiter
+held the visit open only while another slot's deficit covered a fill-in put,
+and with small quanta spent there was none, so the visit ended with most of
+its deficit unused. The next visit cut the carried deficit to 65,535, and the
+rest was lost every round.
+
+The slot under visit now keeps at least 6 puts loaded or on the read path, a
+window holding at least one put: up to 6 windows ahead of a head of one put,
+4 ahead of a head of two or three puts, and 2 ahead of a head of four or
+more. While the buffer is crowded the cover is limited to what the visit can
+still use, counted from the slot's deficit in whole puts (at most 7,
+registered): the deficit in puts behind a one-put head, that less 2 behind a
+head of two or three puts, and that less 4 behind a longer head. Waiting
+slots keep their crowded rules, so the shared buffer is divided as before,
+slots with nothing loaded still read first, and parking and the stash rules
+are unchanged.
+
+While the visited slot waits for a window, the arbiter keeps the visit open
+and gives each put to the first eligible slot after the pointer whose deficit
+covers it or that holds no credit. A slot without the deficit takes that
+fill-in put on credit of one put: it is not charged, and a flag per slot
+records the debt. The slot repays it in a later visit of its own with a
+double charge (8,192 bytes) on a charge that is not the visit's first and
+finds at least 12,288 bytes, which leaves the 4,096 bytes that the stay
+decision of that cycle assumed. The flag clears with the deficit (free slot,
+reset, a pointer slot found empty), so no message is ever more than one put
+ahead, within the carry term C.
+
+The carry limit rises from 65,535 to 126,976 bytes (31 puts), so a visit
+that ends at a gap with no fill-in candidate keeps its unused deficit. A new
+visit then adds a quantum of at most 131,071 and charges its first put 4,096,
+and two refunds of up to 4,095 can follow, so the deficit stays at or below
+262,141, within its 18-bit register. A credit skips a charge and never raises
+the deficit.
+
+The segmenter orders its reads from the arbiter's visit pointer, so a
+fill-in put never takes the visited slot's reads or its read-ahead rules,
+and a fill-in slot keeps the visit rules only while the buffer is not
+crowded. A waiting slot whose head holds more than the read loop of 7 puts
+(28,672 bytes, a pull, the read, the fetch and the grant) reads nothing ahead
+once the buffer is crowded, because its head covers the loop of its next
+visit.
+
+Method and layout
+~~~~~~~~~~~~~~~~~
+
+The change adds about 1,400 flops at 32 slots (the per-slot length and the
+wider request queue), far beyond the base's 100 spare flops, and changes the
+read choice of every slot, so neither the spare cells nor a functional ECO on
+the routed base can make it. The base's flow, spare stage included, runs
+again on the patched copy (``make eco2-views``) in the base's outline, pins
+and pin order, with the base's settings and four of its own (``flow/settings_eco2.tcl``).
+The new flops raised the routed design from the base's 58.8% of the core to
+61.1%, over the floorplan check's ceiling of 60%, and most of the hold cells
+padded scan links between flops of different clock nets. The change orders
+each 10 um window of a chain's half band by clock net, takes back the area of
+paths with slack after setup repair at the clock tree stage, lets hold repair
+before routing use the kit's delay cells (with slew, load and then hold with
+buffers repaired after it), and joins a spare group that lies wholly in the
+corner stations' region to that region's group, so detailed placement keeps
+it in place. Each setting is empty or 0 for releases 1.0 to 1.3. The sign-off configuration
+``signoff/rpe_eco2.toml`` holds the change to the base's limits and goals,
+with a [frozen] table against the base's final layout for the ports, pins,
+pin order and outline.

@@ -380,6 +380,36 @@ in um2, macros aside.
      - 0
      - as R035
      - as R035
+   * - R037
+     - b6f7d84
+     - early sign-off of the base's placed DEF (SIGNOFF PARTIAL, 5 passed) and placed-netlist equivalence; the goal's planted fault (no taps) failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as R035
+     - as R035
+   * - R038
+     - ec96b6d to 1230b5d
+     - engineering change 2, first layouts (early RTL) and two trial sign-offs, working checkout: SIGNOFF FAIL (electrical, faults, record), then electrical passed
+     - +52.1
+     - 0
+     - +7.4 (FF)
+     - 0 at global route
+     - 0
+     - 92,000 to 93,800 routed
+     - n/a
+   * - R039
+     - 9c3eba1, af3e07d
+     - engineering change 2, final RTL: bench 12 of 12, stress sets 7 of 11 over B, layout in the base's outline, working sign-off
+     - +48.9
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 92,261 routed, 893 of them spares
+     - 13,979 (sign-off)
 
 Synthesis slacks are the synthesis tool's own report with ideal clocks and
 wires estimated by fan-out. Placement slacks use wires estimated from the
