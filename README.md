@@ -16,6 +16,60 @@ coloured by layer and the 906 spare cells in black.
 
 ## Releases
 
+**Engineering change 2 on the base, to become release 1.4, is in the tree and
+is not signed off.** It mends two functional targets that release 1.3 misses
+on legal traffic. With one-put messages whose CTS packets fall in one row
+bank of the send contexts, the completion requests read the context macros
+through the port that the CTS packets use, and the put rate fell to 57.39%;
+MSG_DONE now takes the message length that each slot keeps beside its class
+and tag, and the completion lane reads no macro. With a large quantum beside
+small ones and windows of a few puts, the read-ahead of the visited slot fell
+short and its deficit was cut at every visit; the visited slot now keeps its
+read loop covered, fill-ins may go to a slot on credit of one put, and the
+carried deficit is cut at 126,976 bytes. The change is a patch
+(`eco/eco2.patch`) on a copy of release 1.1's copy, laid out as a new run of
+the base's flow and spare stage in the base's outline, pins and pin order,
+because its 1,361 new flops are far more than the base's 100 spare flops
+(`doc/plan.rst`, section Engineering change 2). Its sign-off configuration is
+`signoff/rpe_eco2.toml`. The figures below come from runs R037 to R039 in
+the working checkout at commits 9c3eba1 (RTL) and af3e07d (layout settings);
+no clean-checkout sign-off of the change has run.
+
+| Target | Specification | Change 2 (R039) | Release 1.3 (R035) |
+|---|---|---|---|
+| Put rate, 300 one-put messages on one bank | 100% | 100%, 300 puts in 300 cycles | 57.39%, 518 cycles |
+| Ingress rate, the same stream | 100% | 100% | 62.11% |
+| Put and ingress rate, the workload run | 100% | 100%, 100% | 100%, 100% |
+| Grant return | at most 12 cycles | 9 | 9 |
+| RTS to CTS | at most 10 cycles | 7 | 7 |
+| DRR fairness, the bench's sets | within B | every test within B (131071 beside seven of 4096, four-put windows: 45,599 bytes against 244,499) | 581,509 against 244,499 |
+| DRR fairness, scratch stress sets of 1 to 4 puts | within B | 7 of 11 sets over B (open) | 7 of 11 over B |
+| Setup at SS / TT / FF | met at 1000 ps | +48.9 / +149.1 / +202.2 ps | +48.7 / +160.7 / +211.2 ps |
+| Hold at SS / TT / FF | +6 ps kept | +31.2 / +18.8 / +10.0 ps | +27.0 / +17.0 / +10.1 ps |
+| Scan shift setup at SS | met | +5.49 ns | +5.43 ns |
+| Area | about 50,000 cells | 70,824 logic cells, 11,001 um2, 92,261 routed cells | 67,265, 10,351 um2, 90,241 |
+| Routed utilization | ceiling 60% | 60.004% (open) | 58.8% |
+| Spare cells | 906 in 114 groups | 893 in 113 groups (open), none used, placed anew | 906 in 114 groups |
+
+Closed for the change: the lock with its limits (`signoff/rpe_eco2.limits.toml`,
+LOCK PASS); the plan's section and its review E2-1 to E2-3, each with its test
+(`doc/design_review.rst`); the patch with four new bench tests, which fail on
+release 1.3's RTL (E2-3's passes on both) and pass on the change's; the whole
+bench in both simulators; the layout in the base's outline with its frozen
+check of ports, pins, pin order and outline passed, its equivalence, slack,
+electrical, LVS and crossings checks passed in R039; CI's early sign-off and
+placed-netlist equivalence of the base and of the change, and
+`place-early-signoff` of the configuration given (R037). Open: the stress
+sets above, the routed utilization 0.004 points over the ceiling, one spare
+group short, and the record of the change's figures, each in `tb/pending`;
+then the clean-checkout `make signoff` of all five configurations and the
+release run of `rpe_eco2`. Releases 1.0 to 1.3 rebuild as released: the base
+rebuilt with the changed flow scripts gives its committed views, spare map
+and fingerprint. The rehearsal of a metal-only change (`make rehearsal`,
+`flow/rehearsal_edit.tcl`, `flow/spare_eco.tcl`, `tests/cases/rehearsal.*`)
+runs on the base at commit 1352fb4 and is not part of the change's build or
+of CI.
+
 **Release 1.3 is commit 1352fb4, signed off by runs R035 and R036.** It is
 the ECO-ready base that goes to tape-out: release 1.2's grade (release 1.1's
 function at 1.000 ns in release 1.0's outline, pins and pin order) with 906
@@ -177,7 +231,7 @@ team's synthesis, layout, simulation and equivalence tools, which
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off's lock, design, bench, mutant and coverage checks, beside synthesis and the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan check |
+| `make ci` | the test command: the sign-off's lock, design, bench, mutant and coverage checks, beside synthesis and the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan check, of release 1.0; the lock, design and bench of the grade; the base's flow through placement with its floorplan check, early sign-off and placed equivalence; and the same for engineering change 2 with its patched copy's lock, design and bench |
 | `make sim` | every testbench run in the simulator and in Verilator |
 | `make synth` | synthesis at the slow corner |
 | `make place` | floorplan, macros, pins, power grid, scan and placement |
@@ -189,6 +243,9 @@ team's synthesis, layout, simulation and equivalence tools, which
 | `make grade-equiv` | the grade's final netlist, scan chains included, proved equal to the patched RTL |
 | `make spares-views` | release 1.3, the ECO-ready base: the grade's flow with the spare stage (`flow/spares.tcl`, settings `flow/settings_spares.tcl`), the GDS, the hand-off views, the spare map and the fingerprint, in `build/rpe_spares` |
 | `make spares-equiv` | the base's final netlist, spares and scan chains included, proved equal to the patched RTL |
+| `make eco2-views` | engineering change 2: the patched copy (`eco/eco2.patch` on release 1.1's copy, at 1.000 ns) through the base's flow and spare stage with the change's settings (`flow/settings_eco2.tcl`), the GDS, the hand-off views, the spare map and the fingerprint, in `build/rpe_eco2` |
+| `make eco2-equiv`, `make eco2-equiv-placed` | the change's final and placed netlists, spares and scan chains included, proved equal to the patched RTL |
+| `make eco2-sim`, `make eco2-sim-four-state` | the change's bench in Verilator and in the simulator; `eco2-work` and `eco2-patch` make a working copy and write the patch back from it |
 | `make rehearsal` | the rehearsal of a metal-only change on the base (`tests/cases/rehearsal.patch`): its bench on the changed and the released RTL, the resynthesis, the spare ECO stage on a scratch copy of the base, the scratch sign-off (`tests/cases/rehearsal.toml`, frozen, equiv, rtl and slack), the scan shift and the moved-net report |
 | `make mutant-equiv` | the mutant survivors 1 and 93 against the unmutated RTL with the equivalence tool; fails while either is not proved |
 | `make signoff` | a clean rebuild of release 1.0, release 1.1's ECO, the grade and the base to GDS, the whole sign-off of the four configurations (`rpe`, `rpe_eco1`, `rpe_1ghz`, `rpe_spares`) two at a time with the cores shared, and the project's own checks of all four. `SIGNOFF_CONFIGS` picks a subset, `SIGNOFF_PARALLEL` sets how many sign-offs run at once (2 by default, the number that was run and seen to fit in memory, R026) |
@@ -252,14 +309,18 @@ changes.
   power feed and port budgets for the NIC top
 - `eco/eco1.patch`: release 1.1's change of the RTL, the reference model and
   the testbench, applied by make to a copy under `build/eco1/src`
+- `eco/eco2.patch`: engineering change 2's change of the RTL and the
+  testbench, applied by make to a copy of release 1.1's copy under
+  `build/eco2/src`
 - `tests/cases/`: the rehearsal's scratch change and its bench, the mutant
   patches of the equivalence proofs, and the excerpt of R026's ir items
 - `runs/`: the table of runs and a record of each
 
 ## Closed and open
 
-This section's figures come from commit 1352fb4 (runs R035 and R036) for
-release 1.3, and from commit aafb65c (runs R026 and R027) for release 1.2,
+This section's figures come from commits 9c3eba1 and af3e07d (runs R037 to
+R039, working checkout) for engineering change 2, from commit 1352fb4 (runs
+R035 and R036) for release 1.3, and from commit aafb65c (runs R026 and R027) for release 1.2,
 unless they name another run.
 
 Closed for release 1.3: the plan of the base (`doc/plan.rst`, section
@@ -317,6 +378,17 @@ the crowded read-ahead (f346f5a). The outline is frozen in
 
 Open:
 
+- Engineering change 2 is not signed off (section Releases, runs R037 to
+  R039). Its bench passes, but a scratch test of the fairness bound finds 7
+  of 11 sets of windows of one to four puts over B, one of which release 1.3
+  met (8 x 131071 with 1 to 3 puts, 256,512 bytes against 176,127); these
+  sets are not yet tests of the bench. Its routed design fills 60.004% of the
+  core against the floorplan check's 60%, its spare stage places 113 of the
+  plan's 114 groups (893 of 906 cells), and its figures have no record row.
+  Its bench ran at SLOTS = 32 only: at 96 slots the reference model, which
+  fixes SLOTS at 32, fails several existing tests, so the 96-slot figures of
+  the put-rate stream (100% after the change, 66.89% before) come from a
+  scratch build.
 - Release 1.0, as handed off, has the fault P4: a message that takes a
   released slot can inherit up to 65,535 bytes of deficit and break the
   fairness bound. Release 1.1 fixes it.
