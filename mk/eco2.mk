@@ -63,7 +63,10 @@ eco2-sim: $(if $(filter $(ECO2_SRC),$(ECO2_BENCH_SRC)),eco2-source)
 eco2-sim-four-state: $(if $(filter $(ECO2_SRC),$(ECO2_BENCH_SRC)),eco2-source)
 	@$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) sim-four-state $(ECO2_SIM_ARGS)
 
-eco2-xcheck: $(if $(filter $(ECO2_SRC),$(ECO2_BENCH_SRC)),eco2-source)
+# The reset check reads the copy as it stands and never writes it, so a missing
+# file fails the check and a planted fault stays in place.
+eco2-xcheck:
+	@$(call GRADE_NEED,eco2-xcheck,$(addprefix $(ECO2_BENCH_SRC)/,rtl/rpe.sv models model/rpe_model_pkg.sv tb/rpe_tb.sv))
 	@$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) xcheck $(ECO2_SIM_ARGS)
 
 .PHONY: eco2-source eco2-work eco2-patch eco2-sim eco2-sim-four-state eco2-xcheck
