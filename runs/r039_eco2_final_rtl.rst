@@ -117,3 +117,73 @@ Layout
 The spare check passes all but one item: 113 groups of 114, because the grid
 point at (112.5, 87.5) um lies in the corner stations' region and its window
 holds 20% placed logic, under the spare stage's 25%.
+
+Working sign-off
+----------------
+
+.. code-block:: text
+
+   PASS  rebuilt      7 of 7      PASS  lock         3 of 3
+   PASS  size         2 of 2      PASS  placement    4 of 4
+   PASS  structure    7 of 7      PASS  design      14 of 14
+   PASS  equiv        6 of 6      PASS  frozen       4 of 4
+   PASS  lvs          7 of 7      PASS  grid         7 of 7
+   PASS  crossings    2 of 2      PASS  parasitics   3 of 3
+   PASS  electrical  13 of 13     PASS  slack       36 of 36
+   PASS  corners     11 of 11     PASS  rtl          7 of 7
+   PASS  macros       7 of 7      PASS  bench       15 of 15
+   PASS  routing      6 of 6      PASS  coverage     3 of 3
+   PASS  gatesim     24 of 24     PASS  drc          3 of 3
+   PASS  mutants      2 of 2      PASS  power        3 of 3
+   PASS  ir           2 of 2      PASS  goals        7 of 7
+   FAIL  faults       8 of 15 items passed, 56 s
+         fail eco2_xcheck_unreset_valid: the command exited with 0 and did not print 'xcheck: FAIL'
+         error eco2_spare_removed: the command fails without the fault (also eco2_spare_input_floating)
+         error eco2_macro_rotated: the command fails without the fault (also eco2_slvt_swap,
+               eco2_pin_wrong_edge, eco2_wire_on_m8)
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL rpe_eco2 (not signed off): 30 passed; failed: faults, record; not applicable: antenna, levels
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Base (R035)
+     - Change 2 (R039)
+   * - Setup at SS / TT / FF
+     - +48.7 / +160.7 / +211.2 ps
+     - +48.9 / +149.1 / +202.2 ps
+   * - Hold at SS / TT / FF, both modes
+     - +27.0 / +17.0 / +10.1 ps
+     - +31.2 / +18.8 / +10.0 ps
+   * - Shift setup at SS / TT / FF
+     - +5.429 / +5.584 / +5.669 ns
+     - +5.487 / +5.623 / +5.694 ns
+   * - Power on the workload (estimate)
+     - 80.95 mW
+     - 81.88 mW
+   * - Static drop VDD / VSS (estimate)
+     - 4.84 / 6.87 mV
+     - 4.85 / 6.89 mV (limits 5.41 / 7.64)
+   * - Clock slew, port-register skew
+     - 43.8 ps, 10.4 ps
+     - 40.6 ps, 11.1 ps
+   * - Frozen against the base's final DEF
+     - n/a
+     - ports, pins, pin order and outline kept; 21,151 cells added, 19,131
+       removed, 38,528 resized, 71,085 moved, 103,599 nets rerouted (a new
+       layout)
+
+The worst setup path at SS runs from ``cts_out_ready`` into
+``u_cts_egress.port_data[0]``. Of the faults, six fail because their check
+fails without a fault (the routed utilization and the spare group, above);
+the xcheck fault failed because the reset check of the change rebuilt its
+patched copy first and so removed the planted fault, which is mended in the
+next commit (the check now reads the copy as it stands, and catches the fault:
+``xcheck: FAIL (exit 1, 42 cycles with unknown outputs)``). The record check
+has no row of ``rpe_eco2`` yet. The per-rail IR check passes (VDD 4.85 mV,
+VSS 6.89 mV). Not run on this build: the own checks timing model, bus slack
+and wire delay, and no clean checkout; the floorplan, abstract, abstract
+against release 1.0, bus stations and scan shift (12 chains) checks pass, and
+the routed and spare checks fail as above.
