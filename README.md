@@ -55,13 +55,17 @@ Closed for the change: the lock with its limits (`signoff/rpe_eco2.limits.toml`,
 LOCK PASS); the plan's section and its review E2-1 to E2-3, each with its test
 (`doc/design_review.rst`); the patch with four new bench tests, which fail on
 release 1.3's RTL (E2-3's passes on both) and pass on the change's; the whole
-bench in both simulators; the layout in the base's outline with its frozen
-check of ports, pins, pin order and outline passed, its equivalence, slack,
-electrical, LVS and crossings checks passed in R039; CI's early sign-off and
+bench in both simulators; the layout in the base's outline, whose working sign-off (R039)
+ended `SIGNOFF FAIL rpe_eco2 (not signed off): 30 passed; failed: faults, record`,
+with frozen (ports, pins, pin order and outline kept), equivalence, slack,
+electrical, DRC, LVS, IR, bench, coverage and mutants passed; CI's early sign-off and
 placed-netlist equivalence of the base and of the change, and
-`place-early-signoff` of the configuration given (R037). Open: the stress
+`place-early-signoff` of the configuration given (R037); CI on a clean clone
+of b032aa6 with an empty HOME passed its four lists in 21 min 36 s while a
+sign-off shared the machine. Open: the stress
 sets above, the routed utilization 0.004 points over the ceiling, one spare
-group short, and the record of the change's figures, each in `tb/pending`;
+group short, the planted faults that wait on those two checks, and the record
+of the change's figures, each in `tb/pending`;
 then the clean-checkout `make signoff` of all five configurations and the
 release run of `rpe_eco2`. Releases 1.0 to 1.3 rebuild as released: the base
 rebuilt with the changed flow scripts gives its committed views, spare map
