@@ -61,8 +61,9 @@ with frozen (ports, pins, pin order and outline kept), equivalence, slack,
 electrical, DRC, LVS, IR, bench, coverage and mutants passed; CI's early sign-off and
 placed-netlist equivalence of the base and of the change, and
 `place-early-signoff` of the configuration given (R037); CI on a clean clone
-of b032aa6 with an empty HOME passed its four lists in 21 min 36 s while a
-sign-off shared the machine. Open: the stress
+of fab22be with an empty HOME passed its four lists in 21 min 17 s, over the
+20 minutes that it aims at, because the change's list runs its bench at 1.000
+ns after its patched copy (17 minutes of the 21). Open: the stress
 sets above, the routed utilization 0.004 points over the ceiling, one spare
 group short, the planted faults that wait on those two checks, and the record
 of the change's figures, each in `tb/pending`;
