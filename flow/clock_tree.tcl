@@ -82,6 +82,11 @@ foreach inst [$block getInsts] {
 puts "Clock gates given a leaf buffer: $buffered"
 detailed_placement
 
+# Reorder the chains by clock leaf
+if {$scan_leaf_order} {
+  source flow/scan_leaf_order.tcl
+}
+
 # Time the ports from the mean clock arrival of the tree
 set ::clock_tree_built 1
 read_constraints

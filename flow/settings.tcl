@@ -128,6 +128,9 @@ set scan_inverter INVx1_ASAP7_75t_L
 # Width in um of the windows in which a chain keeps the flops of one clock net
 # together; 0 orders each half band by x alone
 set scan_clock_window 0
+# Reorder each half of a chain by clock leaf once the tree is built; 0 keeps the
+# stitch's order
+set scan_leaf_order 0
 
 # Placement
 # Stations of the buses that cross the inner corner, placed in its region

@@ -14,6 +14,14 @@ source flow/settings_spares.tcl
 # links for 4.2 mm more.
 set scan_clock_window 10.0
 
+# Scan chain order by clock leaf
+# After the tree, 7,257 of the change's 18,590 links still joined flops on
+# different leaf nets, and 6,003 hold cells padded them, against 37 on the
+# 11,333 links within a leaf. Each half of a chain is therefore ordered again
+# by leaf once the tree is built, which leaves one link between leaves for
+# each leaf in a half.
+set scan_leaf_order 1
+
 # Area recovery after setup repair
 # Setup repair on the placement ends between 36 and 45 ps at SS, well past
 # the grade's margin of 20 ps, and added 0.7% to 1.7% of cell area in builds
@@ -37,3 +45,14 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_
 # so detailed placement pushed d01, which lies in the region, 10.0 to 10.9 um
 # from its place. A group that lies wholly in a region joins its group.
 set spare_join_regions 1
+
+# Grid points in the corner stations' region
+# The stations fill 268 um2 of the region's 1,588 um2, and the placers keep
+# other cells out of it. In the change's placement the stations lie along the
+# region's west and east edges, so the windows of its three grid points held
+# 6% to 18% placed logic and the grid lost a third group. Each such point
+# moves up to 5 um to the stations' logic and joins the region, which puts a
+# group on every one of the 34 grid points clear of the edges, the notch and
+# the macro fields.
+set spare_region_search 5.0
+set spare_general_groups 34

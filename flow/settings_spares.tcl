@@ -44,6 +44,14 @@ set spare_field_clearance 1.0
 # A grid point needs this share of placed logic in the window around it
 set spare_density_window 10.0
 set spare_min_density 0.25
+# A grid point in a placement region whose window fails may move this far, in um,
+# to the region's own logic; 0 skips it
+set spare_region_search 0
+# General groups that the spare check expects. Of the 64 grid points, 34 lie
+# clear of the edges, the notch and the macro fields; the base's placement
+# leaves two of them, in the corner stations' region by the notch, under the
+# density share, so its grid has 32 groups.
+set spare_general_groups 32
 # A group that lies wholly in a placement region joins the region's group; 0 leaves it out
 set spare_join_regions 0
 

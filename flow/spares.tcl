@@ -127,6 +127,69 @@ proc inside_clearance {x y} {
   return [list $x $y]
 }
 
+# Find the placement region box that holds a point, or a group at it wholly
+proc region_box {x y {whole 0}} {
+  global spare_group_half_width spare_group_half_height
+  set half_width [expr {$whole ? $spare_group_half_width : 0.0}]
+  set half_height [expr {$whole ? $spare_group_half_height : 0.0}]
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x - $half_width >= [micron [$box xMin]] && $x + $half_width <= [micron [$box xMax]] &&
+          $y - $half_height >= [micron [$box yMin]] && $y + $half_height <= [micron [$box yMax]]} {
+        return [list [$region getName] [$box xMin] [$box yMin]]
+      }
+    }
+  }
+  return ""
+}
+
+# Move a grid point in a placement region to the region's own logic
+# The placers keep every cell outside a region's group out of the region, so
+# a window there reads only the region's cells, which may all lie to one side
+# of the point. The point moves to the densest place that passes at the
+# smallest distance up to spare_region_search um, with the group wholly in the
+# same region, so that it joins the region's group.
+proc region_point {x y} {
+  global cells spare_region_search spare_density_window
+  set home [region_box $x $y]
+  if {$spare_region_search <= 0 || $home eq ""} {
+    return ""
+  }
+  set region [lindex $home 0]
+  set reach [expr {$spare_region_search + $spare_density_window}]
+  set all_cells $cells
+  set cells [lmap cell $all_cells {
+    if {abs([lindex $cell 1] - $x) < $reach && abs([lindex $cell 2] - $y) < $reach} {set cell} else continue
+  }]
+  set best ""
+  for {set step 1} {$step <= round(2 * $spare_region_search) && $best eq ""} {incr step} {
+    set radius [expr {$step / 2.0}]
+    set best_density 0.0
+    for {set turn 0} {$turn < 72} {incr turn} {
+      set angle [expr {acos(-1) * $turn / 36.0}]
+      set cx [expr {round(100 * ($x + $radius * cos($angle))) / 100.0}]
+      set cy [expr {round(100 * ($y + $radius * sin($angle))) / 100.0}]
+      set box [region_box $cx $cy 1]
+      if {$box eq "" || [lindex $box 0] ne $region || [place_problem $cx $cy] ne ""} {
+        continue
+      }
+      set area 0.0
+      foreach cell $cells {
+        lassign $cell name px py cell_area
+        if {abs($px - $cx) < $spare_density_window / 2.0 && abs($py - $cy) < $spare_density_window / 2.0} {
+          set area [expr {$area + $cell_area}]
+        }
+      }
+      if {$area > $best_density} {
+        set best_density $area
+        set best [list $cx $cy $region]
+      }
+    }
+  }
+  set cells $all_cells
+  return $best
+}
+
 # Lay out the general grid
 set groups {}
 set count 0
@@ -135,6 +198,14 @@ for {set row 0} {$spare_grid_pitch * ($row + 0.5) < $height} {incr row} {
     set x [expr {$spare_grid_pitch * ($column + 0.5)}]
     set y [expr {$spare_grid_pitch * ($row + 0.5)}]
     set problem [place_problem $x $y]
+    if {[string match "density*" $problem]} {
+      set moved [region_point $x $y]
+      if {$moved ne ""} {
+        puts [format "  grid point %6.1f %6.1f (%s) moved to %.2f %.2f in region %s" $x $y $problem {*}$moved]
+        lassign $moved x y
+        set problem ""
+      }
+    }
     if {$problem ne ""} {
       puts [format "  grid point %6.1f %6.1f skipped: %s" $x $y $problem]
       continue

@@ -81,7 +81,7 @@ ECO2_SIGNOFF_CONFIG ?= signoff/$(ECO2).toml
 ECO2_SETTINGS = flow/settings_eco2.tcl
 ECO2_AS_BASE = SPARES=$(ECO2) SPARES_DIR=$(ECO2_BUILD) SPARES_SRC=$(ECO2_SRC) SPARES_RTL="$(ECO2_RTL)" \
                SPARES_SIGNOFF_CONFIG=$(ECO2_SIGNOFF_CONFIG) SPARES_IMAGE=eco2 SPARES_SETTINGS=$(ECO2_SETTINGS) \
-               SPARES_EXTRA_INPUTS=flow/settings_spares.tcl
+               SPARES_EXTRA_INPUTS=flow/settings_spares.tcl SPARES_CHAINS=$(ECO2_BUILD)/clock_tree/chains.txt
 ECO2_MAKE = $(MAKE) --no-print-directory -f $(TOP_MAKEFILE)
 
 eco2-synth: eco2-source

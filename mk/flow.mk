@@ -84,7 +84,8 @@ flow-clean:
 
 # Clock tree, routing and hand-off
 
-$(eval $(call FLOW_STAGE,clock_tree,clock-tree,$(FLOW_BUILD)/place/rpe.odb $(call stamp,constraints,$(FLOW_CONSTRAINTS)) $(call stamp,clock-tree-hook,$(PRE_CLOCK_TREE_TCL))))
+$(eval $(call FLOW_STAGE,clock_tree,clock-tree,$(FLOW_BUILD)/place/rpe.odb $(call stamp,constraints,$(FLOW_CONSTRAINTS)) $(call stamp,clock-tree-hook,$(PRE_CLOCK_TREE_TCL)) \
+    $(call stamp,scan-leaf-order,flow/scan_leaf_order.tcl)))
 $(eval $(call FLOW_STAGE,global_route,global-route,$(FLOW_BUILD)/clock_tree/rpe.odb))
 $(eval $(call FLOW_STAGE,detail_route,detail-route,$(FLOW_BUILD)/global_route/rpe.odb $(call stamp,route-check-hook,$(POST_DETAIL_ROUTE_TCL))))
 $(eval $(call FLOW_STAGE,eco,eco,$(FLOW_BUILD)/detail_route/rpe.odb $(call stamp,route-check-hook,$(POST_DETAIL_ROUTE_TCL))))

@@ -9,6 +9,8 @@ SPARES_IMAGE ?= spares
 SPARES_EXTRA_INPUTS ?=
 SPARES_SETTINGS ?= flow/settings_spares.tcl
 SPARES_SIGNOFF_CONFIG ?= signoff/$(SPARES).toml
+# Chain record of the final layout: the stitch's, or the clock tree stage's where that orders by leaf
+SPARES_CHAINS ?= $(SPARES_DIR)/scan_stitch/chains.txt
 SPARES_HOOKS = POST_GLOBAL_PLACE_TCL=flow/spares.tcl
 
 # Sub-make of the release flow's goals on the base's settings and folders
@@ -100,8 +102,8 @@ spares-check-routed:
 	@$(SPARES_MAKE) check-routed CHECK_ROUTED_DEF=$(SPARES_DIR)/final/rpe.def
 
 spares-scan-shift:
-	@$(call GRADE_NEED,spares-scan-shift,$(SPARES_DIR)/final/rpe.v $(SPARES_DIR)/scan_stitch/chains.txt)
-	@$(SPARES_MAKE) scan-shift SCAN_NETLIST=$(SPARES_DIR)/final/rpe.v SCAN_CHAINS=$(SPARES_DIR)/scan_stitch/chains.txt \
+	@$(call GRADE_NEED,spares-scan-shift,$(SPARES_DIR)/final/rpe.v $(SPARES_CHAINS))
+	@$(SPARES_MAKE) scan-shift SCAN_NETLIST=$(SPARES_DIR)/final/rpe.v SCAN_CHAINS=$(SPARES_CHAINS) \
 	    SCAN_DIR=$(SPARES_DIR)/scan
 
 spares-check-abstract:
@@ -141,8 +143,8 @@ spares-timing-classes:
 # Spare cells of the final layout
 # dont_touch is only in the database, so the router runs the check.
 spares-check-spares:
-	@$(call GRADE_NEED,spares-check-spares,$(addprefix $(SPARES_DIR)/,final/rpe.odb spares/groups.txt scan_stitch/chains.txt))
-	@FLOW_BUILD=$(SPARES_DIR) FLOW_GRADE_SETTINGS=$(SPARES_SETTINGS) $(PNR_COMMAND) scripts/check_spares.tcl
+	@$(call GRADE_NEED,spares-check-spares,$(addprefix $(SPARES_DIR)/,final/rpe.odb spares/groups.txt) $(SPARES_CHAINS))
+	@FLOW_BUILD=$(SPARES_DIR) FLOW_GRADE_SETTINGS=$(SPARES_SETTINGS) SCAN_CHAINS=$(SPARES_CHAINS) $(PNR_COMMAND) scripts/check_spares.tcl
 
 # Planted faults of the spare check, in the final database: SPARE_FAULT=removed or floating
 spares-plant-fault:

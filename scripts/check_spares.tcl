@@ -3,9 +3,8 @@
 source flow/open.tcl
 
 # Planned groups by kind
-# The grid count is the one the spare stage printed for the frozen outline:
-# 32 of the 64 grid points lie clear of the edges, the notch and the macro fields.
-set planned_groups [dict create general 32 slot_valid $spare_slot_count slot_deficit $spare_slot_count]
+# The grid count is a setting of the layout (spare_general_groups).
+set planned_groups [dict create general $spare_general_groups slot_valid $spare_slot_count slot_deficit $spare_slot_count]
 foreach {unit parts} $spare_dense_units {
   dict set planned_groups dense_$unit $parts
 }
@@ -99,6 +98,9 @@ proc net_name {net} {
 set odb_file $build_dir/final/rpe.odb
 set groups_file $build_dir/spares/groups.txt
 set chains_file $build_dir/scan_stitch/chains.txt
+if {[info exists ::env(SCAN_CHAINS)] && $::env(SCAN_CHAINS) ne ""} {
+  set chains_file $::env(SCAN_CHAINS)
+}
 set missing {}
 foreach path [list $odb_file $groups_file $chains_file] {
   if {![file exists $path]} {
