@@ -591,11 +591,14 @@ worked cases cycle by cycle and recomputed the change's numbers.
        C into its next visit, while the change lets a visit that ends at a
        gap carry up to 126,976 bytes.
      - minor
-     - The terms hold for sets whose visits end on their deficit. Sets of
-       windows of one to three puts beside long ones still break up visits
-       and miss the bound (README, ``tb/pending``), so the specification's
-       derivation is left as it is until they are mended.
-     - the stress sets of run R039 (open)
+     - The terms hold for sets whose visits end on their deficit, and a
+       slot whose windows have run out gives up its deficit. Eight messages
+       of 131071 with windows of one to three whole puts still break up
+       visits on some seeds and miss the bound (README, ``tb/pending``), so
+       the specification's derivation is left as it is until they are
+       mended.
+     - ``drr/ec2_drr_stress_sets`` at the bench's seed; 2 of 11 seeds of
+       that set over B (run R042, open)
    * - E2-3
      - The plan did not say when a completion credit comes back. If it came
        back at the port transfer, a held ``cpl_out`` would let a ninth

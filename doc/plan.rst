@@ -1086,10 +1086,27 @@ window holding at least one put: up to 6 windows ahead of a head of one put,
 more. While the buffer is crowded the cover is limited to what the visit can
 still use, counted from the slot's deficit in whole puts (at most 7,
 registered): the deficit in puts behind a one-put head, that less 2 behind a
-head of two or three puts, and that less 4 behind a longer head. Waiting
-slots keep their crowded rules, so the shared buffer is divided as before,
-slots with nothing loaded still read first, and parking and the stash rules
-are unchanged.
+head of two or three puts, and that less 4 behind a longer head. Slots with
+nothing loaded still read first, and parking and the stash rules are
+unchanged.
+
+The next slot to be visited reads ahead by the same rules, counted from the
+puts of its coming visit, so that its visit does not start with one or two
+windows loaded. It is the first slot after the visited one in the arbiter's
+order whose next visit goes beyond a head no longer than the read loop, and
+it is registered (32 flops). Once the buffer is crowded every other waiting
+slot reads at most one window ahead. The shared entries cannot hold the
+first read loop of every waiting slot: with eight messages of quantum
+131,071 and windows of one to three puts, waiting slots held 15 or 16 of the
+16 entries for whole rounds, and 155 of 215 visits started with two entries.
+
+A window that returns from the grant queue in a cycle counts as loaded for
+the arbiter in that cycle, since it reaches the head at that edge. In the
+same runs half of the cycles in which the visited slot had nothing loaded
+had its next window arriving. The segmenter gives the arbiter each slot's
+loaded state with the arriving window counted (one put and two), and the
+send engine marks the slots that still hold windows, so the arbiter's inputs
+stay three vectors of slots.
 
 While the visited slot waits for a window, the arbiter keeps the visit open
 and gives each put to the first eligible slot after the pointer whose deficit
@@ -1103,7 +1120,11 @@ reset, a pointer slot found empty), so no message is ever more than one put
 ahead, within the carry term C.
 
 The carry limit rises from 65,535 to 126,976 bytes (31 puts), so a visit
-that ends at a gap with no fill-in candidate keeps its unused deficit. A new
+that ends at a gap with no fill-in candidate keeps its unused deficit. A
+pointer slot that holds no head, no prefetch entry and no window in the
+grant queue gives up its deficit, even with a window still on its way into
+the queue, since its granted bytes have run out and a carried visit would
+start a later interval up to a quantum behind. A new
 visit then adds a quantum of at most 131,071 and charges its first put 4,096,
 and two refunds of up to 4,095 can follow, so the deficit stays at or below
 262,141, within its 18-bit register. A credit skips a charge and never raises
@@ -1120,21 +1141,58 @@ visit.
 Method and layout
 ~~~~~~~~~~~~~~~~~
 
-The change adds about 1,400 flops at 32 slots (the per-slot length and the
-wider request queue), far beyond the base's 100 spare flops, and changes the
+The change adds about 1,500 flops at 32 slots (the per-slot length, the
+wider request queue and the next visit's slot), far beyond the base's 100 spare flops, and changes the
 read choice of every slot, so neither the spare cells nor a functional ECO on
 the routed base can make it. The base's flow, spare stage included, runs
 again on the patched copy (``make eco2-views``) in the base's outline, pins
-and pin order, with the base's settings and four of its own (``flow/settings_eco2.tcl``).
+and pin order, with the base's settings and six of its own
+(``flow/settings_eco2.tcl``), each empty or 0 for releases 1.0 to 1.3.
+
 The new flops raised the routed design from the base's 58.8% of the core to
-61.1%, over the floorplan check's ceiling of 60%, and most of the hold cells
-padded scan links between flops of different clock nets. The change orders
-each 10 um window of a chain's half band by clock net, takes back the area of
-paths with slack after setup repair at the clock tree stage, lets hold repair
-before routing use the kit's delay cells (with slew, load and then hold with
-buffers repaired after it), and joins a spare group that lies wholly in the
-corner stations' region to that region's group, so detailed placement keeps
-it in place. Each setting is empty or 0 for releases 1.0 to 1.3. The sign-off configuration
-``signoff/rpe_eco2.toml`` holds the change to the base's limits and goals,
-with a [frozen] table against the base's final layout for the ports, pins,
-pin order and outline.
+61.1% with the base's settings, over the floorplan check's ceiling of 60%,
+and most of its hold cells padded scan links between flops on different
+clock nets. The change's settings work on that area and on the spare grid:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Setting
+     - Effect
+   * - ``scan_clock_window``
+     - The stitch keeps the flops of one clock net together in each 10 um
+       window of a chain's half band.
+   * - ``scan_leaf_order``
+     - Once the tree is built, each half of every chain is ordered again by
+       leaf net, the leaves by the mean position of their flops, so that a
+       half has one link between leaves for each leaf. Each chain keeps its
+       flops, and the clock tree stage writes the chain record that the
+       scan-shift simulation, the spare check and the faults read.
+   * - ``setup_recover_percent``
+     - The clock tree stage takes back the area of every path with slack
+       after setup repair.
+   * - ``hold_delay_cells``
+     - Hold repair before routing may use the kit's delay cells; slew, load
+       and then hold with buffers are repaired after it.
+   * - ``spare_region_search``
+     - A grid point in a placement region whose window holds too little
+       logic moves to the nearest place of the region's own logic that
+       passes, up to half the grid pitch, with its group wholly inside the
+       region.
+   * - ``spare_join_regions``
+     - A spare group that lies wholly in the corner stations' region joins
+       that region's group, so detailed placement keeps it in place.
+
+The placers keep every cell outside the stations' group out of the corner
+stations' region, and the stations fill 268 um2 of its 1,588 um2, so the
+windows of its three grid points read only the stations that lie nearby.
+The base's placement leaves two of them under the density share and has 32
+grid groups; the change's placements left one to three. With the search the change has a group on each of the 34 grid
+points clear of the edges, the notch and the macro fields: 116 groups and
+932 spare cells, about 1.0% of the logic cells (``spare_general_groups`` in
+the settings gives the spare check its grid count).
+
+The sign-off configuration ``signoff/rpe_eco2.toml`` holds the change to the
+base's limits and goals, with a [frozen] table against the base's final
+layout for the ports, pins, pin order and outline.

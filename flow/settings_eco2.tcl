@@ -48,11 +48,12 @@ set spare_join_regions 1
 
 # Grid points in the corner stations' region
 # The stations fill 268 um2 of the region's 1,588 um2, and the placers keep
-# other cells out of it. In the change's placement the stations lie along the
-# region's west and east edges, so the windows of its three grid points held
-# 6% to 18% placed logic and the grid lost a third group. Each such point
-# moves up to 5 um to the stations' logic and joins the region, which puts a
-# group on every one of the 34 grid points clear of the edges, the notch and
+# other cells out of it, so the windows of its three grid points read only the
+# stations that lie nearby. In the change's placements one to three of them
+# held 4% to 18% placed logic and the grid lost those groups. Each such point
+# moves to the region's logic, up to half the grid pitch so that a group stays
+# nearer its own grid point than any other, and joins the region: a group
+# stands on every one of the 34 grid points clear of the edges, the notch and
 # the macro fields.
-set spare_region_search 5.0
+set spare_region_search 12.5
 set spare_general_groups 34
