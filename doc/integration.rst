@@ -171,13 +171,14 @@ section Power, so the NIC grid's share holds for the base too.
 
 .. include:: spare_map.rst
 
-Engineering change 2 (release 1.4, not signed off)
---------------------------------------------------
+Engineering change 2 (release 1.4, not released)
+------------------------------------------------
 
 Engineering change 2 keeps release 1.3's ports, outline, pins and pin order
 (``make eco2-check-abstract-release``) and its constraints, and changes the
-block's timing views, layout and spare cells. It is not signed off yet (see
-the README), so take these views only for trial integration.
+block's timing views, layout and spare cells. It passes its working
+sign-off (run R043) but is not released yet (see the README), so take these
+views only for trial integration.
 
 .. list-table::
    :header-rows: 1
@@ -199,14 +200,15 @@ the README), so take these views only for trial integration.
        the grade's
    * - Spare map and fingerprint
      - ``views/rpe_eco2/spare_map.txt`` and ``fingerprint.txt``: the spares
-       are placed anew, 893 in 113 groups, named as the base's
+       are placed anew, 932 in 116 groups, named as the base's
    * - Behaviour at the ports
      - release 1.1's, but a put every cycle while granted bytes remain on
        any send contexts, the fairness bound met by the bench's sets, and a
        MSG_DONE queued one cycle sooner after its last put
 
-Its hold at FF is +10.0 ps and at SS +31.2 ps in the working sign-off (run
-R039), so the 6 ps kept for flat timing at the top holds.
+Its hold at FF is +8.3 ps and at SS +32.0 ps in the working sign-off (run
+R043), so the 6 ps kept for flat timing at the top holds, with 2.3 ps to
+spare at FF.
 
 The sections below give release 1.0's figures, from R013 unless they name
 another run.

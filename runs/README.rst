@@ -410,16 +410,57 @@ in um2, macros aside.
      - 0
      - 92,261 routed, 893 of them spares
      - 13,979 (sign-off)
+   * - R040
+     - ebcb379 (R039's RTL)
+     - engineering change 2, scan chains ordered by clock leaf and grid spares moved in the stations' region; working sign-off 29 passed (rebuilt failed on views not yet committed)
+     - +48.1 (flow)
+     - 0
+     - +11.3 (FF, flow)
+     - 0
+     - 0
+     - 89,353 routed
+     - n/a
+   * - R041
+     - working copy, 3de02ff's RTL with five vectors into the arbiter
+     - engineering change 2, DRR mends and the stress test; global route stopped at 38 tracks of overflow, two trials at 7 and 3 tracks
+     - n/a
+     - n/a
+     - n/a
+     - 38
+     - n/a
+     - 71,769 logic cells (synthesis)
+     - 11,038 (synthesis)
+   * - R042
+     - 3de02ff
+     - engineering change 2, three vectors into the arbiter: layout with no overflow, 59.4% routed utilization, 116 spare groups, own checks passed
+     - +44.3 (flow)
+     - 0
+     - +10.5 (FF, flow)
+     - 0
+     - not run
+     - 87,808 routed, 932 of them spares
+     - n/a
+   * - R043
+     - 877e95d
+     - engineering change 2, working sign-off with --record: SIGNOFF PASS rpe_eco2, 31 passed, 76 figures written; faults 15 of 15
+     - +52.6
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 87,808 routed, 932 of them spares
+     - 13,807 (sign-off)
 
 Synthesis slacks are the synthesis tool's own report with ideal clocks and
 wires estimated by fan-out. Placement slacks use wires estimated from the
 placement, with ideal clocks and no hold repair. The routed slacks of R004,
 R005 and R008 are the sign-off's, on extracted parasitics with propagated
 clocks, and their DRC is the sign-off's count; so are R013's, R015's,
-R022's, R026's, R031's, R034's and R035's. R007 gives placed slacks of the working build only.
+R022's, R026's, R031's, R034's, R035's, R039's and R043's. R007 gives placed slacks of the working build only.
 
 ``signoff.csv`` holds the main figures of ``rpe`` as R015 wrote them (the
 same as R013's, since every recorded figure repeated), those of
 ``rpe_eco1`` as R018 wrote them, those of ``rpe_1ghz`` as R026 wrote
-them, and those of ``rpe_spares`` as R034 wrote them. The sign-off's record check compares later
+them, those of ``rpe_spares`` as R034 wrote them, and those of ``rpe_eco2`` as R043
+wrote them. The sign-off's record check compares later
 whole runs and release runs of each configuration with them.

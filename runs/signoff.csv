@@ -56,6 +56,82 @@ rpe_eco1,setup_slack_ns,0.05007
 rpe_eco1,synth_cells,68422
 rpe_eco1,timed_endpoints,71922
 rpe_eco1,wire_length_um,752134
+rpe_eco2,bench_cpl_held_first_put_after_release_cycles,11
+rpe_eco2,bench_cpl_held_puts_during_hold_fewest,12
+rpe_eco2,bench_cpl_held_puts_during_hold_most,17
+rpe_eco2,bench_cpl_held_send_accepted_after_done,14
+rpe_eco2,bench_cpl_held_send_rejected,7
+rpe_eco2,bench_cycles,4660
+rpe_eco2,bench_drr_four_put_windows_bound_bytes,244499
+rpe_eco2,bench_drr_four_put_windows_deviation_bytes,45599
+rpe_eco2,bench_drr_one_put_visit_position0_bound_bytes,176127
+rpe_eco2,bench_drr_one_put_visit_position0_deviation_bytes,127104
+rpe_eco2,bench_drr_one_put_visit_position17_bound_bytes,176127
+rpe_eco2,bench_drr_one_put_visit_position17_deviation_bytes,126848
+rpe_eco2,bench_drr_one_put_visit_position31_bound_bytes,176127
+rpe_eco2,bench_drr_one_put_visit_position31_deviation_bytes,126976
+rpe_eco2,bench_drr_one_put_visit_position6_bound_bytes,176127
+rpe_eco2,bench_drr_one_put_visit_position6_deviation_bytes,126976
+rpe_eco2,bench_drr_random_windows_25_bound_bytes,176127
+rpe_eco2,bench_drr_random_windows_25_deviation_bytes,115815
+rpe_eco2,bench_drr_random_windows_9_bound_bytes,42640
+rpe_eco2,bench_drr_random_windows_9_deviation_bytes,11443
+rpe_eco2,bench_drr_stress_random_set0_bound_bytes,176127
+rpe_eco2,bench_drr_stress_random_set0_deviation_bytes,122558
+rpe_eco2,bench_drr_stress_random_set1_bound_bytes,42640
+rpe_eco2,bench_drr_stress_random_set1_deviation_bytes,14823
+rpe_eco2,bench_drr_stress_random_set2_bound_bytes,176127
+rpe_eco2,bench_drr_stress_random_set2_deviation_bytes,115932
+rpe_eco2,bench_drr_stress_random_set3_bound_bytes,187670
+rpe_eco2,bench_drr_stress_random_set3_deviation_bytes,109387
+rpe_eco2,bench_drr_stress_whole_set0_bound_bytes,176127
+rpe_eco2,bench_drr_stress_whole_set0_deviation_bytes,114688
+rpe_eco2,bench_drr_stress_whole_set1_bound_bytes,244499
+rpe_eco2,bench_drr_stress_whole_set1_deviation_bytes,47051
+rpe_eco2,bench_drr_stress_whole_set2_bound_bytes,176127
+rpe_eco2,bench_drr_stress_whole_set2_deviation_bytes,109227
+rpe_eco2,bench_drr_stress_whole_set3_bound_bytes,187670
+rpe_eco2,bench_drr_stress_whole_set3_deviation_bytes,99298
+rpe_eco2,bench_drr_stress_whole_set4_bound_bytes,180011
+rpe_eco2,bench_drr_stress_whole_set4_deviation_bytes,100219
+rpe_eco2,bench_drr_stress_whole_set5_bound_bytes,363567
+rpe_eco2,bench_drr_stress_whole_set5_deviation_bytes,66576
+rpe_eco2,bench_drr_stress_whole_set6_bound_bytes,297699
+rpe_eco2,bench_drr_stress_whole_set6_deviation_bytes,87846
+rpe_eco2,bench_drr_two_one_one_visit_position0_bound_bytes,176127
+rpe_eco2,bench_drr_two_one_one_visit_position0_deviation_bytes,126592
+rpe_eco2,bench_drr_two_one_one_visit_position17_bound_bytes,176127
+rpe_eco2,bench_drr_two_one_one_visit_position17_deviation_bytes,126976
+rpe_eco2,bench_drr_two_one_one_visit_position31_bound_bytes,176127
+rpe_eco2,bench_drr_two_one_one_visit_position31_deviation_bytes,127360
+rpe_eco2,bench_drr_two_one_one_visit_position6_bound_bytes,176127
+rpe_eco2,bench_drr_two_one_one_visit_position6_deviation_bytes,126848
+rpe_eco2,bench_grant_latency_cycles,9
+rpe_eco2,bench_ingress_rate_pct,100
+rpe_eco2,bench_one_put_ingress_interleaved_pct,100
+rpe_eco2,bench_one_put_ingress_one_bank_pct,100
+rpe_eco2,bench_one_put_rate_interleaved_pct,100
+rpe_eco2,bench_one_put_rate_one_bank_pct,100
+rpe_eco2,bench_one_put_ready_low_interleaved_cycles,0
+rpe_eco2,bench_one_put_ready_low_one_bank_cycles,0
+rpe_eco2,bench_one_put_span_interleaved_cycles,300
+rpe_eco2,bench_one_put_span_one_bank_cycles,300
+rpe_eco2,bench_put_rate_pct,100
+rpe_eco2,bench_rts_cts_latency_cycles,7
+rpe_eco2,bench_traffic_end_ns,4215.5
+rpe_eco2,bench_traffic_start_ns,1214.5
+rpe_eco2,cell_area_um2,13807.3
+rpe_eco2,core_area_um2,40352.8
+rpe_eco2,die_area_um2,42107
+rpe_eco2,excepted_endpoints,0
+rpe_eco2,exceptions,2
+rpe_eco2,hold_slack_ns,0.008272
+rpe_eco2,period_ns,1
+rpe_eco2,power_mw,81.4183
+rpe_eco2,setup_slack_ns,0.052646
+rpe_eco2,synth_cells,71978
+rpe_eco2,timed_endpoints,78214
+rpe_eco2,wire_length_um,784010
 rpe_spares,bench_cycles,4693
 rpe_spares,bench_grant_latency_cycles,9
 rpe_spares,bench_ingress_rate_pct,100

@@ -16,61 +16,70 @@ coloured by layer and the 906 spare cells in black.
 
 ## Releases
 
-**Engineering change 2 on the base, to become release 1.4, is in the tree and
-is not signed off.** It mends two functional targets that release 1.3 misses
-on legal traffic. With one-put messages whose CTS packets fall in one row
-bank of the send contexts, the completion requests read the context macros
-through the port that the CTS packets use, and the put rate fell to 57.39%;
-MSG_DONE now takes the message length that each slot keeps beside its class
-and tag, and the completion lane reads no macro. With a large quantum beside
-small ones and windows of a few puts, the read-ahead of the visited slot fell
-short and its deficit was cut at every visit; the visited slot now keeps its
-read loop covered, fill-ins may go to a slot on credit of one put, and the
-carried deficit is cut at 126,976 bytes. The change is a patch
-(`eco/eco2.patch`) on a copy of release 1.1's copy, laid out as a new run of
-the base's flow and spare stage in the base's outline, pins and pin order,
-because its 1,361 new flops are far more than the base's 100 spare flops
-(`doc/plan.rst`, section Engineering change 2). Its sign-off configuration is
-`signoff/rpe_eco2.toml`. The figures below come from runs R037 to R039 in
-the working checkout at commits 9c3eba1 (RTL) and af3e07d (layout settings);
-no clean-checkout sign-off of the change has run.
+**Engineering change 2 on the base, to become release 1.4, passes its
+working sign-off and is not released yet.** It mends two functional targets
+that release 1.3 misses on legal traffic. With one-put messages whose CTS
+packets fall in one row bank of the send contexts, the completion requests
+read the context macros through the port that the CTS packets use, and the
+put rate fell to 57.39%; MSG_DONE now takes the message length that each slot
+keeps beside its class and tag, and the completion lane reads no macro. With
+a large quantum beside small ones and windows of a few puts, the visited
+slot's read-ahead fell short and its deficit was cut at every visit; the
+visited slot and the next one to be visited now keep their read loop
+covered, a window returning from the grant queue counts as loaded, fill-ins
+may go to a slot on credit of one put, the carried deficit is cut at 126,976
+bytes, and a slot whose windows have run out gives up its deficit. The
+change is a patch (`eco/eco2.patch`) on a copy of release 1.1's copy, laid
+out as a new run of the base's flow and spare stage in the base's outline,
+pins and pin order, because its 1,521 new registers are far more than the
+base's 100 spare flops (`doc/plan.rst`, section Engineering change 2). Its
+sign-off configuration is `signoff/rpe_eco2.toml`. The figures below come
+from run R043 (`runs/r040_r043_eco2_closure.rst`), a working sign-off with
+`--record` at commit 877e95d, whose 76 figures are the change's rows of
+`runs/signoff.csv`:
 
-| Target | Specification | Change 2 (R039) | Release 1.3 (R035) |
+```
+SIGNOFF PASS rpe_eco2: 31 passed; not applicable: antenna, levels, record
+```
+
+| Target | Specification | Change 2 (R043) | Release 1.3 (R035) |
 |---|---|---|---|
 | Put rate, 300 one-put messages on one bank | 100% | 100%, 300 puts in 300 cycles | 57.39%, 518 cycles |
 | Ingress rate, the same stream | 100% | 100% | 62.11% |
 | Put and ingress rate, the workload run | 100% | 100%, 100% | 100%, 100% |
 | Grant return | at most 12 cycles | 9 | 9 |
 | RTS to CTS | at most 10 cycles | 7 | 7 |
-| DRR fairness, the bench's sets | within B | every test within B (131071 beside seven of 4096, four-put windows: 45,599 bytes against 244,499) | 581,509 against 244,499 |
-| DRR fairness, scratch stress sets of 1 to 4 puts | within B | 7 of 11 sets over B (open) | 7 of 11 over B |
-| Setup at SS / TT / FF | met at 1000 ps | +48.9 / +149.1 / +202.2 ps | +48.7 / +160.7 / +211.2 ps |
-| Hold at SS / TT / FF | +6 ps kept | +31.2 / +18.8 / +10.0 ps | +27.0 / +17.0 / +10.1 ps |
-| Scan shift setup at SS | met | +5.49 ns | +5.43 ns |
-| Area | about 50,000 cells | 70,824 logic cells, 11,001 um2, 92,261 routed cells | 67,265, 10,351 um2, 90,241 |
-| Routed utilization | ceiling 60% | 60.004% (open) | 58.8% |
-| Spare cells | 906 in 114 groups | 893 in 113 groups (open), none used, placed anew | 906 in 114 groups |
+| DRR fairness, 131071 beside seven of 4096, four-put windows | within B = 244,499 bytes | 45,599 | 581,509 |
+| DRR fairness, stress test of 1 to 9 puts (`ec2_drr_stress_sets`) | within B | every case within B at the bench's seed (eight of 131071, 1 to 3 whole puts: 114,688 against 176,127); that set over B on 2 of 11 seeds (open) | 7 of 11 cases over B, up to 3,907,452 against 244,499 |
+| Setup at SS / TT / FF | met at 1000 ps | +52.6 / +151.5 / +201.7 ps | +48.7 / +160.7 / +211.2 ps |
+| Hold at SS / TT / FF | +6 ps kept | +32.0 / +18.5 / +8.3 ps | +27.0 / +17.0 / +10.1 ps |
+| Scan shift setup at SS | met | +5.48 ns | +5.43 ns |
+| Area | about 50,000 cells | 70,892 logic cells, 11,018 um2 synthesized; 87,808 routed cells | 67,265, 10,351 um2; 90,241 |
+| Routed utilization | ceiling 60% | 59.4% | 58.8% |
+| Power, static IR VDD / VSS (estimates) | IR at most 5.41 / 7.64 mV | 81.42 mW, 4.85 / 6.88 mV | 80.95 mW, 4.84 / 6.87 mV |
+| Spare cells | about 900, at most 2% | 932 in 116 groups, none used, placed anew | 906 in 114 groups |
 
-Closed for the change: the lock with its limits (`signoff/rpe_eco2.limits.toml`,
-LOCK PASS); the plan's section and its review E2-1 to E2-3, each with its test
-(`doc/design_review.rst`); the patch with four new bench tests, which fail on
-release 1.3's RTL (E2-3's passes on both) and pass on the change's; the whole
-bench in both simulators; the layout in the base's outline, whose working sign-off (R039)
-ended `SIGNOFF FAIL rpe_eco2 (not signed off): 30 passed; failed: faults, record`,
-with frozen (ports, pins, pin order and outline kept), equivalence, slack,
-electrical, DRC, LVS, IR, bench, coverage and mutants passed; CI's early sign-off and
-placed-netlist equivalence of the base and of the change, and
-`place-early-signoff` of the configuration given (R037); CI on a clean clone
-of fab22be with an empty HOME passed its four lists in 21 min 17 s, over the
-20 minutes that it aims at, because the change's list runs its bench at 1.000
-ns after its patched copy (17 minutes of the 21). Open: the stress
-sets above, the routed utilization 0.004 points over the ceiling, one spare
-group short, the planted faults that wait on those two checks, and the record
-of the change's figures, each in `tb/pending`;
-then the clean-checkout `make signoff` of all five configurations and the
-release run of `rpe_eco2`. Releases 1.0 to 1.3 rebuild as released: the base
-rebuilt with the changed flow scripts gives its committed views, spare map
-and fingerprint. The rehearsal of a metal-only change (`make rehearsal`,
+![Engineering change 2, routed](doc/images/routed_eco2.png)
+
+The picture shows the change's routed block (R042's layout, `make
+eco2-routed-picture`), wires coloured by layer and its 932 spare cells in
+black.
+
+The [frozen] check against the base's final layout kept the ports, pins,
+pin order and outline; as a new layout it added 19,999 cells, removed
+22,432, resized 36,629, moved 67,755 and rerouted 102,110 nets. The change's
+own checks passed on R042's layout (routed and floorplan checks, spare
+check with 116 groups, scan shift through all 12 chains, abstract, abstract
+against release 1.0, bus stations, bus slack, timing models, wire delay,
+reset check, per-rail IR), and its sign-off's faults check caught all 15
+planted faults. CI runs the base's and the change's early sign-off and
+placed-netlist equivalence. Open for the change: the clean-checkout `make
+signoff` of all five configurations and the release run of `rpe_eco2`,
+which make the release; and the stress set that still misses B on some
+seeds (`tb/pending`, section Closed and open). Releases 1.0 to 1.3 rebuild
+as released: the base rebuilt with the changed flow scripts gives its
+committed views, spare map and fingerprint (R040). The rehearsal of a
+metal-only change (`make rehearsal`,
 `flow/rehearsal_edit.tcl`, `flow/spare_eco.tcl`, `tests/cases/rehearsal.*`)
 runs on the base at commit 1352fb4 and is not part of the change's build or
 of CI.
@@ -323,10 +332,17 @@ changes.
 
 ## Closed and open
 
-This section's figures come from commits 9c3eba1 and af3e07d (runs R037 to
-R039, working checkout) for engineering change 2, from commit 1352fb4 (runs
-R035 and R036) for release 1.3, and from commit aafb65c (runs R026 and R027) for release 1.2,
-unless they name another run.
+This section's figures come from commit 877e95d (runs R040 to R043, working
+checkout) for engineering change 2, from commit 1352fb4 (runs R035 and R036)
+for release 1.3, and from commit aafb65c (runs R026 and R027) for release
+1.2, unless they name another run.
+
+Closed for engineering change 2: the lock with its limits; the plan's section
+and its review E2-1 to E2-3; the patch with five new bench tests, which fail
+on release 1.3's RTL (E2-3's passes on both) and pass on the change's; the
+layout in the base's outline at 59.4% routed utilization with 116 spare
+groups; its own checks with their planted faults; and its working sign-off
+with the record of its figures (R043).
 
 Closed for release 1.3: the plan of the base (`doc/plan.rst`, section
 ECO-ready base) and its review, SP-1 to SP-5, each with its check or run in
@@ -383,17 +399,21 @@ the crowded read-ahead (f346f5a). The outline is frozen in
 
 Open:
 
-- Engineering change 2 is not signed off (section Releases, runs R037 to
-  R039). Its bench passes, but a scratch test of the fairness bound finds 7
-  of 11 sets of windows of one to four puts over B, one of which release 1.3
-  met (8 x 131071 with 1 to 3 puts, 256,512 bytes against 176,127); these
-  sets are not yet tests of the bench. Its routed design fills 60.004% of the
-  core against the floorplan check's 60%, its spare stage places 113 of the
-  plan's 114 groups (893 of 906 cells), and its figures have no record row.
-  Its bench ran at SLOTS = 32 only: at 96 slots the reference model, which
-  fixes SLOTS at 32, fails several existing tests, so the 96-slot figures of
-  the put-rate stream (100% after the change, 66.89% before) come from a
-  scratch build.
+- Engineering change 2 is not released: no clean-checkout `make signoff`
+  of the five configurations and no release run of `rpe_eco2` have run on
+  its commit. Its bench's stress test passes at the bench's seed, but over
+  11 seeds eight messages of 131071 with windows of 1 to 3 whole puts
+  exceed B on 2 (worst 211,456 bytes against 176,127, R041): a visit's first
+  read loop can still run dry with every other slot's credit used, and
+  deficits carried from the filling of the queues count against the
+  interval (`tb/pending`, `eco2_drr_short_window_sets`). In the whole `drr`
+  run of the four-state simulator, six of 131071 with 1 to 25 puts came to
+  172,725 against 176,127. Its bench ran at SLOTS = 32 only: at 96 slots the
+  reference model, which fixes SLOTS at 32, fails several existing tests, so
+  the 96-slot figures of the put-rate stream (100% after the change, 66.89%
+  before) come from a scratch build. CI on a clean clone of fab22be took
+  21 min 17 s, over the 20 minutes that it aims at, because the change's list
+  runs its bench at 1.000 ns after its patched copy.
 - Release 1.0, as handed off, has the fault P4: a message that takes a
   released slot can inherit up to 65,535 bytes of deficit and break the
   fairness bound. Release 1.1 fixes it.
