@@ -213,7 +213,7 @@ ECO2_OWN_CHECKS ?= $(addprefix eco2-,$(ECO2_OWN_CHECK_NAMES))
 # Goals of the selected configurations
 selected = $(if $(filter $(1),$(SIGNOFF_CONFIGS)),$(2))
 SELECTED_FLOW_GOALS = $(SIGNOFF_FLOW_GOALS) \
-                      $(if $(filter rpe_eco1 rpe_1ghz rpe_spares,$(SIGNOFF_CONFIGS)),eco1-source) \
+                      $(if $(filter rpe_eco1 rpe_1ghz rpe_spares rpe_eco2,$(SIGNOFF_CONFIGS)),eco1-source) \
                       $(if $(filter rpe_spares rpe_eco2,$(SIGNOFF_CONFIGS)),$(if $(filter rpe_1ghz,$(SIGNOFF_CONFIGS)),,grade-source)) \
                       $(call selected,rpe_eco1,$(ECO1_FLOW_GOALS)) $(call selected,rpe_1ghz,$(GRADE_FLOW_GOALS)) \
                       $(if $(filter rpe_spares rpe_eco2,$(SIGNOFF_CONFIGS)),$(SPARES_FLOW_GOALS)) \
