@@ -401,7 +401,10 @@ Open:
 
 - Engineering change 2 is not released: no clean-checkout `make signoff`
   of the five configurations and no release run of `rpe_eco2` have run on
-  its commit. Its bench's stress test passes at the bench's seed, but over
+  its commit. A clean-checkout run of `rpe_eco2` alone with `--release`
+  (R044, at b9a5773) stopped at once because `make signoff` left release
+  1.1's copy out of a run of that configuration alone (mended in 3ca41e3);
+  its rerun at 3ca41e3 was stopped unfinished and gave no verdict. Its bench's stress test passes at the bench's seed, but over
   11 seeds eight messages of 131071 with windows of 1 to 3 whole puts
   exceed B on 2 (worst 211,456 bytes against 176,127, R041): a visit's first
   read loop can still run dry with every other slot's credit used, and
