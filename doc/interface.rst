@@ -416,8 +416,8 @@ as an unmapped access), and a CFG_RD of a counter returns status OK.
 A counter counts a packet a few cycles after it leaves the ingress, and a CTS
 a few cycles after it leaves the CTS queue. A CFG_RD accepted 8 or more cycles
 after a counted packet returns a count that includes it, unless the packet
-waited on its way (an RTS for room at ``cts_out`` or for a host command's
-forced cycle, a CTS in the CTS queue). Such a packet can be counted after a
+waited on its way (at the ingress, an RTS for room at ``cts_out`` or for a
+host command's forced cycle, a CTS in the CTS queue). Such a packet can be counted after a
 CFG_RD or a clearing CFG_WR accepted after it. When a clearing CFG_WR and an
 increment meet, the clear wins. A packet accepted after a clearing CFG_WR is
 always counted.
@@ -510,8 +510,8 @@ other command waits ahead of it. A command behind others takes effect within 10
 cycles after the one ahead of it. Cycles in which an output is held off or the
 ingress holds do not count toward either bound. The host sends the message's
 RTS only after that, so that the CTS that answers it finds the context open. A
-CTS that arrives before its SEND has taken effect is counted as for a closed
-context, and the message then waits for the host to send its RTS again.
+CTS that enters the send pipeline before its SEND has taken effect is counted
+as for a closed context, and the message then waits for the host to send its RTS again.
 
 CTS (on ``pkt_in``)
   A CTS for a context that is not open is dropped and counts in
@@ -614,8 +614,9 @@ Where requests meet
        holds do not count toward either bound.
    * - SEND and CTS on one send context
      - Likewise through the send pipeline, with the bound of 20 cycles given
-       under Send side, except that a SEND can pass a CTS that waits in the
-       CTS queue, which then finds the context open if the SEND opened it.
+       under Send side, except that a SEND can pass a CTS that waits at the
+       ingress or in the CTS queue, which then finds the context open if the
+       SEND opened it.
    * - SEND for a context whose MSG_DONE is waiting in the block
      - Either rejected with CONTEXT_OPEN or accepted after the MSG_DONE;
        the order is free. A SEND that arrives after the MSG_DONE has left
