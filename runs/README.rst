@@ -450,6 +450,16 @@ in um2, macros aside.
      - 0
      - 87,808 routed, 932 of them spares
      - 13,807 (sign-off)
+   * - R045
+     - (this commit)
+     - engineering change 2, bench test ec2_drr_fewest_first in Verilator: 604,388 and 468,700 bytes against 187,670 (release 1.3: 123,958 and 249,738); three scratch mends, none within B
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Synthesis slacks are the synthesis tool's own report with ideal clocks and
 wires estimated by fan-out. Placement slacks use wires estimated from the

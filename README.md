@@ -16,8 +16,9 @@ coloured by layer and the 906 spare cells in black.
 
 ## Releases
 
-**Engineering change 2 on the base, to become release 1.4, passes its
-working sign-off and is not released yet.** It mends two functional targets
+**Engineering change 2 on the base, to become release 1.4, passed its
+working sign-off at commit 877e95d, misses the fairness bound on a set of
+sixteen backlogged messages that release 1.3 meets, and is not released.** It mends two functional targets
 that release 1.3 misses on legal traffic. With one-put messages whose CTS
 packets fall in one row bank of the send contexts, the completion requests
 read the context macros through the port that the CTS packets use, and the
@@ -51,6 +52,7 @@ SIGNOFF PASS rpe_eco2: 31 passed; not applicable: antenna, levels, record
 | RTS to CTS | at most 10 cycles | 7 | 7 |
 | DRR fairness, 131071 beside seven of 4096, four-put windows | within B = 244,499 bytes | 45,599 | 581,509 |
 | DRR fairness, stress test of 1 to 9 puts (`ec2_drr_stress_sets`) | within B | every case within B at the bench's seed (eight of 131071, 1 to 3 whole puts: 114,688 against 176,127); that set over B on 2 of 11 seeds (open) | 7 of 11 cases over B, up to 3,907,452 against 244,499 |
+| DRR fairness, sixteen messages of 131071 and 4096 kept backlogged by bytes held (`ec2_drr_fewest_first`, R045) | within B = 187,670 bytes | windows of 7 to 27 puts: 604,388; windows ending in a put of 1 or 2 bytes, `put_out_ready` in bursts: 468,700 (open) | 123,958; 249,738 |
 | Setup at SS / TT / FF | met at 1000 ps | +52.6 / +151.5 / +201.7 ps | +48.7 / +160.7 / +211.2 ps |
 | Hold at SS / TT / FF | +6 ps kept | +32.0 / +18.5 / +8.3 ps | +27.0 / +17.0 / +10.1 ps |
 | Scan shift setup at SS | met | +5.48 ns | +5.43 ns |
@@ -73,10 +75,14 @@ check with 116 groups, scan shift through all 12 chains, abstract, abstract
 against release 1.0, bus stations, bus slack, timing models, wire delay,
 reset check, per-rail IR), and its sign-off's faults check caught all 15
 planted faults. CI runs the base's and the change's early sign-off and
-placed-netlist equivalence. Open for the change: the clean-checkout `make
-signoff` of all five configurations and the release run of `rpe_eco2`,
-which make the release; and the stress set that still misses B on some
-seeds (`tb/pending`, section Closed and open). Releases 1.0 to 1.3 rebuild
+placed-netlist equivalence. Open for the change: the bench's test
+`drr/ec2_drr_fewest_first`, which fails on the change's RTL (no sign-off of
+the change ran at the present commit; its bench check fails the `drr` run,
+which `tb/pending` lists with gate simulation and the mutants); the mend of its cause, a new layout and
+sign-off with the record of its figures; the clean-checkout `make signoff`
+of all five configurations and the release run of `rpe_eco2`, which make
+the release; and the stress set that still misses B on some seeds
+(`tb/pending`, section Closed and open). Releases 1.0 to 1.3 rebuild
 as released: the base rebuilt with the changed flow scripts gives its
 committed views, spare map and fingerprint (R040). The rehearsal of a
 metal-only change (`make rehearsal`,
@@ -333,7 +339,8 @@ changes.
 ## Closed and open
 
 This section's figures come from commit 877e95d (runs R040 to R043, working
-checkout) for engineering change 2, from commit 1352fb4 (runs R035 and R036)
+checkout) and from run R045 (the bench of the present commit's patch) for
+engineering change 2, from commit 1352fb4 (runs R035 and R036)
 for release 1.3, and from commit aafb65c (runs R026 and R027) for release
 1.2, unless they name another run.
 
@@ -399,6 +406,34 @@ the crowded read-ahead (f346f5a). The outline is frozen in
 
 Open:
 
+- Engineering change 2 misses the fairness bound on sixteen messages, the
+  i-th of class i mod 8 with quanta of 131071 on the even classes and 4096
+  on the odd ones, kept backlogged for 15,000 cycles by CTS packets for the
+  message that holds the fewest bytes not yet put out (bench test
+  `drr/ec2_drr_fewest_first`, in the change's patch, run R045). With windows
+  of 7 to 27 puts a message of 131071 strays up to 604,388 bytes from its
+  share against B = 187,670 (release 1.3: 123,958); with windows that end in
+  a put of one or two bytes and `put_out_ready` high and low for 1 to 30
+  cycles in turn, up to 468,700 (release 1.3: 249,738, also over B). Cause,
+  traced at the arbiter and the segmenter: with sixteen messages the sixteen
+  prefetch entries are all taken, by waiting slots one window ahead and by
+  reads that an ending visit no longer uses; a waiting slot whose head holds
+  more than the 7-put read loop reads nothing ahead, so its visit starts with
+  no entry free, runs its head out, finds no slot left for a fill-in and ends
+  with its deficit carried, and the carry limit of 126,976 bytes cuts the
+  rest at the next visit. Three mends in scratch copies did not meet the
+  bound (R045): a reserve of entries for the visited and next slots (breaks
+  `ec2_drr_one_put_visit` and `ec2_drr_stress_sets`); no read by a visited
+  slot whose head covers its deficit, together with next-visit reads for
+  long heads (breaks `ec2_drr_one_put_visit`); and that first part together
+  with one read ahead for the slot that follows the visited one (294,863
+  against 187,670, and `ec2_drr_one_put_visit` at 208,640 against 176,127).
+  Inside the whole `drr` run, after the other DRR tests, the change gives
+  208,762 and 258,934. The first part alone
+  keeps the change's other three DRR tests within B and leaves 402,836. None is
+  in the patch, and the change's layout and views are those of commit
+  3de02ff's RTL (`tb/pending`: `rpe_eco2:bench:run/test=drr`,
+  `rpe_eco2:gatesim`, `rpe_eco2:mutants`).
 - Engineering change 2 is not released: no clean-checkout `make signoff`
   of the five configurations and no release run of `rpe_eco2` have run on
   its commit. A clean-checkout run of `rpe_eco2` alone with `--release`
