@@ -4,7 +4,7 @@ R045: engineering change 2, sixteen backlogged messages topped up by bytes held
 R045 adds the bench test ``drr/ec2_drr_fewest_first`` to the change's patch
 and runs it in Verilator at SLOTS = 32 and 1.000 ns: on the change's RTL (the
 patched copy of commit 3de02ff's patch), on release 1.3's RTL (release 1.1's
-copy, with the change's bench), and on three scratch mends of the change's
+copy, with the change's bench), and on four scratch mends of the change's
 read-ahead. No layout, gate simulation, four-state run or sign-off was run
 for it.
 
@@ -65,6 +65,10 @@ Results
      - 294,863
      - 292,190
      - ``ec2_drr_one_put_visit`` 208,640 and 188,416 at positions 17 and 31, over B
+   * - Mend 4: mend 2's first part, and a waiting slot that holds a head leaves the last free entry to the visited, the next and the starved slots
+     - 375,200
+     - 180,359 (within B)
+     - ``ec2_drr_one_put_visit`` 262,144 at position 17 (one-put windows), over B
 
 The distances are the worst over the set, in bytes, against B = 187,670 for
 the new test and 176,127 for the one-put visit, from runs of the test alone
@@ -113,9 +117,16 @@ every interval over B starts within the first 2,200 edges of its span (edges
 the rounds of short last puts they start as late as edge 63122 of the span
 from 51222.
 
+The trace of the run with mend 2's first part also showed why the
+visited slot still waits: with its head run out and all 16 entries held by
+waiting slots one window ahead, no entry frees for 12 cycles, since fill-ins
+take puts from waiting heads and free no entry. Mend 4 leaves the last free
+entry to the visited slot, which meets B with the short last puts but not
+with the long windows, and costs the one-put visit at one position.
+
 Release 1.3, which has neither the credit fill-ins nor the next-visit reads
 and carries at most 65,535 bytes, stays at 66% of B on the long windows.
-The three mends move entries between the visited, the next and the
+The four mends move entries between the visited, the next and the
 waiting slots; each that helped the long windows took the entries that the
 one-put visit of ``ec2_drr_one_put_visit`` needs for its read loop. The
 item stays open (README, ``tb/pending``).

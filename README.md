@@ -421,13 +421,17 @@ Open:
   more than the 7-put read loop reads nothing ahead, so its visit starts with
   no entry free, runs its head out, finds no slot left for a fill-in and ends
   with its deficit carried, and the carry limit of 126,976 bytes cuts the
-  rest at the next visit. Three mends in scratch copies did not meet the
+  rest at the next visit. Four mends in scratch copies did not meet the
   bound (R045): a reserve of entries for the visited and next slots (breaks
   `ec2_drr_one_put_visit` and `ec2_drr_stress_sets`); no read by a visited
   slot whose head covers its deficit, together with next-visit reads for
   long heads (breaks `ec2_drr_one_put_visit`); and that first part together
   with one read ahead for the slot that follows the visited one (294,863
-  against 187,670, and `ec2_drr_one_put_visit` at 208,640 against 176,127).
+  against 187,670, and `ec2_drr_one_put_visit` at 208,640 against 176,127);
+  and that first part with the last free entry left by waiting slots that
+  hold a head to the visited, next and starved slots (375,200 with the long
+  windows, 180,359 with the short last puts, and `ec2_drr_one_put_visit` at
+  262,144 at one position).
   Inside the whole `drr` run, after the other DRR tests, the change gives
   208,762 and 258,934. The first part alone
   keeps the change's other three DRR tests within B and leaves 402,836. None is
