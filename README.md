@@ -345,11 +345,13 @@ for release 1.3, and from commit aafb65c (runs R026 and R027) for release
 1.2, unless they name another run.
 
 Closed for engineering change 2: the lock with its limits; the plan's section
-and its review E2-1 to E2-3; the patch with five new bench tests, which fail
-on release 1.3's RTL (E2-3's passes on both) and pass on the change's; the
-layout in the base's outline at 59.4% routed utilization with 116 spare
-groups; its own checks with their planted faults; and its working sign-off
-with the record of its figures (R043).
+and its review E2-1 to E2-3; five new bench tests, which fail on release
+1.3's RTL (E2-3's passes on both) and pass on the change's; a sixth,
+`drr/ec2_drr_fewest_first`, which passes its first set on release 1.3's RTL
+and fails on the change's (open, below); the layout of commit 3de02ff's RTL
+in the base's outline at 59.4% routed utilization with 116 spare groups;
+its own checks with their planted faults; and its working sign-off with the
+record of its figures (R043).
 
 Closed for release 1.3: the plan of the base (`doc/plan.rst`, section
 ECO-ready base) and its review, SP-1 to SP-5, each with its check or run in
