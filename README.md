@@ -455,9 +455,11 @@ Open:
   172,725 against 176,127. Its bench ran at SLOTS = 32 only: at 96 slots the
   reference model, which fixes SLOTS at 32, fails several existing tests, so
   the 96-slot figures of the put-rate stream (100% after the change, 66.89%
-  before) come from a scratch build. CI on a clean clone of fab22be took
-  21 min 17 s, over the 20 minutes that it aims at, because the change's list
-  runs its bench at 1.000 ns after its patched copy.
+  before) come from a scratch build. CI on a clean clone of 40abf64 passed and took
+  41 min 25 s, the change's list the longest, over the 20 minutes that it
+  aims at: its bench check took 32 min with the four lists at once (the
+  grade's, of release 1.1's bench, 18 min), and fab22be's had taken 21 min
+  17 s.
 - Release 1.0, as handed off, has the fault P4: a message that takes a
   released slot can inherit up to 65,535 bytes of deficit and break the
   fairness bound. Release 1.1 fixes it.
