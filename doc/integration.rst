@@ -178,7 +178,7 @@ Engineering change 2 keeps release 1.3's ports, outline, pins and pin order
 (``make eco2-check-abstract-release``) and its constraints, and changes the
 block's timing views, layout and spare cells. Its views passed a working
 sign-off (run R043), but the change still misses the fairness bound on a set
-of sixteen backlogged messages (run R045), its mend will change the RTL and
+of sixteen backlogged messages (runs R045 and R046), its mend will change the RTL and
 the layout, and it is not released (see the README), so take these views
 only for trial integration.
 

@@ -451,8 +451,18 @@ in um2, macros aside.
      - 87,808 routed, 932 of them spares
      - 13,807 (sign-off)
    * - R045
+     - c486a8b
+     - engineering change 2, bench test ec2_drr_fewest_first in Verilator: 604,388 and 468,700 bytes against 187,670 (release 1.3: 123,958 and 249,738); four scratch mends, none within B
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R046
      - (this commit)
-     - engineering change 2, bench test ec2_drr_fewest_first in Verilator: 604,388 and 468,700 bytes against 187,670 (release 1.3: 123,958 and 249,738); three scratch mends, none within B
+     - engineering change 2, ec2_drr_fewest_first judged on full queues, in Verilator: 339,210 and 380,319 bytes against 187,670 alone (release 1.3: 123,958 and 271,960); scratch mend 5 within B in every DRR test, but sr5_drr_all_slots phase 3 runs a message out of puts
      - n/a
      - n/a
      - n/a

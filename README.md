@@ -52,7 +52,7 @@ SIGNOFF PASS rpe_eco2: 31 passed; not applicable: antenna, levels, record
 | RTS to CTS | at most 10 cycles | 7 | 7 |
 | DRR fairness, 131071 beside seven of 4096, four-put windows | within B = 244,499 bytes | 45,599 | 581,509 |
 | DRR fairness, stress test of 1 to 9 puts (`ec2_drr_stress_sets`) | within B | every case within B at the bench's seed (eight of 131071, 1 to 3 whole puts: 114,688 against 176,127); that set over B on 2 of 11 seeds (open) | 7 of 11 cases over B, up to 3,907,452 against 244,499 |
-| DRR fairness, sixteen messages of 131071 and 4096 kept backlogged by bytes held (`ec2_drr_fewest_first`, R045) | within B = 187,670 bytes | windows of 7 to 27 puts: 604,388; windows ending in a put of 1 or 2 bytes, `put_out_ready` in bursts: 468,700 (open) | 123,958; 249,738 |
+| DRR fairness, sixteen messages of 131071 and 4096 kept backlogged by bytes held (`ec2_drr_fewest_first`, R046, test alone) | within B = 187,670 bytes | windows of 7 to 27 puts: 339,210; windows ending in a put of 1 or 2 bytes, `put_out_ready` in bursts: 380,319 (open) | 123,958; 271,960 |
 | Setup at SS / TT / FF | met at 1000 ps | +52.6 / +151.5 / +201.7 ps | +48.7 / +160.7 / +211.2 ps |
 | Hold at SS / TT / FF | +6 ps kept | +32.0 / +18.5 / +8.3 ps | +27.0 / +17.0 / +10.1 ps |
 | Scan shift setup at SS | met | +5.48 ns | +5.43 ns |
@@ -339,7 +339,7 @@ changes.
 ## Closed and open
 
 This section's figures come from commit 877e95d (runs R040 to R043, working
-checkout) and from run R045 (the bench of the present commit's patch) for
+checkout) and from run R046 (the bench of the present commit's patch) for
 engineering change 2, from commit 1352fb4 (runs R035 and R036)
 for release 1.3, and from commit aafb65c (runs R026 and R027) for release
 1.2, unless they name another run.
@@ -411,35 +411,39 @@ Open:
 - Engineering change 2 misses the fairness bound on sixteen messages, the
   i-th of class i mod 8 with quanta of 131071 on the even classes and 4096
   on the odd ones, kept backlogged for 15,000 cycles by CTS packets for the
-  message that holds the fewest bytes not yet put out (bench test
-  `drr/ec2_drr_fewest_first`, in the change's patch, run R045). With windows
-  of 7 to 27 puts a message of 131071 strays up to 604,388 bytes from its
-  share against B = 187,670 (release 1.3: 123,958); with windows that end in
-  a put of one or two bytes and `put_out_ready` high and low for 1 to 30
-  cycles in turn, up to 468,700 (release 1.3: 249,738, also over B). Cause,
-  traced at the arbiter and the segmenter: with sixteen messages the sixteen
-  prefetch entries are all taken, by waiting slots one window ahead and by
-  reads that an ending visit no longer uses; a waiting slot whose head holds
-  more than the 7-put read loop reads nothing ahead, so its visit starts with
-  no entry free, runs its head out, finds no slot left for a fill-in and ends
-  with its deficit carried, and the carry limit of 126,976 bytes cuts the
-  rest at the next visit. Four mends in scratch copies did not meet the
-  bound (R045): a reserve of entries for the visited and next slots (breaks
-  `ec2_drr_one_put_visit` and `ec2_drr_stress_sets`); no read by a visited
-  slot whose head covers its deficit, together with next-visit reads for
-  long heads (breaks `ec2_drr_one_put_visit`); and that first part together
-  with one read ahead for the slot that follows the visited one (294,863
-  against 187,670, and `ec2_drr_one_put_visit` at 208,640 against 176,127);
-  and that first part with the last free entry left by waiting slots that
-  hold a head to the visited, next and starved slots (375,200 with the long
-  windows, 180,359 with the short last puts, and `ec2_drr_one_put_visit` at
-  262,144 at one position).
-  Inside the whole `drr` run, after the other DRR tests, the change gives
-  208,762 and 258,934. The first part alone
-  keeps the change's other three DRR tests within B and leaves 402,836. None is
-  in the patch, and the change's layout and views are those of commit
-  3de02ff's RTL (`tb/pending`: `rpe_eco2:bench:run/test=drr`,
-  `rpe_eco2:gatesim`, `rpe_eco2:mutants`).
+  message that holds the fewest bytes not yet put out, judged from the edge
+  at which the queues are full (bench test `drr/ec2_drr_fewest_first`, in
+  the change's patch, run R046). Run alone, with windows of 7 to 27 puts a
+  message of 131071 strays up to 339,210 bytes from its share against
+  B = 187,670 (release 1.3: 123,958); with windows that end in a put of one
+  or two bytes and `put_out_ready` high and low for 1 to 30 cycles in turn,
+  up to 380,319 (release 1.3: 271,960, also over B). Inside the whole `drr`
+  run the change gives 538,177 and 269,227. Cause, traced at the arbiter and
+  the segmenter (R045, R046): the read-ahead counts windows as one put each,
+  so visits that meet long windows read several and leave them held by a
+  waiting slot for a round; with sixteen messages the sixteen prefetch
+  entries are then all taken, a visit whose head holds more than the 7-put
+  read loop starts with no entry free, runs its head out, finds no slot left
+  for a fill-in and ends with its deficit carried, and the carry limit of
+  126,976 bytes cuts the rest at the next visit. Five mends in scratch copies
+  are not in the patch. The first four (R045) did not meet the bound or
+  broke `ec2_drr_one_put_visit`. The fifth (R046, `runs/r046_mend5.diff`:
+  no read while a long window is held or a read is in flight behind one, no
+  read ahead by a waiting long head, no read by a visited slot whose head
+  covers its deficit, and the last two free entries left to the visited,
+  next and starved slots) meets B in every DRR test of the `drr` run
+  (123,902 and 125,369 alone; 124,533 and 126,851 in the run; one-put visit
+  at most 127,104 against 176,127), but `sr5_drr_all_slots` then fails: in
+  its phase 3 a message of 12,288 with 1000-byte windows has no puts
+  remaining for 2 cycles after a visit of 14 puts, which the change's RTL
+  does not show at the bench's seed; that was not traced further. Run at
+  seeds 11 to 14, the change's `drr` run also fails `sr5_drr_crowded` at
+  seeds 12 and 13 (one or two visits of one-put windows not in one run of 7
+  puts) and `sr5_drr_all_slots` phase 3 at seed 11 (a message out of puts,
+  so its share is not judged), and mend 5 fails the fewest-first test with
+  the short last puts at seeds 11 and 13 (worst 197,363) (R046). The change's layout and views
+  are those of commit 3de02ff's RTL (`tb/pending`:
+  `rpe_eco2:bench:run/test=drr`, `rpe_eco2:gatesim`, `rpe_eco2:mutants`).
 - Engineering change 2 is not released: no clean-checkout `make signoff`
   of the five configurations and no release run of `rpe_eco2` have run on
   its commit. A clean-checkout run of `rpe_eco2` alone with `--release`
