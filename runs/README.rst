@@ -462,7 +462,7 @@ in um2, macros aside.
      - n/a
    * - R046
      - (this commit)
-     - engineering change 2, ec2_drr_fewest_first judged on full queues, in Verilator: 339,210 and 380,319 bytes against 187,670 alone (release 1.3: 123,958 and 271,960); scratch mend 5 within B in every DRR test, but sr5_drr_all_slots phase 3 runs a message out of puts
+     - engineering change 2, ec2_drr_fewest_first judged on full queues, in Verilator: 339,210 and 380,319 bytes against 187,670 alone (release 1.3: 123,958 and 271,960); scratch mends 5 and 6 each fail about half of six drr runs (seeds)
      - n/a
      - n/a
      - n/a

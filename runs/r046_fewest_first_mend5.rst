@@ -161,3 +161,46 @@ bytes and a carried deficit while it refills one message a cycle in turn
 over 32, or whether mend 5 costs that phase a read loop, was not traced
 further, so mend 5 is not in the patch and the item stays open (README,
 ``tb/pending``).
+
+Mend 6: puts counted ahead
+--------------------------
+
+The traces of mend 5 with the short last puts (seed 13, and the test alone)
+show the visited slot starved with all sixteen entries taken: at edge 34696
+of the test alone ten waiting slots held one window each, one held two, and
+slot 6 held four windows that its read-ahead had counted as one put each,
+while ``put_out_ready`` was low and no entry freed. Mend 6
+(``runs/r046_mend6.diff``, scratch, not in the patch) counts each slot's
+prefetched puts instead of its windows: each entry keeps its window's puts
+(at most 7, one for a read in flight), and a slot's sum is compared with the
+same limits, which were counts of one-put windows; mend 5's ``ahead_long``
+term leaves the read rule, a slot stashed into at the last edge waits a
+cycle, and mend 5's other parts stay. Results with the new span start:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Mend 6
+   * - test alone
+     - fails: 123,902 with the long windows, 207,037 with the short last puts (context 14, edges 35227 to 46769, after a visit that ran dry at edge 34728 with 102,397 bytes carried)
+   * - ``drr``, bench's seed
+     - passes, 14 tests
+   * - seed 11
+     - passes
+   * - seed 12
+     - fails: short last puts 201,951; ``ec2_drr_stress_sets`` 176,252 (six of 131071, 1 to 3 puts, against 176,127); ``sr5_drr_all_slots`` phase 3, a message out of puts in 9 cycles
+   * - seed 13
+     - fails: ``sr5_drr_all_slots`` phase 3, a message out of puts in 4 cycles
+   * - seed 14
+     - passes
+
+Keeping waiting slots that hold a head out of the last two entries for
+stashes too left the test alone unchanged (207,037) and ran
+``sr5_drr_all_slots`` phase 3 out at seeds 11 to 14. Mend 5 and mend 6 each
+fail about half of these six runs, so neither meets B by design rather than
+by seed, and the change keeps its RTL. What both leave is the entries held
+across a round: a visit reads what its deficit covers before the window
+lengths are known, and the windows it does not use stay with a waiting slot.
+

@@ -441,7 +441,11 @@ Open:
   seeds 12 and 13 (one or two visits of one-put windows not in one run of 7
   puts) and `sr5_drr_all_slots` phase 3 at seed 11 (a message out of puts,
   so its share is not judged), and mend 5 fails the fewest-first test with
-  the short last puts at seeds 11 and 13 (worst 197,363) (R046). The change's layout and views
+  the short last puts at seeds 11 and 13 (worst 197,363) (R046). A sixth
+  (`runs/r046_mend6.diff`), which counts the puts of the windows read ahead
+  instead of the windows, passes the `drr` run at the bench's seed and at
+  seeds 11 and 14 but gives 207,037 with the short last puts alone and fails
+  at seeds 12 and 13 (R046), so neither is the change's mend. The change's layout and views
   are those of commit 3de02ff's RTL (`tb/pending`:
   `rpe_eco2:bench:run/test=drr`, `rpe_eco2:gatesim`, `rpe_eco2:mutants`).
 - Engineering change 2 is not released: no clean-checkout `make signoff`
