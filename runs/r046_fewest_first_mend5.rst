@@ -204,3 +204,10 @@ by seed, and the change keeps its RTL. What both leave is the entries held
 across a round: a visit reads what its deficit covers before the window
 lengths are known, and the windows it does not use stay with a waiting slot.
 
+Not tried: giving entries back. The grant queue keeps a slot's windows in
+its ring until they are dequeued, since a slot holds at most 16 windows read
+or unread, and a new window is written past the unread ones, so a window
+read ahead is still in the ring while its entry holds it. A slot's youngest
+arrived entry could then be dropped and its read pointer stepped back, so
+that the visited slot or a slot with nothing loaded always finds an entry.
+That changes the grant queue and the segmenter and was not built.
