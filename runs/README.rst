@@ -462,7 +462,7 @@ in um2, macros aside.
      - n/a
    * - R046
      - (this commit)
-     - engineering change 2, ec2_drr_fewest_first judged on full queues, in Verilator: 339,210 and 380,319 bytes against 187,670 alone (release 1.3: 123,958 and 271,960); scratch mends 5 and 6 each fail about half of six drr runs (seeds)
+     - engineering change 2, ec2_drr_fewest_first judged on full queues, in Verilator: 339,210 and 380,319 bytes against 187,670 alone (release 1.3: 123,958 and 271,960); scratch mends 5 and 6 each fail about half of six drr runs (seeds); scratch mend 7, windows given back to the ring, passes the whole bench at its seeds
      - n/a
      - n/a
      - n/a

@@ -204,10 +204,59 @@ by seed, and the change keeps its RTL. What both leave is the entries held
 across a round: a visit reads what its deficit covers before the window
 lengths are known, and the windows it does not use stay with a waiting slot.
 
-Not tried: giving entries back. The grant queue keeps a slot's windows in
-its ring until they are dequeued, since a slot holds at most 16 windows read
-or unread, and a new window is written past the unread ones, so a window
-read ahead is still in the ring while its entry holds it. A slot's youngest
-arrived entry could then be dropped and its read pointer stepped back, so
-that the visited slot or a slot with nothing loaded always finds an entry.
-That changes the grant queue and the segmenter and was not built.
+Mend 7: entries given back
+--------------------------
+
+The grant queue keeps a slot's windows in its ring until they are
+dequeued, since the slot table counts a slot's windows, at most 16, until
+they load into its head, and a new window is written past the unread ones;
+so a window read ahead is still in the ring while its entry holds it. Mend 7
+(``runs/r046_mend7.diff``: the segmenter, the grant queue and the send
+engine's wiring; scratch, not in the patch) builds on mend 6:
+
+1. When the slot under visit wants an entry, or a slot with nothing loaded
+   has windows to read, and no entry is free, the segmenter gives back one
+   window: the youngest arrived entry of the waiting slot whose visit is
+   farthest off (the last one before the slot under visit in the arbiter's
+   order), never the visited, next, granted or just-read slot, never a
+   window that was stashed past the ring. The entry is freed, the slot's
+   count drops, its prefetched flag clears if that was its only arrived
+   window, and the grant queue steps the slot's read pointer back so that
+   the window is read again in its turn.
+2. The puts of the windows read ahead (mend 6) count only in a crowded
+   buffer; otherwise the window count stays, and the read that mend 6 held
+   back for a cycle after a stash goes, since both cost
+   ``send/dr4_put_counts`` two put cycles of a lone message (29 of 31).
+
+Steps on the way (the test alone, the ``drr`` run at the bench's seed and at
+seeds 11 to 14): a give-back that could also take stashed windows, which are
+not in the ring, put out wrong data once its victim was the farthest-off
+slot; by entry number it showed no wrong data but left six of 131071 with 1
+to 3 puts at 192,644 against 176,127 at the bench's seed, and so did victims
+by entry number with stashed windows kept. The farthest-off victim with
+stashed windows kept met every DRR bound in all six runs, apart from
+``sr5_drr_all_slots`` phase 3 at seeds 11 to 13, but failed
+``send/dr4_put_counts`` until both halves of part 2.
+
+Mend 7's results (Verilator, 32 slots, 1.000 ns):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - Result
+   * - ``ec2_drr_fewest_first`` alone
+     - passes: 123,902 (long windows) and 125,861 (short last puts)
+   * - whole bench, the bench's seeds
+     - all 12 runs pass; in ``drr`` the fewest-first test 123,907 and 125,874, one-put visit 126,976 at every position, stress sets at most 168,558 (against 187,670; eight of 131071 with 1 to 3 whole puts 114,688), windows of four puts 45,599, random windows of 1 to 25 puts 116,051
+   * - ``drr`` at seeds 11, 12, 14
+     - passes; fewest-first at most 128,347
+   * - ``drr`` at seed 13
+     - fails only ``sr5_drr_all_slots`` phase 3, a message out of puts in 3 cycles, as the change's RTL does at seed 11
+
+Not run for mend 7: the four-state simulator, the gate netlists, the
+mutants, synthesis, layout and sign-off. ``wait_roomy`` has no reset in the
+scratch copy. It is the candidate for the change's mend; whether
+``sr5_drr_all_slots`` phase 3's ring of 16 one-put windows, refilled one
+message a cycle in turn over 32, can run out under any RTL was not settled.

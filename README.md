@@ -445,7 +445,15 @@ Open:
   (`runs/r046_mend6.diff`), which counts the puts of the windows read ahead
   instead of the windows, passes the `drr` run at the bench's seed and at
   seeds 11 and 14 but gives 207,037 with the short last puts alone and fails
-  at seeds 12 and 13 (R046), so neither is the change's mend. The change's layout and views
+  at seeds 12 and 13 (R046), so neither is the change's mend. A seventh
+  (`runs/r046_mend7.diff`) gives a waiting slot's youngest window read ahead
+  back to the grant queue's ring when the visited or a starved slot finds no
+  entry free; in Verilator it passes the whole bench at the bench's seeds
+  (fewest-first 123,907 and 125,874 in the `drr` run) and the `drr` run at
+  seeds 11, 12 and 14, and at seed 13 fails only `sr5_drr_all_slots` phase 3
+  as the change's RTL does at seed 11 (R046). It is the candidate mend, not
+  yet in the patch: no four-state, gate-level or mutant run, synthesis,
+  layout or sign-off has been made of it. The change's layout and views
   are those of commit 3de02ff's RTL (`tb/pending`:
   `rpe_eco2:bench:run/test=drr`, `rpe_eco2:gatesim`, `rpe_eco2:mutants`).
 - Engineering change 2 is not released: no clean-checkout `make signoff`
