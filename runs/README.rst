@@ -470,6 +470,16 @@ in um2, macros aside.
      - n/a
      - n/a
      - n/a
+   * - R047
+     - (this commit)
+     - engineering change 2: new test ec2_drr_twenty_four fails on the change (164,249 against 159,094 in the drr run) and release 1.3 (534,724 alone); mend 7 laid out once: routed utilization 63.0% against the ceiling of 60%, setup -59 ps at SS; a leaner eighth mend passes the whole bench (four-state) with synthesized area 16,950 um2 against 16,522
+     - -59 (mend 7, routed views)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 20,619 routed (63.0%)
+     - n/a
 
 Synthesis slacks are the synthesis tool's own report with ideal clocks and
 wires estimated by fan-out. Placement slacks use wires estimated from the

@@ -18,7 +18,7 @@ coloured by layer and the 906 spare cells in black.
 
 **Engineering change 2 on the base, to become release 1.4, passed its
 working sign-off at commit 877e95d, misses the fairness bound on a set of
-sixteen backlogged messages that release 1.3 meets, and is not released.** It mends two functional targets
+sixteen backlogged messages that release 1.3 meets and on twenty-four with windows of 7 to 13 puts, and is not released.** It mends two functional targets
 that release 1.3 misses on legal traffic. With one-put messages whose CTS
 packets fall in one row bank of the send contexts, the completion requests
 read the context macros through the port that the CTS packets use, and the
@@ -53,6 +53,7 @@ SIGNOFF PASS rpe_eco2: 31 passed; not applicable: antenna, levels, record
 | DRR fairness, 131071 beside seven of 4096, four-put windows | within B = 244,499 bytes | 45,599 | 581,509 |
 | DRR fairness, stress test of 1 to 9 puts (`ec2_drr_stress_sets`) | within B | every case within B at the bench's seed (eight of 131071, 1 to 3 whole puts: 114,688 against 176,127); that set over B on 2 of 11 seeds (open) | 7 of 11 cases over B, up to 3,907,452 against 244,499 |
 | DRR fairness, sixteen messages of 131071 and 4096 kept backlogged by bytes held (`ec2_drr_fewest_first`, R046, test alone) | within B = 187,670 bytes | windows of 7 to 27 puts: 339,210; windows ending in a put of 1 or 2 bytes, `put_out_ready` in bursts: 380,319 (open) | 123,958; 271,960 |
+| DRR fairness, twenty-four messages, quanta 7564 to 102253, windows of 7 to 13 puts, `put_out_ready` 80% (`ec2_drr_twenty_four`, R047, test alone) | within B = 159,094 bytes for 102253 | 205,685 (open) | 534,724 |
 | Setup at SS / TT / FF | met at 1000 ps | +52.6 / +151.5 / +201.7 ps | +48.7 / +160.7 / +211.2 ps |
 | Hold at SS / TT / FF | +6 ps kept | +32.0 / +18.5 / +8.3 ps | +27.0 / +17.0 / +10.1 ps |
 | Scan shift setup at SS | met | +5.48 ns | +5.43 ns |
@@ -339,8 +340,8 @@ changes.
 ## Closed and open
 
 This section's figures come from commit 877e95d (runs R040 to R043, working
-checkout) and from run R046 (the bench of the present commit's patch) for
-engineering change 2, from commit 1352fb4 (runs R035 and R036)
+checkout) and from runs R046 and R047 (the bench of the present commit's
+patch, scratch mends and one layout of mend 7) for engineering change 2, from commit 1352fb4 (runs R035 and R036)
 for release 1.3, and from commit aafb65c (runs R026 and R027) for release
 1.2, unless they name another run.
 
@@ -456,6 +457,23 @@ Open:
   layout or sign-off has been made of it. The change's layout and views
   are those of commit 3de02ff's RTL (`tb/pending`:
   `rpe_eco2:bench:run/test=drr`, `rpe_eco2:gatesim`, `rpe_eco2:mutants`).
+- Engineering change 2 misses the fairness bound on twenty-four messages
+  on send contexts 0 to 23, the i-th of class i mod 8, quanta 55316, 76692,
+  8192, 94360, 12305, 60874, 7564 and 102253, windows of 7 to 13 puts and
+  `put_out_ready` high with probability 0.8 (bench test
+  `drr/ec2_drr_twenty_four`, two draws from reset, run R047): 205,685 bytes
+  alone and 164,249 in the `drr` run against 159,094; release 1.3 gives
+  534,724. The cause is the one above. Mend 7, laid out once (R047),
+  passed the bench but routed at 63.0% of the core against the floorplan
+  check's ceiling of 60% with -59 ps of setup at SS; a leaner eighth mend
+  (`runs/r047_mend8.diff`: no count of puts read ahead, a give-back marked
+  per entry and chosen by a tree of slot distances, the grant queue told
+  one edge later) passes the whole bench in the four-state simulator
+  (fewest-first 124,344 and 124,250, twenty-four 102,293) and fails only
+  the locked tests `sr5_drr_crowded` and `sr5_drr_all_slots` at 4 of 13
+  further seeds, where the change's RTL fails all 9 it was run at; it
+  synthesizes to 16,950 um2 against the change's 16,522, about 61% routed,
+  still over the ceiling. Neither is in the patch.
 - Engineering change 2 is not released: no clean-checkout `make signoff`
   of the five configurations and no release run of `rpe_eco2` have run on
   its commit. A clean-checkout run of `rpe_eco2` alone with `--release`
