@@ -79,7 +79,7 @@ planted faults. CI runs the base's and the change's early sign-off and
 placed-netlist equivalence. Open for the change: the bench's test
 `drr/ec2_drr_fewest_first`, which fails on the change's RTL (no sign-off of
 the change ran at the present commit; its bench check fails the `drr` run,
-which `tb/pending` lists with gate simulation and the mutants); the mend of its cause, a new layout and
+which `tb/pending` lists with the coverage check's run of it, gate simulation and the mutants); the mend of its cause, a new layout and
 sign-off with the record of its figures; the clean-checkout `make signoff`
 of all five configurations and the release run of `rpe_eco2`, which make
 the release; and the stress set that still misses B on some seeds
@@ -269,12 +269,12 @@ team's synthesis, layout, simulation and equivalence tools, which
 | `make eco2-sim`, `make eco2-sim-four-state` | the change's bench in Verilator and in the simulator; `eco2-work` and `eco2-patch` make a working copy and write the patch back from it |
 | `make rehearsal` | the rehearsal of a metal-only change on the base (`tests/cases/rehearsal.patch`): its bench on the changed and the released RTL, the resynthesis, the spare ECO stage on a scratch copy of the base, the scratch sign-off (`tests/cases/rehearsal.toml`, frozen, equiv, rtl and slack), the scan shift and the moved-net report |
 | `make mutant-equiv` | the mutant survivors 1 and 93 against the unmutated RTL with the equivalence tool; fails while either is not proved |
-| `make signoff` | a clean rebuild of release 1.0, release 1.1's ECO, the grade and the base to GDS, the whole sign-off of the four configurations (`rpe`, `rpe_eco1`, `rpe_1ghz`, `rpe_spares`) two at a time with the cores shared, and the project's own checks of all four. `SIGNOFF_CONFIGS` picks a subset, `SIGNOFF_PARALLEL` sets how many sign-offs run at once (2 by default, the number that was run and seen to fit in memory, R026) |
+| `make signoff` | a clean rebuild of release 1.0, release 1.1's ECO, the grade, the base and engineering change 2 to GDS, the whole sign-off of the five configurations (`rpe_eco2`, `rpe_1ghz`, `rpe_spares`, `rpe`, `rpe_eco1`) two at a time with the cores shared, and the project's own checks of all five. `SIGNOFF_CONFIGS` picks a subset, `SIGNOFF_PARALLEL` sets how many sign-offs run at once (2 by default, the number that was run and seen to fit in memory, R026) |
 
 The project's own checks cover what the sign-off does not measure, and
 `make signoff` runs each of them. Each has a fault in the configuration of
 its release (`signoff/rpe.toml`, `signoff/rpe_eco1.toml`,
-`signoff/rpe_1ghz.toml`, `signoff/rpe_spares.toml`) that it must catch,
+`signoff/rpe_1ghz.toml`, `signoff/rpe_spares.toml`, `signoff/rpe_eco2.toml`) that it must catch,
 which the sign-off's faults check plants. The per-rail IR check's fault
 runs on a committed excerpt of run R026's ir items
 (`tests/cases/ir_items_r026_rpe_1ghz.json`), because a sign-off's own report
@@ -297,6 +297,7 @@ does not exist while its faults run.
 | `make spares-xcheck`, `spares-check-floorplan`, `spares-check-routed`, `spares-scan-shift`, `spares-check-abstract`, `spares-check-abstract-release`, `spares-check-timing-model`, `spares-check-bus-stations`, `spares-bus-slack`, `spares-wire-delay` | the grade's checks and reports on the base, the scan checks with the spare flops in the chains |
 | `make spares-check-spares` | the spares counted by group and kind against the plan, each placed in its group, of its master, with its inputs on its group's tie net, its output unloaded (a flop in its chain with D tied) and dont_touch where planned |
 | `make grade-check-ir-rails`, `make spares-check-ir-rails` | each rail's static drop from the sign-off's ir items against release 1.0's published 5.41 mV on VDD and 7.64 mV on VSS |
+| `make eco2-xcheck`, `eco2-check-floorplan`, `eco2-check-routed`, `eco2-scan-shift`, `eco2-check-bus-stations`, `eco2-bus-slack`, `eco2-check-abstract`, `eco2-check-abstract-release`, `eco2-check-timing-model`, `eco2-wire-delay`, `eco2-check-spares`, `eco2-check-ir-rails` | the base's checks and reports on engineering change 2's layout, with the faults of `signoff/rpe_eco2.toml` |
 
 The ECO's own report, `build/eco1/final/rerouted_nets.txt`, lists every net
 whose wires the ECO moved and fails the build on a moved clock net that kept
@@ -456,7 +457,7 @@ Open:
   yet in the patch: no four-state, gate-level or mutant run, synthesis,
   layout or sign-off has been made of it. The change's layout and views
   are those of commit 3de02ff's RTL (`tb/pending`:
-  `rpe_eco2:bench:run/test=drr`, `rpe_eco2:gatesim`, `rpe_eco2:mutants`).
+  `rpe_eco2:bench:run/test=drr`, `rpe_eco2:coverage:run`, `rpe_eco2:gatesim`, `rpe_eco2:mutants`).
 - Engineering change 2 misses the fairness bound on twenty-four messages
   on send contexts 0 to 23, the i-th of class i mod 8, quanta 55316, 76692,
   8192, 94360, 12305, 60874, 7564 and 102253, windows of 7 to 13 puts and
