@@ -79,7 +79,7 @@ planted faults. CI runs the base's and the change's early sign-off and
 placed-netlist equivalence. Open for the change: the bench's test
 `drr/ec2_drr_fewest_first`, which fails on the change's RTL (no sign-off of
 the change ran at the present commit; its bench check fails the `drr` run,
-which `tb/pending` lists with the coverage check's run of it, gate simulation and the mutants); the mend of its cause, a new layout and
+which `tb/pending` lists with the coverage check's run of it, the record check's figures of it, gate simulation and the mutants); the mend of its cause, a new layout and
 sign-off with the record of its figures; the clean-checkout `make signoff`
 of all five configurations and the release run of `rpe_eco2`, which make
 the release; and the stress set that still misses B on some seeds
@@ -457,7 +457,14 @@ Open:
   yet in the patch: no four-state, gate-level or mutant run, synthesis,
   layout or sign-off has been made of it. The change's layout and views
   are those of commit 3de02ff's RTL (`tb/pending`:
-  `rpe_eco2:bench:run/test=drr`, `rpe_eco2:coverage:run`, `rpe_eco2:gatesim`, `rpe_eco2:mutants`).
+  `rpe_eco2:bench:run/test=drr`, `rpe_eco2:coverage:run`, `rpe_eco2:record:measured`, `rpe_eco2:gatesim`,
+  `rpe_eco2:mutants`).
+  The coverage check runs the same `drr` run in its own build, where it
+  fails with the same figures (R048), so the change's line and branch
+  coverage are not judged while that run fails; and the sign-off takes no
+  figure from the failed run, so the record check finds the 44 figures of
+  its 22 other fairness cases that R043 recorded not measured, though the
+  run prints each of them equal to its record (R048).
 - Engineering change 2 misses the fairness bound on twenty-four messages
   on send contexts 0 to 23, the i-th of class i mod 8, quanta 55316, 76692,
   8192, 94360, 12305, 60874, 7564 and 102253, windows of 7 to 13 puts and
