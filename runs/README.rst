@@ -480,13 +480,23 @@ in um2, macros aside.
      - n/a
      - 20,619 routed (63.0%)
      - n/a
+   * - R048
+     - 9493d36 (clean clone), 4cbd117
+     - engineering change 2's coverage check: the drr run fails there as in the bench check; clean-checkout make signoff of the five configurations: rpe, rpe_1ghz and rpe_spares SIGNOFF PASS, rpe_eco2 SIGNOFF FAIL on record:measured (44 figures of the failed drr run), with bench, coverage, mutants and gatesim open
+     - +52.6 (rpe_eco2)
+     - 0
+     - +8.3 (FF, rpe_eco2)
+     - n/a
+     - 0
+     - 87,808 routed (rpe_eco2)
+     - 13,807 (sign-off, rpe_eco2)
 
 Synthesis slacks are the synthesis tool's own report with ideal clocks and
 wires estimated by fan-out. Placement slacks use wires estimated from the
 placement, with ideal clocks and no hold repair. The routed slacks of R004,
 R005 and R008 are the sign-off's, on extracted parasitics with propagated
 clocks, and their DRC is the sign-off's count; so are R013's, R015's,
-R022's, R026's, R031's, R034's, R035's, R039's and R043's. R007 gives placed slacks of the working build only.
+R022's, R026's, R031's, R034's, R035's, R039's, R043's and R048's. R007 gives placed slacks of the working build only.
 
 ``signoff.csv`` holds the main figures of ``rpe`` as R015 wrote them (the
 same as R013's, since every recorded figure repeated), those of
