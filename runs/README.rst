@@ -482,7 +482,7 @@ in um2, macros aside.
      - n/a
    * - R048
      - 9493d36 (clean clone), 4cbd117
-     - engineering change 2's coverage check: the drr run fails there as in the bench check; clean-checkout make signoff of the five configurations: rpe, rpe_1ghz and rpe_spares SIGNOFF PASS, rpe_eco2 SIGNOFF FAIL on record:measured (44 figures of the failed drr run), with bench, coverage, mutants and gatesim open
+     - engineering change 2's coverage check: the drr run fails there as in the bench check; clean-checkout make signoff of the five configurations: rpe, rpe_1ghz and rpe_spares SIGNOFF PASS, rpe_eco2 SIGNOFF FAIL on record:measured (44 figures of the failed drr run), with bench, coverage, mutants and gatesim open; at 4cbd117 the change's sign-off has record open too, and one planted fault lost to a stale patched copy, caught (15 of 15) with the copy renewed
      - +52.6 (rpe_eco2)
      - 0
      - +8.3 (FF, rpe_eco2)

@@ -136,3 +136,39 @@ The change's layout rebuilt with R043's figures: setup +52.6 ps at SS,
 hold +8.3 ps at FF, 87,808 routed cells, 13,807 um2, 0 DRC violations, and
 its rebuilt check found the committed views, spare map and fingerprint
 equal.
+
+The change's sign-off at 4cbd117
+--------------------------------
+
+A clone of 4cbd117 (empty HOME), with the clean run's build, ran the
+change's whole sign-off (``signoff run signoff/rpe_eco2.toml``, 7 jobs):
+
+.. code-block:: text
+
+   OPEN  mutants      0 of 1 items passed, 5412 s
+   OPEN  gatesim      22 of 24 items passed, 5429 s
+   PASS  goals        7 of 7 items passed, 0 s
+   FAIL  faults       14 of 15 items passed, 57 s
+           fail eco2_xcheck_unreset_valid: the command exited with 0 and did not print 'xcheck: FAIL'
+   OPEN  record       33 of 34 items passed, 0 s
+   SIGNOFF FAIL rpe_eco2 (not signed off): 26 passed; failed: faults; open: bench, coverage, mutants, gatesim, record; not applicable: antenna, levels
+
+The record row covers the record check's item, and every other check but
+faults passed or was open as at 9493d36. The fault's log shows why it was
+not caught: in the fault's copy of the project, ``make eco2-xcheck``
+remade release 1.1's and the change's patched copies, and with them the
+change's sources over the planted fault, because the build's stamps had
+been written at 9493d36 and ``tb/pending``, whose rows 4cbd117 changed, is
+among the inputs of the patched copies (``tb`` is copied whole). On a clean
+build of 4cbd117 the stamps and the checkout agree. After ``make
+eco2-source`` in that clone renewed the copies, the faults check alone
+(``--only faults``) passed:
+
+.. code-block:: text
+
+   PASS  faults       15 of 15 items passed, 57 s
+
+A weakness this shows: a sign-off run on a build whose patched copies are
+older than the checkout's ``tb/pending`` loses the planted RTL fault; run
+``make eco2-source`` after changing ``tb/pending``. No second clean-checkout
+``make signoff`` was run at 4cbd117 or later.

@@ -77,12 +77,16 @@ against release 1.0, bus stations, bus slack, timing models, wire delay,
 reset check, per-rail IR), and its sign-off's faults check caught all 15
 planted faults. CI runs the base's and the change's early sign-off and
 placed-netlist equivalence. Open for the change: the bench's test
-`drr/ec2_drr_fewest_first`, which fails on the change's RTL (no sign-off of
-the change ran at the present commit; its bench check fails the `drr` run,
-which `tb/pending` lists with the coverage check's run of it, the record check's figures of it, gate simulation and the mutants); the mend of its cause, a new layout and
-sign-off with the record of its figures; the clean-checkout `make signoff`
-of all five configurations and the release run of `rpe_eco2`, which make
-the release; and the stress set that still misses B on some seeds
+`drr/ec2_drr_fewest_first`, which fails on the change's RTL (its bench
+check fails the `drr` run, which `tb/pending` lists with the coverage
+check's run of it, the record check's figures of it, gate simulation and
+the mutants; the change's whole sign-off at 4cbd117 leaves these items open, and its
+one other failing item, a planted fault lost to a stale patched copy,
+passed when rerun with the copy renewed, R048);
+the mend of its cause, a new layout and sign-off with the record of its
+figures; the release run of `rpe_eco2`, which with a clean-checkout `make
+signoff` that signs off all five configurations makes the release (the
+clean-checkout run at 9493d36 signed off the other four, R048); and the stress set that still misses B on some seeds
 (`tb/pending`, section Closed and open). Releases 1.0 to 1.3 rebuild
 as released: the base rebuilt with the changed flow scripts gives its
 committed views, spare map and fingerprint (R040). The rehearsal of a
@@ -269,7 +273,7 @@ team's synthesis, layout, simulation and equivalence tools, which
 | `make eco2-sim`, `make eco2-sim-four-state` | the change's bench in Verilator and in the simulator; `eco2-work` and `eco2-patch` make a working copy and write the patch back from it |
 | `make rehearsal` | the rehearsal of a metal-only change on the base (`tests/cases/rehearsal.patch`): its bench on the changed and the released RTL, the resynthesis, the spare ECO stage on a scratch copy of the base, the scratch sign-off (`tests/cases/rehearsal.toml`, frozen, equiv, rtl and slack), the scan shift and the moved-net report |
 | `make mutant-equiv` | the mutant survivors 1 and 93 against the unmutated RTL with the equivalence tool; fails while either is not proved |
-| `make signoff` | a clean rebuild of release 1.0, release 1.1's ECO, the grade, the base and engineering change 2 to GDS, the whole sign-off of the five configurations (`rpe_eco2`, `rpe_1ghz`, `rpe_spares`, `rpe`, `rpe_eco1`) two at a time with the cores shared, and the project's own checks of all five. `SIGNOFF_CONFIGS` picks a subset, `SIGNOFF_PARALLEL` sets how many sign-offs run at once (2 by default, the number that was run and seen to fit in memory, R026) |
+| `make signoff` | a clean rebuild of release 1.0, release 1.1's ECO, the grade, the base and engineering change 2 to GDS, the whole sign-off of the five configurations (`rpe_eco2`, `rpe_1ghz`, `rpe_spares`, `rpe`, `rpe_eco1`) two at a time with the cores shared, and the project's own checks of all five. `SIGNOFF_CONFIGS` picks a subset, `SIGNOFF_PARALLEL` sets how many sign-offs run at once (2 by default, the number that was run and seen to fit in memory, R026). Its sign-off step passes only when every selected configuration ends SIGNOFF PASS, so an item open in `tb/pending` fails it, and the per-rail IR checks, which run after it, then fail unrun |
 
 The project's own checks cover what the sign-off does not measure, and
 `make signoff` runs each of them. Each has a fault in the configuration of
@@ -341,8 +345,10 @@ changes.
 ## Closed and open
 
 This section's figures come from commit 877e95d (runs R040 to R043, working
-checkout) and from runs R046 and R047 (the bench of the present commit's
-patch, scratch mends and one layout of mend 7) for engineering change 2, from commit 1352fb4 (runs R035 and R036)
+checkout), from runs R046 and R047 (the bench of the present commit's
+patch, scratch mends and one layout of mend 7) and from run R048 (the
+coverage check, and the clean-checkout `make signoff` of 9493d36) for
+engineering change 2, from commit 1352fb4 (runs R035 and R036)
 for release 1.3, and from commit aafb65c (runs R026 and R027) for release
 1.2, unless they name another run.
 
@@ -482,12 +488,22 @@ Open:
   further seeds, where the change's RTL fails all 9 it was run at; it
   synthesizes to 16,950 um2 against the change's 16,522, about 61% routed,
   still over the ceiling. Neither is in the patch.
-- Engineering change 2 is not released: no clean-checkout `make signoff`
-  of the five configurations and no release run of `rpe_eco2` have run on
-  its commit. A clean-checkout run of `rpe_eco2` alone with `--release`
-  (R044, at b9a5773) stopped at once because `make signoff` left release
-  1.1's copy out of a run of that configuration alone (mended in 3ca41e3);
-  its rerun at 3ca41e3 was stopped unfinished and gave no verdict. Its bench's stress test passes at the bench's seed, but over
+- Engineering change 2 is not released and not signed off. A clean
+  checkout of 9493d36 ran `make signoff` of the five configurations (R048,
+  `runs/r048_clean_signoff_coverage_run.rst`): `rpe`, `rpe_eco1`,
+  `rpe_1ghz` and `rpe_spares` ended SIGNOFF PASS, every flow step and every
+  own check that ran passed, and `rpe_eco2` ended SIGNOFF FAIL on its record
+  check, whose 44 figures of the failed `drr` run were not measured (listed
+  in `tb/pending` from 4cbd117). The change's whole sign-off at 4cbd117 on
+  that build left bench, coverage, mutants, gatesim and record open and
+  failed one planted fault, `eco2_xcheck_unreset_valid`, whose copy rebuilt
+  the change's sources over the fault because that build's stamps held
+  9493d36's `tb/pending`, an input of the patched copies; with the copies
+  remade (`make eco2-source`), the faults check alone passed 15 of 15. `make signoff` fails while any item of a
+  configuration is open, since a sign-off step passes only on SIGNOFF PASS,
+  and the per-rail IR checks of the grade, the base and the change, which
+  run after that step, then fail unrun; run by hand on the clone's build
+  after it, each passed. No release run of `rpe_eco2` has run. Its bench's stress test passes at the bench's seed, but over
   11 seeds eight messages of 131071 with windows of 1 to 3 whole puts
   exceed B on 2 (worst 211,456 bytes against 176,127, R041): a visit's first
   read loop can still run dry with every other slot's credit used, and
