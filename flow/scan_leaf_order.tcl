@@ -127,6 +127,41 @@ dict for {chain flops} $chain_flops {
       lappend tail_bterms $bterm
     }
   }
+
+  # Follow the buffers that repair put between the last flop and the port
+  # The port's buffer or the port then lies behind one of them, up to three deep.
+  set reached [list $tail_net]
+  for {set depth 0} {$depth < 3 && [llength $tail_iterms] + [llength $tail_bterms] == 0} {incr depth} {
+    set next_nets {}
+    foreach net $reached {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [lsearch -exact $flops $inst] >= 0 || [$inst isDoNotTouch]
+            || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+          continue
+        }
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next_nets [$out getNet]
+          }
+        }
+      }
+    }
+    foreach net $next_nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [$inst isDoNotTouch] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+          lappend tail_iterms $iterm
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "scan_out\[$chain\]"} {
+          lappend tail_bterms $bterm
+        }
+      }
+    }
+    set reached $next_nets
+  }
   if {[llength $tail_iterms] + [llength $tail_bterms] != 1} {
     error "Chain $chain: cannot find the single load of scan_out on [$tail_net getName]"
   }

@@ -57,3 +57,16 @@ set spare_join_regions 1
 # the macro fields.
 set spare_region_search 12.5
 set spare_general_groups 34
+
+# Grid points outside the regions
+# With the mended read-ahead the placement left the grid point at 112.5 um,
+# 112.5 um under the density share (0.09), so the grid lost a group. Such a
+# point moves to the densest place that passes outside the regions, up to
+# half the grid pitch, as a point in a region does.
+set spare_grid_search 12.5
+
+# Dense groups by a macro field
+# With the mended read-ahead one part of the segmenter had its median cell at
+# 27.4 um, 83.1 um, inside a macro field's clearance. Such a group moves to
+# the nearest cell of its own part that is clear, up to 10 um.
+set spare_dense_search 10.0

@@ -47,6 +47,9 @@ set spare_min_density 0.25
 # A grid point in a placement region whose window fails may move this far, in um,
 # to the region's own logic; 0 skips it
 set spare_region_search 0
+# A grid point outside the regions whose window fails may move this far, in um,
+# to placed logic outside the regions; 0 skips it
+set spare_grid_search 0
 # General groups that the spare check expects. Of the 64 grid points, 34 lie
 # clear of the edges, the notch and the macro fields; the base's placement
 # leaves two of them, in the corner stations' region by the notch, under the
@@ -54,6 +57,10 @@ set spare_region_search 0
 set spare_general_groups 32
 # A group that lies wholly in a placement region joins the region's group; 0 leaves it out
 set spare_join_regions 0
+
+# A dense group that falls by a macro field may move this far, in um, to the
+# nearest cell of its part that is clear; 0 stops the flow there
+set spare_dense_search 0
 
 # Dense groups over the command, configuration and segmenter logic, by unit
 set spare_dense_units {

@@ -150,19 +150,28 @@ proc region_box {x y {whole 0}} {
 # smallest distance up to spare_region_search um, with the group wholly in the
 # same region, so that it joins the region's group.
 proc region_point {x y} {
-  global cells spare_region_search spare_density_window
+  global spare_region_search spare_grid_search
   set home [region_box $x $y]
-  if {$spare_region_search <= 0 || $home eq ""} {
+  if {$home ne ""} {
+    return [search_point $x $y $spare_region_search [lindex $home 0]]
+  }
+  return [search_point $x $y $spare_grid_search ""]
+}
+
+# Search around a point for the densest place that passes, inside the named
+# region or, for an empty name, outside every region
+proc search_point {x y search region} {
+  global cells spare_density_window
+  if {$search <= 0} {
     return ""
   }
-  set region [lindex $home 0]
-  set reach [expr {$spare_region_search + $spare_density_window}]
+  set reach [expr {$search + $spare_density_window}]
   set all_cells $cells
   set cells [lmap cell $all_cells {
     if {abs([lindex $cell 1] - $x) < $reach && abs([lindex $cell 2] - $y) < $reach} {set cell} else continue
   }]
   set best ""
-  for {set step 1} {$step <= round(2 * $spare_region_search) && $best eq ""} {incr step} {
+  for {set step 1} {$step <= round(2 * $search) && $best eq ""} {incr step} {
     set radius [expr {$step / 2.0}]
     set best_density 0.0
     for {set turn 0} {$turn < 72} {incr turn} {
@@ -170,7 +179,13 @@ proc region_point {x y} {
       set cx [expr {round(100 * ($x + $radius * cos($angle))) / 100.0}]
       set cy [expr {round(100 * ($y + $radius * sin($angle))) / 100.0}]
       set box [region_box $cx $cy 1]
-      if {$box eq "" || [lindex $box 0] ne $region || [place_problem $cx $cy] ne ""} {
+      if {$region ne "" && ($box eq "" || [lindex $box 0] ne $region)} {
+        continue
+      }
+      if {$region eq "" && [region_box $cx $cy] ne ""} {
+        continue
+      }
+      if {[place_problem $cx $cy] ne ""} {
         continue
       }
       set area 0.0
@@ -201,8 +216,14 @@ for {set row 0} {$spare_grid_pitch * ($row + 0.5) < $height} {incr row} {
     if {[string match "density*" $problem]} {
       set moved [region_point $x $y]
       if {$moved ne ""} {
-        puts [format "  grid point %6.1f %6.1f (%s) moved to %.2f %.2f in region %s" $x $y $problem {*}$moved]
-        lassign $moved x y
+        lassign $moved moved_x moved_y region
+        if {$region ne ""} {
+          puts [format "  grid point %6.1f %6.1f (%s) moved to %.2f %.2f in region %s" $x $y $problem {*}$moved]
+        } else {
+          puts [format "  grid point %6.1f %6.1f (%s) moved to %.2f %.2f" $x $y $problem $moved_x $moved_y]
+        }
+        set x $moved_x
+        set y $moved_y
         set problem ""
       }
     }
@@ -252,6 +273,25 @@ foreach {unit parts} $spare_dense_units {
       set y [lindex $middle 2]
       lassign [inside_clearance $x $y] x y
       set problem [place_problem $x $y 0]
+
+      # Move a group that falls by a macro field to the nearest cell of its part that is clear
+      if {$problem ne "" && $spare_dense_search > 0} {
+        set near {}
+        foreach cell $part {
+          lassign [inside_clearance [lindex $cell 1] [lindex $cell 2]] cx cy
+          set distance [expr {hypot($cx - $x, $cy - $y)}]
+          if {$distance <= $spare_dense_search && [place_problem $cx $cy 0] eq ""} {
+            lappend near [list $distance $cx $cy]
+          }
+        }
+        if {[llength $near] != 0} {
+          lassign [lindex [lsort -real -index 0 $near] 0] distance cx cy
+          puts [format "  dense group of %s at %.1f %.1f (%s) moved to %.2f %.2f" $unit $x $y $problem $cx $cy]
+          set x $cx
+          set y $cy
+          set problem ""
+        }
+      }
       if {$problem ne ""} {
         error [format "Dense group of %s at %.1f %.1f: %s" $unit $x $y $problem]
       }
