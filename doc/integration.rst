@@ -176,11 +176,12 @@ Engineering change 2 (release 1.4, not released)
 
 Engineering change 2 keeps release 1.3's ports, outline, pins and pin order
 (``make eco2-check-abstract-release``) and its constraints, and changes the
-block's timing views, layout and spare cells. Its views passed a working
-sign-off (run R043), but the change still misses the fairness bound on a set
-of sixteen backlogged messages (runs R045 and R046), its mend will change the RTL and
-the layout, and it is not released (see the README), so take these views
-only for trial integration.
+block's timing views, layout and spare cells. The committed views are those
+of the change before its read-ahead was mended, which passed a working
+sign-off (run R043). The mended RTL (run R049) keeps the same ports and
+constraints, but its layout routes over the floorplan's utilization ceiling
+and its views are not committed, and the change is not released (see the
+README), so take these views only for trial integration.
 
 .. list-table::
    :header-rows: 1
@@ -205,8 +206,11 @@ only for trial integration.
        are placed anew, 932 in 116 groups, named as the base's
    * - Behaviour at the ports
      - release 1.1's, but a put every cycle while granted bytes remain on
-       any send contexts, the fairness bound met by the bench's sets, and a
-       MSG_DONE queued one cycle sooner after its last put
+       any send contexts, a MSG_DONE queued one cycle sooner after its last
+       put, and, with the mended RTL, the fairness bound met by the bench's
+       backlogged sets; the put port may idle for a few cycles while the
+       visited message's next window is on its way and no other message
+       has a fill-in put to give
 
 Its hold at FF is +8.3 ps and at SS +32.0 ps in the working sign-off (run
 R043), so the 6 ps kept for flat timing at the top holds, with 2.3 ps to

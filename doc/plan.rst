@@ -1086,16 +1086,33 @@ window holding at least one put: up to 6 windows ahead of a head of one put,
 more. While the buffer is crowded the cover is limited to what the visit can
 still use, counted from the slot's deficit in whole puts (at most 7,
 registered): the deficit in puts behind a one-put head, that less 2 behind a
-head of two or three puts, and that less 4 behind a longer head. Slots with
-nothing loaded still read first, and parking and the stash rules are
-unchanged.
+head of two or three puts, and that less 4 behind a longer head. Behind a head
+of more than one put it also stops once its head and the windows read for it
+hold as many puts as its deficit (at most 63). A window read counts as long as
+the last window that the slot read: one put, two for two or three, four for
+four to seven, and eight for a window longer than the read loop. The
+comparison is registered to keep it out of the read choice, so the slot reads
+nothing in the cycle after one of its reads or after its head took a window
+longer than the read loop. A
+slot whose last window read is longer than the read loop reads nothing more
+until that window reaches its head, and the slot under visit reads one window
+behind a head longer than the loop, and only while its deficit reaches past
+the head. Without these stops a visit of long windows read two or three of
+them ahead, most of which waited a whole round in the buffer, and with sixteen
+or twenty-four messages every entry was soon held for visits a round away.
+Slots with nothing loaded still read first, and parking and the stash rules
+are unchanged.
 
 The next slot to be visited reads ahead by the same rules, counted from the
 puts of its coming visit, so that its visit does not start with one or two
 windows loaded. It is the first slot after the visited one in the arbiter's
 order whose next visit goes beyond a head no longer than the read loop, and
 it is registered (32 flops). Once the buffer is crowded every other waiting
-slot reads at most one window ahead. The shared entries cannot hold the
+slot reads at most one window ahead, and none behind a head longer than the
+read loop. A slot with no head reads one window, and more only once its length
+is known. A waiting slot that holds a head reads only while three entries are
+free, and the next slot only while two are, so that the slot under visit and
+the slots with nothing loaded always find an entry. The shared entries cannot hold the
 first read loop of every waiting slot: with eight messages of quantum
 131,071 and windows of one to three puts, waiting slots held 15 or 16 of the
 16 entries for whole rounds, and 155 of 215 visits started with two entries.
@@ -1110,7 +1127,13 @@ stay three vectors of slots.
 
 While the visited slot waits for a window, the arbiter keeps the visit open
 and gives each put to the first eligible slot after the pointer whose deficit
-covers it or that holds no credit. A slot without the deficit takes that
+covers it or that holds no credit. With no such slot the visit still stays
+open, and the put port idles, while a window read for the visited slot is on
+its way, or for up to 7 cycles while its next read can be chosen. No slot
+fills in with its last loaded put, since the pointer could then find it empty
+and pass it over for a whole round, and while the buffer is full the slots
+whose put pulls a prefetched window into the head fill in first, so that an
+entry frees for the visited slot. A slot without the deficit takes that
 fill-in put on credit of one put: it is not charged, and a flag per slot
 records the debt. The slot repays it in a later visit of its own with a
 double charge (8,192 bytes) on a charge that is not the visit's first and
@@ -1124,7 +1147,10 @@ that ends at a gap with no fill-in candidate keeps its unused deficit. A
 pointer slot that holds no head, no prefetch entry and no window in the
 grant queue gives up its deficit, even with a window still on its way into
 the queue, since its granted bytes have run out and a carried visit would
-start a later interval up to a quantum behind. A new
+start a later interval up to a quantum behind. So does a pointer slot whose
+put granted in the cycle is its last one loaded with nothing behind it: the
+visit ends there, and without the clear it would carry its deficit into the
+slot's next visit, as it did while the queues filled. A new
 visit then adds a quantum of at most 131,071 and charges its first put 4,096,
 and two refunds of up to 4,095 can follow, so the deficit stays at or below
 262,141, within its 18-bit register. A credit skips a charge and never raises
@@ -1192,6 +1218,29 @@ grid groups; the change's placements left one to three. With the search the chan
 points clear of the edges, the notch and the macro fields: 116 groups and
 932 spare cells, about 1.0% of the logic cells (``spare_general_groups`` in
 the settings gives the spare check its grid count).
+
+With the read-ahead mended the change synthesizes to 16,803 um2 against
+16,522 before, and routes at 60.3% of the core, over the ceiling, with +36.7
+ps of setup and +11.1 ps of hold at FF (run R049). Its placements showed
+three places where the base's spare stage and scan order had no answer, each
+now a setting of the change, 0 for the base:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Setting
+     - Effect
+   * - ``spare_dense_search``
+     - A dense group whose point falls by a macro field moves to the nearest
+       clear cell of its own part, up to 10 um.
+   * - ``spare_grid_search``
+     - A grid point outside the regions whose window holds too little logic
+       moves to the densest place that passes outside the regions, up to
+       half the grid pitch.
+
+The scan leaf order also follows up to three buffers that repair put between
+a chain's last flop and its port buffer.
 
 The sign-off configuration ``signoff/rpe_eco2.toml`` holds the change to the
 base's limits and goals, with a [frozen] table against the base's final
