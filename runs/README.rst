@@ -490,6 +490,16 @@ in um2, macros aside.
      - 0
      - 87,808 routed (rpe_eco2)
      - 13,807 (sign-off, rpe_eco2)
+   * - R049
+     - (this commit)
+     - engineering change 2's read-ahead mended: sets A to D, the stress and one-put visit tests within B at every seed run, set E (new test ec2_drr_quantum_writes) over B in 3 of 56 runs, the whole bench passes at its seeds in Verilator and the four-state simulator; the mended RTL laid out twice: routed utilization 60.5% (-9.5 ps at SS) and 60.3% (+36.7 ps at SS, hold +11.1 ps at FF, timing models) against the ceiling of 60%
+     - +36.7 (timing model, SS)
+     - n/a
+     - +11.1 (FF)
+     - n/a
+     - 0 (router)
+     - 91,777 routed
+     - 19,736 routed (60.3%)
 
 Synthesis slacks are the synthesis tool's own report with ideal clocks and
 wires estimated by fan-out. Placement slacks use wires estimated from the

@@ -16,84 +16,80 @@ coloured by layer and the 906 spare cells in black.
 
 ## Releases
 
-**Engineering change 2 on the base, to become release 1.4, passed its
-working sign-off at commit 877e95d, misses the fairness bound on a set of
-sixteen backlogged messages that release 1.3 meets and on twenty-four with windows of 7 to 13 puts, and is not released.** It mends two functional targets
-that release 1.3 misses on legal traffic. With one-put messages whose CTS
-packets fall in one row bank of the send contexts, the completion requests
-read the context macros through the port that the CTS packets use, and the
-put rate fell to 57.39%; MSG_DONE now takes the message length that each slot
-keeps beside its class and tag, and the completion lane reads no macro. With
-a large quantum beside small ones and windows of a few puts, the visited
-slot's read-ahead fell short and its deficit was cut at every visit; the
-visited slot and the next one to be visited now keep their read loop
-covered, a window returning from the grant queue counts as loaded, fill-ins
-may go to a slot on credit of one put, the carried deficit is cut at 126,976
-bytes, and a slot whose windows have run out gives up its deficit. The
-change is a patch (`eco/eco2.patch`) on a copy of release 1.1's copy, laid
-out as a new run of the base's flow and spare stage in the base's outline,
-pins and pin order, because its 1,521 new registers are far more than the
-base's 100 spare flops (`doc/plan.rst`, section Engineering change 2). Its
-sign-off configuration is `signoff/rpe_eco2.toml`. The figures below come
-from run R043 (`runs/r040_r043_eco2_closure.rst`), a working sign-off with
-`--record` at commit 877e95d, whose 76 figures are the change's rows of
-`runs/signoff.csv`:
+**Engineering change 2 on the base, to become release 1.4, is mended in RTL
+at this commit and is not released.** Its bench meets the fairness bound on
+every set of its tests at every seed run but three runs of set E, and its
+mended RTL's layout routes at 60.3% of the core against the ceiling of 60%,
+so it is neither laid out within its targets nor signed off. The committed
+views of `rpe_eco2` are still those of the RTL before the mend (R043).
 
-```
-SIGNOFF PASS rpe_eco2: 31 passed; not applicable: antenna, levels, record
-```
+The change mends two functional targets that release 1.3 misses on legal
+traffic. With one-put messages whose CTS packets fall in one row bank of the
+send contexts, the completion requests read the context macros through the
+port that the CTS packets use, and the put rate fell to 57.39%; MSG_DONE now
+takes the message length that each slot keeps beside its class and tag, and
+the completion lane reads no macro. With backlogged messages the read-ahead
+left windows in the prefetch buffer for visits a round away, the visit under
+way ran dry and carried its deficit, and release 1.3 cut the carry at every
+visit. The visited slot now reads only what its deficit can use (one window
+behind a head longer than the read loop, and in a crowded buffer no more
+than its head and the windows read for it cover), waiting slots read one
+window at most and leave the last entries to the visited slot, the arbiter
+holds the visit open while its next window is on its way, a fill-in never
+takes a slot's last loaded put, and a slot whose last loaded put is granted
+with nothing behind it gives up its deficit (`doc/plan.rst`, section
+Engineering change 2). The change is a patch (`eco/eco2.patch`) on a copy of
+release 1.1's copy, laid out as a new run of the base's flow and spare stage
+in the base's outline, pins and pin order. Its sign-off configuration is
+`signoff/rpe_eco2.toml`.
 
-| Target | Specification | Change 2 (R043) | Release 1.3 (R035) |
-|---|---|---|---|
-| Put rate, 300 one-put messages on one bank | 100% | 100%, 300 puts in 300 cycles | 57.39%, 518 cycles |
-| Ingress rate, the same stream | 100% | 100% | 62.11% |
-| Put and ingress rate, the workload run | 100% | 100%, 100% | 100%, 100% |
-| Grant return | at most 12 cycles | 9 | 9 |
-| RTS to CTS | at most 10 cycles | 7 | 7 |
-| DRR fairness, 131071 beside seven of 4096, four-put windows | within B = 244,499 bytes | 45,599 | 581,509 |
-| DRR fairness, stress test of 1 to 9 puts (`ec2_drr_stress_sets`) | within B | every case within B at the bench's seed (eight of 131071, 1 to 3 whole puts: 114,688 against 176,127); that set over B on 2 of 11 seeds (open) | 7 of 11 cases over B, up to 3,907,452 against 244,499 |
-| DRR fairness, sixteen messages of 131071 and 4096 kept backlogged by bytes held (`ec2_drr_fewest_first`, R046, test alone) | within B = 187,670 bytes | windows of 7 to 27 puts: 339,210; windows ending in a put of 1 or 2 bytes, `put_out_ready` in bursts: 380,319 (open) | 123,958; 271,960 |
-| DRR fairness, twenty-four messages, quanta 7564 to 102253, windows of 7 to 13 puts, `put_out_ready` 80% (`ec2_drr_twenty_four`, R047, test alone) | within B = 159,094 bytes for 102253 | 205,685 (open) | 534,724 |
-| Setup at SS / TT / FF | met at 1000 ps | +52.6 / +151.5 / +201.7 ps | +48.7 / +160.7 / +211.2 ps |
-| Hold at SS / TT / FF | +6 ps kept | +32.0 / +18.5 / +8.3 ps | +27.0 / +17.0 / +10.1 ps |
-| Scan shift setup at SS | met | +5.48 ns | +5.43 ns |
-| Area | about 50,000 cells | 70,892 logic cells, 11,018 um2 synthesized; 87,808 routed cells | 67,265, 10,351 um2; 90,241 |
-| Routed utilization | ceiling 60% | 59.4% | 58.8% |
-| Power, static IR VDD / VSS (estimates) | IR at most 5.41 / 7.64 mV | 81.42 mW, 4.85 / 6.88 mV | 80.95 mW, 4.84 / 6.87 mV |
-| Spare cells | about 900, at most 2% | 932 in 116 groups, none used, placed anew | 906 in 114 groups |
+The mended column comes from run R049 (`runs/r049_read_ahead_mend.rst`):
+the bench in the four-state simulator at the bench's seed and at 12 to 30
+further seeds of each test, and the layout of this commit's RTL (timing
+models, routed check). The column of the change before the mend gives R043's
+working sign-off (commit 877e95d) for timing, area and power, and R049's
+bench runs of commit f711a74's RTL for fairness. Each fairness figure is the
+worst distance over the runs against its bound.
+
+| Target | Specification | Change 2, mended (R049) | Change 2 before the mend | Release 1.3 |
+|---|---|---|---|---|
+| Put rate, 300 one-put messages on one bank | 100% | 100%, 300 puts in 300 cycles | 100% | 57.39%, 518 cycles |
+| Ingress rate, the same stream | 100% | 100% | 100% | 62.11% |
+| Put and ingress rate, the workload run | 100% | 100%, 100% | 100%, 100% | 100%, 100% |
+| Grant return | at most 12 cycles | 9 | 9 | 9 |
+| RTS to CTS | at most 10 cycles | 7 | 7 | 7 |
+| DRR set A, 131071 beside seven of 4096, four-put windows | within B | 23,544 / 244,499 | 45,599 / 244,499 | 581,509 / 244,499 |
+| DRR set B, sixteen backlogged, windows of 7 to 27 puts (`ec2_drr_fewest_first`) | within B | 125,788 / 187,670 | 773,649 / 187,670 | 176,721 / 187,670 |
+| DRR set C, as B after other traffic, last puts of 1 or 2 bytes, bursts (`ec2_drr_fewest_first`) | within B | 127,857 / 187,670 | 390,494 / 187,670 | 382,044 / 187,670 |
+| DRR set D, twenty-four messages, quanta 7564 to 102253 (`ec2_drr_twenty_four`) | within B | 102,532 / 159,094 | 393,052 / 159,094 | 516,406 / 159,094 |
+| DRR set E, twenty-four messages, ten quantum writes (`ec2_drr_quantum_writes`) | within B | 231,834 / 186,344; 3 of 56 runs over B (open) | 484,898 / 202,371; 19 of 56 over | 1,034,105 / 184,904; 21 of 56 over |
+| DRR stress sets of 1 to 9 puts (`ec2_drr_stress_sets`, worst of 11 cases) | within B | 125,511 / 176,127 | 229,376 / 176,127 | 4,665,947 / 244,499 |
+| Setup at SS / FF | met at 1000 ps | +36.7 / +195.0 ps (timing models) | +52.6 / +201.7 ps | +48.7 / +211.2 ps |
+| Hold at SS / FF | +6 ps kept | +24.0 / +11.1 ps (timing models) | +32.0 / +8.3 ps | +27.0 / +10.1 ps |
+| Area | about 50,000 cells | 74,901 cells, 16,802.7 um2 synthesized with the macros | 70,892 logic cells, 11,018 um2 synthesized; 87,808 routed cells | 67,265, 10,351 um2; 90,241 |
+| Routed utilization | ceiling 60% | 60.3% (open) | 59.4% | 58.8% |
+| Spare cells | about 900, at most 2% | 932 in 116 groups | 932 in 116 groups | 906 in 114 groups |
 
 ![Engineering change 2, routed](doc/images/routed_eco2.png)
 
-The picture shows the change's routed block (R042's layout, `make
-eco2-routed-picture`), wires coloured by layer and its 932 spare cells in
-black.
+The picture shows the change's routed block before the mend (R042's layout,
+`make eco2-routed-picture`), wires coloured by layer and its 932 spare cells
+in black.
 
-The [frozen] check against the base's final layout kept the ports, pins,
-pin order and outline; as a new layout it added 19,999 cells, removed
-22,432, resized 36,629, moved 67,755 and rerouted 102,110 nets. The change's
-own checks passed on R042's layout (routed and floorplan checks, spare
-check with 116 groups, scan shift through all 12 chains, abstract, abstract
-against release 1.0, bus stations, bus slack, timing models, wire delay,
-reset check, per-rail IR), and its sign-off's faults check caught all 15
-planted faults. CI runs the base's and the change's early sign-off and
-placed-netlist equivalence. Open for the change: the bench's test
-`drr/ec2_drr_fewest_first`, which fails on the change's RTL (its bench
-check fails the `drr` run, which `tb/pending` lists with the coverage
-check's run of it, the record check's figures of it, gate simulation and
-the mutants; the change's whole sign-off at 4cbd117 leaves these items open, and its
-one other failing item, a planted fault lost to a stale patched copy,
-passed when rerun with the copy renewed, R048);
-the mend of its cause, a new layout and sign-off with the record of its
-figures; the release run of `rpe_eco2`, which with a clean-checkout `make
-signoff` that signs off all five configurations makes the release (the
-clean-checkout run at 9493d36 signed off the other four, R048); and the stress set that still misses B on some seeds
-(`tb/pending`, section Closed and open). Releases 1.0 to 1.3 rebuild
-as released: the base rebuilt with the changed flow scripts gives its
-committed views, spare map and fingerprint (R040). The rehearsal of a
-metal-only change (`make rehearsal`,
-`flow/rehearsal_edit.tcl`, `flow/spare_eco.tcl`, `tests/cases/rehearsal.*`)
-runs on the base at commit 1352fb4 and is not part of the change's build or
-of CI.
+Open for the change: the routed utilization of the mended RTL (60.3%
+against 60%); set E's three runs over B; `sr5_drr_all_slots` and
+`sr5_drr_crowded` at some seeds other than the bench's; a new layout within
+its targets and its sign-off with the record of its figures (`tb/pending`
+lists the record and the rebuilt views), with gate simulation and mutants,
+neither of which has run on the mended RTL (its bench and coverage checks
+pass, R049); the release run of `rpe_eco2`, which with a
+clean-checkout `make signoff` that signs off all five configurations makes
+the release (the clean-checkout run at 9493d36 signed off the other four,
+R048). Releases 1.0 to 1.3 rebuild as released: the spare stage's new
+searches are 0 for the base. The rehearsal of a metal-only change (`make
+rehearsal`, `flow/rehearsal_edit.tcl`, `flow/spare_eco.tcl`,
+`tests/cases/rehearsal.*`) runs on the base at commit 1352fb4 and is not
+part of the change's build or of CI.
 
 **Release 1.3 is commit 1352fb4, signed off by runs R035 and R036.** It is
 the ECO-ready base that goes to tape-out: release 1.2's grade (release 1.1's
@@ -344,22 +340,26 @@ changes.
 
 ## Closed and open
 
-This section's figures come from commit 877e95d (runs R040 to R043, working
-checkout), from runs R046 and R047 (the bench of the present commit's
-patch, scratch mends and one layout of mend 7) and from run R048 (the
-coverage check, and the clean-checkout `make signoff` of 9493d36) for
-engineering change 2, from commit 1352fb4 (runs R035 and R036)
+This section's figures come from run R049 (the bench of the present
+commit's patch in the four-state simulator and in Verilator, and three
+layouts of the mended RTL), from commit 877e95d (runs R040 to R043, the
+change before the mend) and from run R048 (the coverage check, and the
+clean-checkout `make signoff` of 9493d36) for engineering change 2, from
+commit 1352fb4 (runs R035 and R036)
 for release 1.3, and from commit aafb65c (runs R026 and R027) for release
 1.2, unless they name another run.
 
 Closed for engineering change 2: the lock with its limits; the plan's section
-and its review E2-1 to E2-3; five new bench tests, which fail on release
-1.3's RTL (E2-3's passes on both) and pass on the change's; a sixth,
-`drr/ec2_drr_fewest_first`, which passes its first set on release 1.3's RTL
-and fails on the change's (open, below); the layout of commit 3de02ff's RTL
-in the base's outline at 59.4% routed utilization with 116 spare groups;
-its own checks with their planted faults; and its working sign-off with the
-record of its figures (R043).
+and its review E2-1 to E2-3; the put rate and ingress rate with one-put
+messages; the fairness bound of sets A to D and of the stress and one-put
+visit tests at every seed run, and the sign-off's bench and coverage checks
+on the mended RTL (R049); eight bench tests of the change, each
+failing on release 1.3's RTL but E2-3's, of which `ec2_drr_fewest_first`,
+`ec2_drr_twenty_four` and `ec2_drr_quantum_writes` also fail on the change
+before the mend (the last in the four-state simulator); the layout of the
+RTL before the mend (commit 3de02ff) at 59.4% routed utilization with 116
+spare groups, its own checks with their planted faults, and its working
+sign-off with the record of its figures (R043).
 
 Closed for release 1.3: the plan of the base (`doc/plan.rst`, section
 ECO-ready base) and its review, SP-1 to SP-5, each with its check or run in
@@ -416,108 +416,50 @@ the crowded read-ahead (f346f5a). The outline is frozen in
 
 Open:
 
-- Engineering change 2 misses the fairness bound on sixteen messages, the
-  i-th of class i mod 8 with quanta of 131071 on the even classes and 4096
-  on the odd ones, kept backlogged for 15,000 cycles by CTS packets for the
-  message that holds the fewest bytes not yet put out, judged from the edge
-  at which the queues are full (bench test `drr/ec2_drr_fewest_first`, in
-  the change's patch, run R046). Run alone, with windows of 7 to 27 puts a
-  message of 131071 strays up to 339,210 bytes from its share against
-  B = 187,670 (release 1.3: 123,958); with windows that end in a put of one
-  or two bytes and `put_out_ready` high and low for 1 to 30 cycles in turn,
-  up to 380,319 (release 1.3: 271,960, also over B). Inside the whole `drr`
-  run the change gives 538,177 and 269,227. Cause, traced at the arbiter and
-  the segmenter (R045, R046): the read-ahead counts windows as one put each,
-  so visits that meet long windows read several and leave them held by a
-  waiting slot for a round; with sixteen messages the sixteen prefetch
-  entries are then all taken, a visit whose head holds more than the 7-put
-  read loop starts with no entry free, runs its head out, finds no slot left
-  for a fill-in and ends with its deficit carried, and the carry limit of
-  126,976 bytes cuts the rest at the next visit. Five mends in scratch copies
-  are not in the patch. The first four (R045) did not meet the bound or
-  broke `ec2_drr_one_put_visit`. The fifth (R046, `runs/r046_mend5.diff`:
-  no read while a long window is held or a read is in flight behind one, no
-  read ahead by a waiting long head, no read by a visited slot whose head
-  covers its deficit, and the last two free entries left to the visited,
-  next and starved slots) meets B in every DRR test of the `drr` run
-  (123,902 and 125,369 alone; 124,533 and 126,851 in the run; one-put visit
-  at most 127,104 against 176,127), but `sr5_drr_all_slots` then fails: in
-  its phase 3 a message of 12,288 with 1000-byte windows has no puts
-  remaining for 2 cycles after a visit of 14 puts, which the change's RTL
-  does not show at the bench's seed; that was not traced further. Run at
-  seeds 11 to 14, the change's `drr` run also fails `sr5_drr_crowded` at
-  seeds 12 and 13 (one or two visits of one-put windows not in one run of 7
-  puts) and `sr5_drr_all_slots` phase 3 at seed 11 (a message out of puts,
-  so its share is not judged), and mend 5 fails the fewest-first test with
-  the short last puts at seeds 11 and 13 (worst 197,363) (R046). A sixth
-  (`runs/r046_mend6.diff`), which counts the puts of the windows read ahead
-  instead of the windows, passes the `drr` run at the bench's seed and at
-  seeds 11 and 14 but gives 207,037 with the short last puts alone and fails
-  at seeds 12 and 13 (R046), so neither is the change's mend. A seventh
-  (`runs/r046_mend7.diff`) gives a waiting slot's youngest window read ahead
-  back to the grant queue's ring when the visited or a starved slot finds no
-  entry free; in Verilator it passes the whole bench at the bench's seeds
-  (fewest-first 123,907 and 125,874 in the `drr` run) and the `drr` run at
-  seeds 11, 12 and 14, and at seed 13 fails only `sr5_drr_all_slots` phase 3
-  as the change's RTL does at seed 11 (R046). It is the candidate mend, not
-  yet in the patch: no four-state, gate-level or mutant run, synthesis,
-  layout or sign-off has been made of it. The change's layout and views
-  are those of commit 3de02ff's RTL (`tb/pending`:
-  `rpe_eco2:bench:run/test=drr`, `rpe_eco2:coverage:run`, `rpe_eco2:record:measured`, `rpe_eco2:gatesim`,
-  `rpe_eco2:mutants`).
-  The coverage check runs the same `drr` run in its own build, where it
-  fails with the same figures (R048), so the change's line and branch
-  coverage are not judged while that run fails; and the sign-off takes no
-  figure from the failed run, so the record check finds the 44 figures of
-  its 22 other fairness cases that R043 recorded not measured, though the
-  run prints each of them equal to its record (R048).
-- Engineering change 2 misses the fairness bound on twenty-four messages
-  on send contexts 0 to 23, the i-th of class i mod 8, quanta 55316, 76692,
-  8192, 94360, 12305, 60874, 7564 and 102253, windows of 7 to 13 puts and
-  `put_out_ready` high with probability 0.8 (bench test
-  `drr/ec2_drr_twenty_four`, two draws from reset, run R047): 205,685 bytes
-  alone and 164,249 in the `drr` run against 159,094; release 1.3 gives
-  534,724. The cause is the one above. Mend 7, laid out once (R047),
-  passed the bench but routed at 63.0% of the core against the floorplan
-  check's ceiling of 60% with -59 ps of setup at SS; a leaner eighth mend
-  (`runs/r047_mend8.diff`: no count of puts read ahead, a give-back marked
-  per entry and chosen by a tree of slot distances, the grant queue told
-  one edge later) passes the whole bench in the four-state simulator
-  (fewest-first 124,344 and 124,250, twenty-four 102,293) and fails only
-  the locked tests `sr5_drr_crowded` and `sr5_drr_all_slots` at 4 of 13
-  further seeds, where the change's RTL fails all 9 it was run at; it
-  synthesizes to 16,950 um2 against the change's 16,522, about 61% routed,
-  still over the ceiling. Neither is in the patch.
+- The mended RTL of engineering change 2 routes at 60.3% of the core against
+  the floorplan check's ceiling of 60% (R049; the change before the mend:
+  59.4%, R043). It synthesizes to 16,802.7 um2 against 16,522.0 before the
+  mend; a first layout with the visited slot's comparison of puts and
+  deficit in the read choice routed at 60.5% with -9.5 ps of setup at SS.
+  Without the fill-in preference and the idle hold it synthesizes to
+  16,753.1 um2, yet its layout routed at 60.6% (+51.0 ps at SS), so the
+  spread between layouts is about 0.3 points. The mend needs at least 100
+  um2, better 170 um2, of routed area back before the change can be laid
+  out within its targets.
+- Set E (`drr/ec2_drr_quantum_writes`) is over B in 3 of 56 runs of the
+  mended RTL (test seed 16: 231,834 against 186,344; `drr` run seeds 12 and
+  23), each from a visit passed over or ended early (R049).
+- The bench's `sr5_drr_all_slots` fails at some seeds on every RTL run: in
+  its phase 3 a message of quantum 12,288 with 1000-byte windows has no puts
+  remaining for a few cycles early in the span, after a visit that used its
+  whole deficit and emptied its queue while the bench was still filling the
+  queues (mended RTL: `drr` seeds 4, 16 and 21; the change before the mend
+  at 2 seeds; release 1.3 at 3). `sr5_drr_crowded` fails at 2 seeds on the
+  mended RTL (one visit of one-put windows in two runs), 4 on the others.
+  At the bench's seeds the whole bench passes in Verilator and in the
+  four-state simulator (R049).
 - Engineering change 2 is not released and not signed off. A clean
   checkout of 9493d36 ran `make signoff` of the five configurations (R048,
   `runs/r048_clean_signoff_coverage_run.rst`): `rpe`, `rpe_eco1`,
-  `rpe_1ghz` and `rpe_spares` ended SIGNOFF PASS, every flow step and every
-  own check that ran passed, and `rpe_eco2` ended SIGNOFF FAIL on its record
-  check, whose 44 figures of the failed `drr` run were not measured (listed
-  in `tb/pending` from 4cbd117). The change's whole sign-off at 4cbd117 on
-  that build left bench, coverage, mutants, gatesim and record open and
-  failed one planted fault, `eco2_xcheck_unreset_valid`, whose copy rebuilt
-  the change's sources over the fault because that build's stamps held
-  9493d36's `tb/pending`, an input of the patched copies; with the copies
-  remade (`make eco2-source`), the faults check alone passed 15 of 15. `make signoff` fails while any item of a
-  configuration is open, since a sign-off step passes only on SIGNOFF PASS,
-  and the per-rail IR checks of the grade, the base and the change, which
-  run after that step, then fail unrun; run by hand on the clone's build
-  after it, each passed. No release run of `rpe_eco2` has run. Its bench's stress test passes at the bench's seed, but over
-  11 seeds eight messages of 131071 with windows of 1 to 3 whole puts
-  exceed B on 2 (worst 211,456 bytes against 176,127, R041): a visit's first
-  read loop can still run dry with every other slot's credit used, and
-  deficits carried from the filling of the queues count against the
-  interval (`tb/pending`, `eco2_drr_short_window_sets`). In the whole `drr`
-  run of the four-state simulator, six of 131071 with 1 to 25 puts came to
-  172,725 against 176,127. Its bench ran at SLOTS = 32 only: at 96 slots the
-  reference model, which fixes SLOTS at 32, fails several existing tests, so
-  the 96-slot figures of the put-rate stream (100% after the change, 66.89%
-  before) come from a scratch build. CI on a clean clone of 40abf64 passed and took
-  41 min 25 s, the change's list the longest, over the 20 minutes that it
-  aims at: its bench check took 32 min with the four lists at once (the
-  grade's, of release 1.1's bench, 18 min), and fab22be's had taken 21 min
-  17 s.
+  `rpe_1ghz` and `rpe_spares` ended SIGNOFF PASS, and `rpe_eco2` ended
+  SIGNOFF FAIL with the change's failing `drr` run listed. `make signoff`
+  fails while any item of a configuration is open, since a sign-off step
+  passes only on SIGNOFF PASS, and the per-rail IR checks of the grade, the
+  base and the change, which run after that step, then fail unrun. No
+  release run of `rpe_eco2` has run. The bench runs at SLOTS = 32, since
+  the reference model fixes SLOTS at 32. A scratch build at 96 slots (R049)
+  keeps sets B and D within B on the mended RTL (124,807 against 187,670 and
+  95,388 against 149,937) and the put rate at 100%; set C has messages
+  without puts there on both RTLs and strays 255,702 on the mended one
+  (124,244 before the mend), and set E strays far over B on both (up to
+  837,652 mended, 335,724 before), because a ring of 4 windows of 1 to 7
+  puts holds less than a visit of the larger quanta (open). CI on a clean clone of 40abf64 took 41 min 25 s, over
+  the 20 minutes that it aims at.
+- The bench's reference model does not foresee a CTS for a closed context
+  that waits in the CTS queue behind a CTS that waits for a slot, is passed
+  by a SEND and finds the context open, which the interface specification
+  allows. An intermediate form of the mend showed it in Verilator at
+  `random` seed 2 (R049); the final RTL passes that run.
 - Release 1.0, as handed off, has the fault P4: a message that takes a
   released slot can inherit up to 65,535 bytes of deficit and break the
   fairness bound. Release 1.1 fixes it.
