@@ -218,7 +218,12 @@ with the comparison registered, gives:
 A third layout, of the final RTL without the fill-in preference and the idle
 hold (16,753.1 um2 synthesized, in a scratch clone), routed at 60.6% with
 +51.0 ps of setup at SS and +10.6 ps of hold at FF, so two layouts of nearly
-equal netlists part by about 0.3 points of utilization.
+equal netlists part by about 0.3 points of utilization. A fourth, without the
+registered copy of each slot's deficit in whole puts as well (16,695.6 um2
+synthesized), routed at 60.6% too, with +49.8 ps at SS and +9.6 ps of hold at
+FF: the 174 um2 that the mend adds to synthesis do not explain the whole
+step from R043's 59.4%, and cuts of 50 to 107 um2 of the mend's own logic
+moved the routed figure by no more than that spread.
 
 Three steps of the flow stopped on the mended RTL and were made to search:
 

@@ -422,9 +422,10 @@ Open:
   mend; a first layout with the visited slot's comparison of puts and
   deficit in the read choice routed at 60.5% with -9.5 ps of setup at SS.
   Without the fill-in preference and the idle hold it synthesizes to
-  16,753.1 um2, yet its layout routed at 60.6% (+51.0 ps at SS), so the
-  spread between layouts is about 0.3 points. The mend needs at least 100
-  um2, better 170 um2, of routed area back before the change can be laid
+  16,753.1 um2, yet its layout routed at 60.6% (+51.0 ps at SS), and
+  without the registered copy of each slot's deficit as well (16,695.6 um2)
+  at 60.6% again, so the spread between layouts is about 0.3 points and the
+  change needs a larger cut than the mend's own logic before it can be laid
   out within its targets.
 - Set E (`drr/ec2_drr_quantum_writes`) is over B in 3 of 56 runs of the
   mended RTL (test seed 16: 231,834 against 186,344; `drr` run seeds 12 and
