@@ -239,6 +239,22 @@ Three steps of the flow stopped on the mended RTL and were made to search:
 
 Both settings are 0 for the base, whose build does not change.
 
+CI
+--
+
+``.ci/run`` on a clean clone of 8113ffa, with an empty home folder, passed
+every step in 33 min 32 s, the change's lock, design and bench checks taking
+1,687 s and its placement, floorplan check, early sign-off and placed
+equivalence the rest of its list:
+
+.. code-block:: text
+
+   PASS ci-eco2                1687 s
+   PASS ci-eco2-place            54 s
+   PASS ci-eco2-floorplan         8 s
+   PASS ci-eco2-early           219 s
+   PASS ci-eco2-equiv            35 s
+
 Not run
 -------
 

@@ -454,8 +454,10 @@ Open:
   without puts there on both RTLs and strays 255,702 on the mended one
   (124,244 before the mend), and set E strays far over B on both (up to
   837,652 mended, 335,724 before), because a ring of 4 windows of 1 to 7
-  puts holds less than a visit of the larger quanta (open). CI on a clean clone of 40abf64 took 41 min 25 s, over
-  the 20 minutes that it aims at.
+  puts holds less than a visit of the larger quanta (open). CI on a clean
+  clone of 8113ffa with an empty home folder passed in 33 min 32 s (R049),
+  over the 20 minutes that it aims at; the change's bench check took 28 min
+  of it.
 - The bench's reference model does not foresee a CTS for a closed context
   that waits in the CTS queue behind a CTS that waits for a slot, is passed
   by a SEND and finds the context open, which the interface specification
