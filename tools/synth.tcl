@@ -46,9 +46,14 @@ set_dont_touch $clock_gates
 read_sdc -read_dir $::env(SIGNOFF_HOME) $::env(SYNTH_SDC)
 
 # Synthesize
-# The stages guide the equivalence check of this netlist.
+# The stages guide the equivalence check of this netlist. SYNTH_EFFORT, where a
+# configuration sets it, chooses the effort; the others build at the default.
 file delete -force $out/stages
-synthesize -stages $out/stages
+set effort {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+    set effort [list -effort $::env(SYNTH_EFFORT)]
+}
+synthesize {*}$effort -stages $out/stages
 
 # Write the netlist and the reference for the equivalence check
 # Made-up names start with their module's path, so that layout can tell the cells of each unit.

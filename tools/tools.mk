@@ -18,6 +18,13 @@ tool-versions:
 # The script reads its inputs from the SYNTH_* variables, which the caller exports.
 SYNTH_COMMAND = $(SYNTH) --no-guess tools/synth.tcl
 
+# Synthesis effort of engineering change 2
+# The change's flops put its layout at the floorplan check's utilization ceiling.
+# The high effort gave 2% less cell area than the default on its RTL and met the
+# layout estimate; the other configurations keep the default, so that they
+# rebuild as released.
+ECO2_SYNTH_EFFORT = high
+
 # Place and route, with OpenROAD's command line
 PNR_COMMAND = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 
