@@ -69,7 +69,23 @@ eco2-xcheck:
 	@$(call GRADE_NEED,eco2-xcheck,$(addprefix $(ECO2_BENCH_SRC)/,rtl/rpe.sv models model/rpe_model_pkg.sv tb/rpe_tb.sv))
 	@$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) xcheck $(ECO2_SIM_ARGS)
 
-.PHONY: eco2-source eco2-work eco2-patch eco2-sim eco2-sim-four-state eco2-xcheck
+# Four-state runs of the patched copy at 96 slots, the largest count the plan allows
+# The copy sets SLOTS in the top and in the reference model, and nothing else.
+ECO2_SLOTS96_SRC = $(ECO2_DIR)/slots96/src
+ECO2_SLOTS96_RUNS ?= eco/eco2_slots96_runs.txt
+
+eco2-sim-slots96: eco2-source
+	@rm -rf $(ECO2_SLOTS96_SRC)
+	@mkdir -p $(ECO2_SLOTS96_SRC)
+	@cp -r $(addprefix $(ECO2_SRC)/,$(ECO1_COPIED)) $(ECO2_SLOTS96_SRC)/
+	sed -i 's/^  parameter int SLOTS = 32$$/  parameter int SLOTS = 96/' $(ECO2_SLOTS96_SRC)/rtl/rpe.sv
+	sed -i 's/^  localparam int SLOTS = 32;$$/  localparam int SLOTS = 96;/' $(ECO2_SLOTS96_SRC)/model/rpe_model_pkg.sv
+	@grep -q '^  parameter int SLOTS = 96$$' $(ECO2_SLOTS96_SRC)/rtl/rpe.sv || { echo "eco2-sim-slots96: no SLOTS in rpe.sv"; exit 1; }
+	@grep -q '^  localparam int SLOTS = 96;$$' $(ECO2_SLOTS96_SRC)/model/rpe_model_pkg.sv || { echo "eco2-sim-slots96: no SLOTS in the model"; exit 1; }
+	@$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) eco2-sim-four-state ECO2_BENCH_SRC=$(ECO2_SLOTS96_SRC) \
+	    ECO2_SIM_DIR=$(ECO2_DIR)/slots96/sim ECO2_RUNS=$(ECO2_SLOTS96_RUNS)
+
+.PHONY: eco2-source eco2-work eco2-patch eco2-sim eco2-sim-four-state eco2-xcheck eco2-sim-slots96
 
 # Layout: a new run of the base's flow on the patched copy
 # The change adds registers to the segmenter and the completion requests, beyond
@@ -81,7 +97,8 @@ ECO2_SIGNOFF_CONFIG ?= signoff/$(ECO2).toml
 ECO2_SETTINGS = flow/settings_eco2.tcl
 ECO2_AS_BASE = SPARES=$(ECO2) SPARES_DIR=$(ECO2_BUILD) SPARES_SRC=$(ECO2_SRC) SPARES_RTL="$(ECO2_RTL)" \
                SPARES_SIGNOFF_CONFIG=$(ECO2_SIGNOFF_CONFIG) SPARES_IMAGE=eco2 SPARES_SETTINGS=$(ECO2_SETTINGS) \
-               SPARES_EXTRA_INPUTS=flow/settings_spares.tcl SPARES_CHAINS=$(ECO2_BUILD)/clock_tree/chains.txt
+               SPARES_EXTRA_INPUTS=flow/settings_spares.tcl SPARES_CHAINS=$(ECO2_BUILD)/clock_tree/chains.txt \
+               SYNTH_EFFORT=$(ECO2_SYNTH_EFFORT) SYNTH_EXTRA_INPUTS=tools/tools.mk
 ECO2_MAKE = $(MAKE) --no-print-directory -f $(TOP_MAKEFILE)
 
 eco2-synth: eco2-source

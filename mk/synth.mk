@@ -18,6 +18,9 @@ export SYNTH_PARAMETERS = SLOTS=$(SLOTS)
 export SYNTH_SDC = constraints/rpe_func.sdc
 export SYNTH_OUT = $(SYNTH_DIR)
 export SYNTH_THREADS = $(THREADS)
+SYNTH_EFFORT ?=
+export SYNTH_EFFORT
+SYNTH_EXTRA_INPUTS ?=
 
 # Slow corner, LVT base with SLVT beside it, and the macro's typical view
 SYNTH_GROUPS = SEQ_%_SS_nldm_220123.lib INVBUF_%_SS_nldm_220122.lib.gz SIMPLE_%_SS_nldm_211120.lib.gz \
@@ -34,7 +37,8 @@ export SYNTH_DONT_USE = DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* *x1p*_ASAP7* 
 
 synth: $(SYNTH_DIR)/$(SYNTH_TOP).v
 
-$(SYNTH_DIR)/$(SYNTH_TOP).v: $(call stamp,synth,$(RTL_FILES) constraints/rpe_common.sdc $(SYNTH_SDC) tools/synth.tcl mk/synth.mk)
+$(SYNTH_DIR)/$(SYNTH_TOP).v: $(call stamp,synth,$(RTL_FILES) constraints/rpe_common.sdc $(SYNTH_SDC) tools/synth.tcl mk/synth.mk \
+                                  $(SYNTH_EXTRA_INPUTS))
 	@mkdir -p $(SYNTH_DIR)
 	@rm -f $@
 	@echo "synth: $(SYNTH_TOP) at SLOTS=$(SLOTS), $(words $(RTL_FILES)) RTL files, $(THREADS) threads"

@@ -15,7 +15,9 @@ SLVT_SHARE = 0.35
 VT_SUFFIXES = (("_SL", "SLVT"), ("_R", "RVT"), ("_L", "LVT"))
 SCAN_CHAINS = 12
 ORIENTATIONS = {"N", "FN"}
-PASS_THROUGH = ("BUF", "INV", "HB")
+# Cells that pass a scan link on: buffers, inverters (repair may size a link's
+# inverter up to a clock inverter) and delay cells
+PASS_THROUGH = ("BUF", "INV", "CKINV", "HB")
 
 results = []
 
