@@ -206,11 +206,12 @@ README), so take these views only for trial integration.
        are placed anew, 932 in 116 groups, named as the base's
    * - Behaviour at the ports
      - release 1.1's, but a put every cycle while granted bytes remain on
-       any send contexts, a MSG_DONE queued one cycle sooner after its last
-       put, and, with the mended RTL, the fairness bound met by the bench's
-       backlogged sets; the put port may idle for a few cycles while the
-       visited message's next window is on its way and no other message
-       has a fill-in put to give
+       any send contexts, a MSG_DONE queued sooner after its last put, and
+       the fairness bound met by the bench's backlogged sets. With
+       ``cpl_out`` held off, last puts stop after fewer waiting MSG_DONE
+       completions than in release 1.3: 6 completion requests and the
+       completion queue's 4, against 8 requests, a 4-entry output queue
+       and the completion queue's 4
 
 Its hold at FF is +8.3 ps and at SS +32.0 ps in the working sign-off (run
 R043), so the 6 ps kept for flat timing at the top holds, with 2.3 ps to

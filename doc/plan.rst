@@ -1041,32 +1041,46 @@ The completion lane no longer reads the macros:
    * - Send pipeline
      - The write-back stage passes the context's length with the class and
        tag that every CTS of an open context notes for its slot. The
-       completion request queue (8 entries) holds {length, tag, sctx}. A
+       completion request queue (6 entries) holds {length, tag, sctx}. A
        request is pushed when the segmenter's put register holds a last put,
        and may be taken once that put has left ``put_out``, counted by a
-       release count that rises at each last put's transfer. It is taken
-       whenever the MSG_DONE queue has room. The bank clash, the forced
-       completion read and the completion read stage are gone, so the
-       macros read only for the CTS or SEND at the head.
+       release count that rises at each last put's transfer. It is taken into
+       the MSG_DONE output register whenever that register is free or is
+       taken by the completion link in the same cycle, so the request queue
+       is the only queue of the lane before the completion queue. The bank
+       clash, the forced completion read, the completion read stage and the
+       4-entry MSG_DONE output queue are gone, so the macros read only for the
+       CTS or SEND at the head.
    * - Segmenter
      - A 32-bit message length per slot, in the clock-gated group of the
        slot's class and tag. It is read for the slot of the put in the cycle
        after the pick, so the pick's put multiplexer keeps its width.
    * - Put egress
-     - Unchanged credits (6 puts, 8 completions). Each pick takes a
+     - 6 completion credits, as many as its put credits. Each pick takes a
        completion credit, which comes back at the port for a put that is not
        last, and when its request is taken for a last put. The completion
        request keeps only its valid, the transfer of a last put.
+   * - Completion link, station and queue
+     - MSG_DONE and GRANT completions cross the inner corner as their
+       variable fields only ({length, tag, sctx} in 53 bits, {data, tag, sctx,
+       status, error} in 58), and the completion queue adds the constant
+       fields at its head. The station is 113 bits wide in place of 130.
+       Configuration read answers keep 17 bits of value, since no register
+       is wider, so their queue entries are 42 bits wide in place of 57.
 
 A slot is released one edge after its last put is picked, a new message
 takes it one edge later at the earliest, and that message's first note lands
 two edges after that, so the read of the slot's length in the cycle after
 the pick always sees the finishing message. Requests are pushed in pick order
-and released in port order, which are the same, and the 8 completion credits
-bound the last puts between pick and take, so the queue never overflows. The
-context closes when its MSG_DONE is queued, one cycle sooner after the last
-put than in release 1.3 and still before the MSG_DONE can leave ``cpl_out``.
-The CTS path is not changed, so the grant return keeps its 9 edges.
+and released in port order, which are the same, and the 6 completion credits
+bound the last puts between pick and take, so the queue never overflows. Six
+credits cover the loop from a pick to the take of its request, so one-put
+messages still get a put every cycle; five gave 83% (``ec2_one_put_rate``).
+The context closes at the edge after its request is taken, while the
+MSG_DONE still has the corner station, the completion queue and the port
+register ahead of it, so the context is closed before the MSG_DONE can leave
+``cpl_out``. The CTS path is not changed, so the grant return keeps its 9
+edges.
 
 Read-ahead and carried deficit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1126,35 +1140,53 @@ send engine marks the slots that still hold windows, so the arbiter's inputs
 stay three vectors of slots.
 
 While the visited slot waits for a window, the arbiter keeps the visit open
-and gives each put to the first eligible slot after the pointer whose deficit
-covers it or that holds no credit. With no such slot the visit still stays
-open, and the put port idles, while a window read for the visited slot is on
-its way, or for up to 7 cycles while its next read can be chosen. No slot
-fills in with its last loaded put, since the pointer could then find it empty
-and pass it over for a whole round, and while the buffer is full the slots
-whose put pulls a prefetched window into the head fill in first, so that an
-entry frees for the visited slot. A slot without the deficit takes that
-fill-in put on credit of one put: it is not charged, and a flag per slot
-records the debt. The slot repays it in a later visit of its own with a
-double charge (8,192 bytes) on a charge that is not the visit's first and
-finds at least 12,288 bytes, which leaves the 4,096 bytes that the stay
-decision of that cycle assumed. The flag clears with the deficit (free slot,
-reset, a pointer slot found empty), so no message is ever more than one put
-ahead, within the carry term C.
+as long as another slot can fill in, and gives each put to the first eligible
+slot after the pointer whose deficit covers it or that may still take
+credit. A slot fills in with its last loaded put only when no slot has a
+second one, since the pointer could then find it empty and pass it over for
+a whole round. While the buffer is full the slots whose put pulls a
+prefetched window into the head fill in first, so that an entry frees for
+the visited slot. With no fill-in candidate the pointer moves on, so the put
+port never idles while any slot has a put (``ec2_burst_drain``).
 
-The carry limit rises from 65,535 to 126,976 bytes (31 puts), so a visit
-that ends at a gap with no fill-in candidate keeps its unused deficit. A
-pointer slot that holds no head, no prefetch entry and no window in the
-grant queue gives up its deficit, even with a window still on its way into
-the queue, since its granted bytes have run out and a carried visit would
-start a later interval up to a quantum behind. So does a pointer slot whose
-put granted in the cycle is its last one loaded with nothing behind it: the
-visit ends there, and without the clear it would carry its deficit into the
-slot's next visit, as it did while the queues filled. A new
-visit then adds a quantum of at most 131,071 and charges its first put 4,096,
-and two refunds of up to 4,095 can follow, so the deficit stays at or below
-262,141, within its 18-bit register. A credit skips a charge and never raises
-the deficit.
+A slot without the deficit takes a fill-in put on credit: it is not charged,
+and a 2-bit count per slot records the debt, up to two puts, or one where the
+slot's quantum is below 16,384 bytes. A slot picked for fill-ins in two cycles
+in a row can reach one more, which the count still holds. The slot repays a
+credit with a double charge (8,192 bytes) on each charge of its own visit
+that is not the visit's first and finds at least 12,288 bytes, which leaves
+the 4,096 bytes that the stay decision of that cycle assumed. A quantum below
+16,384 bytes never reaches that, so such a slot is passed over instead: while
+it owes a credit and another slot can be visited, the pointer skips it, one
+credit comes off, and its next visit adds the skipped round's quantum less
+the put it took back (q - 4,096) to its own quantum. A slot is visited once
+between two such passes. Should a write have made the class's quantum 16,384
+or more in between, that addition is dropped, so a changed quantum moves the
+deficit by less than 12,288 bytes. The credits clear with the deficit (free
+slot, reset, a pointer slot found empty), so no message is ever more than
+three puts ahead, within the carry term C. One credit a slot, as before,
+left the fill-ins of a round too few for 24 messages in a crowded buffer:
+a visit that ran dry at its start ended with up to 111,020 bytes carried,
+and the next visit put them out in one run over the bound (set E).
+
+A pointer slot that holds no head, no prefetch entry and no window in the
+grant queue gives up its deficit when a pick moves on, since its granted
+bytes have run out and a carried visit would start a later interval up to a
+quantum behind. It keeps the deficit in a cycle without a pick, and while its
+next window is reserved and a fill-in slot pays from its own deficit,
+because its last puts have not yet left ``put_out`` and its message is still
+backlogged there. A pointer slot whose put granted in the cycle is its last
+one loaded with nothing behind it counts as empty in the same way: the visit
+ends there, and without the clear it would carry its deficit into the slot's
+next visit, as it did while the queues filled. The carry limit is 126,976
+bytes (31 puts). A new visit adds a quantum of at most 131,071, or of at most
+28,670 with a skipped round, and charges its first put 4,096, and two refunds
+of up to 4,095 can follow, so the deficit stays at or below 262,141, within
+its 18-bit register. A charge that would go below 0 stops at 0: the stay
+threshold is registered from the quantum, so in the cycle after a write that
+lowers a quantum below 8,192 a new visit can stay on the old threshold and
+charge a put that its deficit does not cover, which wrapped the deficit to
+nearly 2^18 before.
 
 The segmenter orders its reads from the arbiter's visit pointer, so a
 fill-in put never takes the visited slot's reads or its read-ahead rules,
@@ -1167,7 +1199,7 @@ visit.
 Method and layout
 ~~~~~~~~~~~~~~~~~
 
-The change adds about 1,500 flops at 32 slots (the per-slot length, the
+The change adds about 1,100 flops at 32 slots (the per-slot length, the
 wider request queue and the next visit's slot), far beyond the base's 100 spare flops, and changes the
 read choice of every slot, so neither the spare cells nor a functional ECO on
 the routed base can make it. The base's flow, spare stage included, runs
@@ -1219,11 +1251,17 @@ points clear of the edges, the notch and the macro fields: 116 groups and
 932 spare cells, about 1.0% of the logic cells (``spare_general_groups`` in
 the settings gives the spare check its grid count).
 
-With the read-ahead mended the change synthesizes to 16,803 um2 against
-16,522 before, and routes at 60.3% of the core, over the ceiling, with +36.7
-ps of setup and +11.1 ps of hold at FF (run R049). Its placements showed
-three places where the base's spare stage and scan order had no answer, each
-now a setting of the change, 0 for the base:
+The change is synthesized at the synthesis tool's high effort
+(``ECO2_SYNTH_EFFORT`` in ``tools/tools.mk``), which gave 2% less cell area
+than the default effort on its RTL with the layout estimate still met. The
+other configurations keep the default, so that they rebuild as released.
+With that, the completion lane's queues trimmed to their variable fields and
+its MSG_DONE output queue gone, the change synthesizes to 16,539 um2 with the
+macros and routes at 59.97% of the core, within the ceiling, where the
+default effort and the completion queues as they were had given 60.3% to
+60.7% (runs R049 and R050). Its placements showed three places where the
+base's spare stage and scan order had no answer, each now a setting of the
+change, 0 for the base:
 
 .. list-table::
    :header-rows: 1
