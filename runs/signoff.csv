@@ -56,56 +56,71 @@ rpe_eco1,setup_slack_ns,0.05007
 rpe_eco1,synth_cells,68422
 rpe_eco1,timed_endpoints,71922
 rpe_eco1,wire_length_um,752134
-rpe_eco2,bench_cpl_held_first_put_after_release_cycles,11
-rpe_eco2,bench_cpl_held_puts_during_hold_fewest,12
-rpe_eco2,bench_cpl_held_puts_during_hold_most,17
-rpe_eco2,bench_cpl_held_send_accepted_after_done,14
-rpe_eco2,bench_cpl_held_send_rejected,7
-rpe_eco2,bench_cycles,4660
-rpe_eco2,bench_drr_four_put_windows_bound_bytes,244499
-rpe_eco2,bench_drr_four_put_windows_deviation_bytes,45599
+rpe_eco2,bench_burst_drain_idle_edges,0
+rpe_eco2,bench_cpl_held_first_put_after_release_cycles,10
+rpe_eco2,bench_cpl_held_puts_during_hold_fewest,8
+rpe_eco2,bench_cpl_held_puts_during_hold_most,12
+rpe_eco2,bench_cpl_held_send_accepted_after_done,7
+rpe_eco2,bench_cpl_held_send_rejected,14
+rpe_eco2,bench_cycles,4647
+rpe_eco2,bench_drr_fewest_first_long_bound_bytes,187670
+rpe_eco2,bench_drr_fewest_first_long_deviation_bytes,124259
+rpe_eco2,bench_drr_fewest_first_short_tail_bound_bytes,187670
+rpe_eco2,bench_drr_fewest_first_short_tail_deviation_bytes,126863
+rpe_eco2,bench_drr_four_put_windows_bound_bytes,42640
+rpe_eco2,bench_drr_four_put_windows_deviation_bytes,6829
+rpe_eco2,bench_drr_long_windows_fewest_bound_bytes,185562
+rpe_eco2,bench_drr_long_windows_fewest_deviation_bytes,119079
+rpe_eco2,bench_drr_long_windows_fewest_missed_draws,0
+rpe_eco2,bench_drr_long_windows_with_room_bound_bytes,169541
+rpe_eco2,bench_drr_long_windows_with_room_deviation_bytes,105846
+rpe_eco2,bench_drr_long_windows_with_room_missed_draws,0
 rpe_eco2,bench_drr_one_put_visit_position0_bound_bytes,176127
-rpe_eco2,bench_drr_one_put_visit_position0_deviation_bytes,127104
+rpe_eco2,bench_drr_one_put_visit_position0_deviation_bytes,126976
 rpe_eco2,bench_drr_one_put_visit_position17_bound_bytes,176127
-rpe_eco2,bench_drr_one_put_visit_position17_deviation_bytes,126848
+rpe_eco2,bench_drr_one_put_visit_position17_deviation_bytes,126976
 rpe_eco2,bench_drr_one_put_visit_position31_bound_bytes,176127
 rpe_eco2,bench_drr_one_put_visit_position31_deviation_bytes,126976
 rpe_eco2,bench_drr_one_put_visit_position6_bound_bytes,176127
 rpe_eco2,bench_drr_one_put_visit_position6_deviation_bytes,126976
+rpe_eco2,bench_drr_quantum_writes_bound_bytes,174438
+rpe_eco2,bench_drr_quantum_writes_deviation_bytes,118376
 rpe_eco2,bench_drr_random_windows_25_bound_bytes,176127
-rpe_eco2,bench_drr_random_windows_25_deviation_bytes,115815
+rpe_eco2,bench_drr_random_windows_25_deviation_bytes,116377
 rpe_eco2,bench_drr_random_windows_9_bound_bytes,42640
-rpe_eco2,bench_drr_random_windows_9_deviation_bytes,11443
+rpe_eco2,bench_drr_random_windows_9_deviation_bytes,13565
 rpe_eco2,bench_drr_stress_random_set0_bound_bytes,176127
-rpe_eco2,bench_drr_stress_random_set0_deviation_bytes,122558
+rpe_eco2,bench_drr_stress_random_set0_deviation_bytes,123459
 rpe_eco2,bench_drr_stress_random_set1_bound_bytes,42640
-rpe_eco2,bench_drr_stress_random_set1_deviation_bytes,14823
+rpe_eco2,bench_drr_stress_random_set1_deviation_bytes,15225
 rpe_eco2,bench_drr_stress_random_set2_bound_bytes,176127
-rpe_eco2,bench_drr_stress_random_set2_deviation_bytes,115932
+rpe_eco2,bench_drr_stress_random_set2_deviation_bytes,119167
 rpe_eco2,bench_drr_stress_random_set3_bound_bytes,187670
-rpe_eco2,bench_drr_stress_random_set3_deviation_bytes,109387
+rpe_eco2,bench_drr_stress_random_set3_deviation_bytes,108761
 rpe_eco2,bench_drr_stress_whole_set0_bound_bytes,176127
 rpe_eco2,bench_drr_stress_whole_set0_deviation_bytes,114688
-rpe_eco2,bench_drr_stress_whole_set1_bound_bytes,244499
-rpe_eco2,bench_drr_stress_whole_set1_deviation_bytes,47051
+rpe_eco2,bench_drr_stress_whole_set1_bound_bytes,42640
+rpe_eco2,bench_drr_stress_whole_set1_deviation_bytes,11659
 rpe_eco2,bench_drr_stress_whole_set2_bound_bytes,176127
 rpe_eco2,bench_drr_stress_whole_set2_deviation_bytes,109227
 rpe_eco2,bench_drr_stress_whole_set3_bound_bytes,187670
 rpe_eco2,bench_drr_stress_whole_set3_deviation_bytes,99298
 rpe_eco2,bench_drr_stress_whole_set4_bound_bytes,180011
-rpe_eco2,bench_drr_stress_whole_set4_deviation_bytes,100219
+rpe_eco2,bench_drr_stress_whole_set4_deviation_bytes,51918
 rpe_eco2,bench_drr_stress_whole_set5_bound_bytes,363567
-rpe_eco2,bench_drr_stress_whole_set5_deviation_bytes,66576
+rpe_eco2,bench_drr_stress_whole_set5_deviation_bytes,64542
 rpe_eco2,bench_drr_stress_whole_set6_bound_bytes,297699
-rpe_eco2,bench_drr_stress_whole_set6_deviation_bytes,87846
+rpe_eco2,bench_drr_stress_whole_set6_deviation_bytes,86472
+rpe_eco2,bench_drr_twenty_four_bound_bytes,159094
+rpe_eco2,bench_drr_twenty_four_deviation_bytes,101518
 rpe_eco2,bench_drr_two_one_one_visit_position0_bound_bytes,176127
-rpe_eco2,bench_drr_two_one_one_visit_position0_deviation_bytes,126592
+rpe_eco2,bench_drr_two_one_one_visit_position0_deviation_bytes,127232
 rpe_eco2,bench_drr_two_one_one_visit_position17_bound_bytes,176127
 rpe_eco2,bench_drr_two_one_one_visit_position17_deviation_bytes,126976
 rpe_eco2,bench_drr_two_one_one_visit_position31_bound_bytes,176127
-rpe_eco2,bench_drr_two_one_one_visit_position31_deviation_bytes,127360
+rpe_eco2,bench_drr_two_one_one_visit_position31_deviation_bytes,126976
 rpe_eco2,bench_drr_two_one_one_visit_position6_bound_bytes,176127
-rpe_eco2,bench_drr_two_one_one_visit_position6_deviation_bytes,126848
+rpe_eco2,bench_drr_two_one_one_visit_position6_deviation_bytes,126976
 rpe_eco2,bench_grant_latency_cycles,9
 rpe_eco2,bench_ingress_rate_pct,100
 rpe_eco2,bench_one_put_ingress_interleaved_pct,100
@@ -120,18 +135,18 @@ rpe_eco2,bench_put_rate_pct,100
 rpe_eco2,bench_rts_cts_latency_cycles,7
 rpe_eco2,bench_traffic_end_ns,4215.5
 rpe_eco2,bench_traffic_start_ns,1214.5
-rpe_eco2,cell_area_um2,13807.3
+rpe_eco2,cell_area_um2,14008.1
 rpe_eco2,core_area_um2,40352.8
 rpe_eco2,die_area_um2,42107
 rpe_eco2,excepted_endpoints,0
 rpe_eco2,exceptions,2
-rpe_eco2,hold_slack_ns,0.008272
+rpe_eco2,hold_slack_ns,0.009806
 rpe_eco2,period_ns,1
-rpe_eco2,power_mw,81.4183
-rpe_eco2,setup_slack_ns,0.052646
-rpe_eco2,synth_cells,71978
-rpe_eco2,timed_endpoints,78214
-rpe_eco2,wire_length_um,784010
+rpe_eco2,power_mw,80.7013
+rpe_eco2,setup_slack_ns,0.053202
+rpe_eco2,synth_cells,71441
+rpe_eco2,timed_endpoints,76638
+rpe_eco2,wire_length_um,809382
 rpe_spares,bench_cycles,4693
 rpe_spares,bench_grant_latency_cycles,9
 rpe_spares,bench_ingress_rate_pct,100
