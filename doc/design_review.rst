@@ -592,17 +592,17 @@ worked cases cycle by cycle and recomputed the change's numbers.
        gap carry up to 126,976 bytes.
      - minor
      - The terms hold for sets whose visits end on their deficit, and a
-       slot whose windows have run out gives up its deficit. Eight messages
-       of 131071 with windows of one to three whole puts still break up
-       visits on some seeds and miss the bound (README, ``tb/pending``), so
-       the specification's derivation is left as it is until they are
-       mended.
-     - ``drr/ec2_drr_stress_sets`` at the bench's seed; 2 of 11 seeds of
-       that set over B (run R042, open)
+       slot whose windows have run out gives up its deficit. Fill-ins on
+       credit of up to two puts a slot keep a visit open while its slot
+       waits for a window, so a visit ends at a gap only when no slot can
+       fill in, and the specification's derivation is left as it is.
+     - ``drr/ec2_drr_stress_sets`` and ``drr/ec2_drr_quantum_writes``
+       within B at every seed run; no visit ended with more than 10,719
+       bytes carried in three traced seeds of set E (run R050)
    * - E2-3
      - The plan did not say when a completion credit comes back. If it came
-       back at the port transfer, a held ``cpl_out`` would let a ninth
-       request into the 8-entry queue.
+       back at the port transfer, a held ``cpl_out`` would let a seventh
+       request into the 6-entry queue.
      - minor
      - The credit of a last put comes back when its request is taken; the
        plan says so.

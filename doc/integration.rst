@@ -177,11 +177,10 @@ Engineering change 2 (release 1.4, not released)
 Engineering change 2 keeps release 1.3's ports, outline, pins and pin order
 (``make eco2-check-abstract-release``) and its constraints, and changes the
 block's timing views, layout and spare cells. The committed views are those
-of the change before its read-ahead was mended, which passed a working
-sign-off (run R043). The mended RTL (run R049) keeps the same ports and
-constraints, but its layout routes over the floorplan's utilization ceiling
-and its views are not committed, and the change is not released (see the
-README), so take these views only for trial integration.
+of the layout that its sign-off with the record of its figures passed (run
+R050). The change is not released until a clean-checkout sign-off of every
+configuration and its release run pass (see the README), so take these
+views for trial integration.
 
 .. list-table::
    :header-rows: 1
@@ -213,9 +212,9 @@ README), so take these views only for trial integration.
        completion queue's 4, against 8 requests, a 4-entry output queue
        and the completion queue's 4
 
-Its hold at FF is +8.3 ps and at SS +32.0 ps in the working sign-off (run
-R043), so the 6 ps kept for flat timing at the top holds, with 2.3 ps to
-spare at FF.
+Its hold at FF is +9.8 ps and at SS +24.4 ps in its sign-off (run R050),
+so the 6 ps kept for flat timing at the top holds, with 3.8 ps to spare at
+FF.
 
 The sections below give release 1.0's figures, from R013 unless they name
 another run.

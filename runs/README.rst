@@ -491,7 +491,7 @@ in um2, macros aside.
      - 87,808 routed (rpe_eco2)
      - 13,807 (sign-off, rpe_eco2)
    * - R049
-     - (this commit)
+     - 833d17f
      - engineering change 2's read-ahead mended: sets A to D, the stress and one-put visit tests within B at every seed run, set E (new test ec2_drr_quantum_writes) over B in 3 of 56 runs, the whole bench passes at its seeds in Verilator and the four-state simulator; the mended RTL laid out twice: routed utilization 60.5% (-9.5 ps at SS) and 60.3% (+36.7 ps at SS, hold +11.1 ps at FF, timing models) against the ceiling of 60%
      - +36.7 (timing model, SS)
      - n/a
@@ -500,17 +500,27 @@ in um2, macros aside.
      - 0 (router)
      - 91,777 routed
      - 19,736 routed (60.3%)
+   * - R050
+     - 24d39fd
+     - engineering change 2 with no idle put edge, fill-ins on credit of up to two puts, kept deficits and a trimmed completion lane, synthesized at high effort: every DRR set within B at every seed run at 32 slots and set E at 96, laid out at 59.97% routed utilization, whole sign-off with --record SIGNOFF PASS
+     - +53.2
+     - 0
+     - +9.8 (FF)
+     - 0 (last global route)
+     - 0
+     - 90,453 routed
+     - 14,008 (sign-off), 19,626 routed with macros (59.97%)
 
 Synthesis slacks are the synthesis tool's own report with ideal clocks and
 wires estimated by fan-out. Placement slacks use wires estimated from the
 placement, with ideal clocks and no hold repair. The routed slacks of R004,
 R005 and R008 are the sign-off's, on extracted parasitics with propagated
 clocks, and their DRC is the sign-off's count; so are R013's, R015's,
-R022's, R026's, R031's, R034's, R035's, R039's, R043's and R048's. R007 gives placed slacks of the working build only.
+R022's, R026's, R031's, R034's, R035's, R039's, R043's, R048's and R050's. R007 gives placed slacks of the working build only.
 
 ``signoff.csv`` holds the main figures of ``rpe`` as R015 wrote them (the
 same as R013's, since every recorded figure repeated), those of
 ``rpe_eco1`` as R018 wrote them, those of ``rpe_1ghz`` as R026 wrote
-them, those of ``rpe_spares`` as R034 wrote them, and those of ``rpe_eco2`` as R043
+them, those of ``rpe_spares`` as R034 wrote them, and those of ``rpe_eco2`` as R050
 wrote them. The sign-off's record check compares later
 whole runs and release runs of each configuration with them.

@@ -16,80 +16,88 @@ coloured by layer and the 906 spare cells in black.
 
 ## Releases
 
-**Engineering change 2 on the base, to become release 1.4, is mended in RTL
-at this commit and is not released.** Its bench meets the fairness bound on
-every set of its tests at every seed run but three runs of set E, and its
-mended RTL's layout routes at 60.3% of the core against the ceiling of 60%,
-so it is neither laid out within its targets nor signed off. The committed
-views of `rpe_eco2` are still those of the RTL before the mend (R043).
+**Engineering change 2 on the base, to become release 1.4, is laid out and
+signed off with the record of its figures at this commit, and is not yet
+released.** Its layout (run R050) routes at 59.97% of the core within the
+ceiling of 60%, and its whole sign-off with `--record` ended `SIGNOFF PASS rpe_eco2: 31 passed; not applicable: antenna, levels, record`, writing 91 figures to `runs/signoff.csv`. The
+release is the commit at which a clean-checkout `make signoff` signs off all
+five configurations, the per-rail IR checks after it pass and the release
+run of `rpe_eco2` passes; none of these has run on this RTL.
 
-The change mends two functional targets that release 1.3 misses on legal
-traffic. With one-put messages whose CTS packets fall in one row bank of the
-send contexts, the completion requests read the context macros through the
-port that the CTS packets use, and the put rate fell to 57.39%; MSG_DONE now
+The change mends three targets that release 1.3 misses on legal traffic.
+With one-put messages whose CTS packets fall in one row bank of the send
+contexts, the completion requests read the context macros through the port
+that the CTS packets use, and the put rate fell to 57.39%; MSG_DONE now
 takes the message length that each slot keeps beside its class and tag, and
 the completion lane reads no macro. With backlogged messages the read-ahead
 left windows in the prefetch buffer for visits a round away, the visit under
 way ran dry and carried its deficit, and release 1.3 cut the carry at every
-visit. The visited slot now reads only what its deficit can use (one window
-behind a head longer than the read loop, and in a crowded buffer no more
-than its head and the windows read for it cover), waiting slots read one
-window at most and leave the last entries to the visited slot, the arbiter
-holds the visit open while its next window is on its way, a fill-in never
-takes a slot's last loaded put, and a slot whose last loaded put is granted
-with nothing behind it gives up its deficit (`doc/plan.rst`, section
-Engineering change 2). The change is a patch (`eco/eco2.patch`) on a copy of
-release 1.1's copy, laid out as a new run of the base's flow and spare stage
-in the base's outline, pins and pin order. Its sign-off configuration is
-`signoff/rpe_eco2.toml`.
+visit, so several sets strayed far over the fairness bound; the visited slot
+now reads what its deficit can use, the next slot to be visited reads ahead
+for its visit, waiting slots read one window at most, and slots without the
+deficit fill in on credit of up to two puts, repaid in later visits. And
+while queues drained, the put port idled for a cycle now and then although
+other slots held puts (1 idle edge in 13 runs of `ec2_burst_drain` on
+release 1.3); the arbiter now holds a visit open only while a fill-in
+candidate exists, so the port never idles while a slot has a put
+(`doc/plan.rst`, section Engineering change 2). The change is a patch
+(`eco/eco2.patch`) on a copy of release 1.1's copy, laid out as a new run of
+the base's flow and spare stage in the base's outline, pins and pin order,
+synthesized at the synthesis tool's high effort. Its sign-off configuration
+is `signoff/rpe_eco2.toml`.
 
-The mended column comes from run R049 (`runs/r049_read_ahead_mend.rst`):
-the bench in the four-state simulator at the bench's seed and at 12 to 30
-further seeds of each test, and the layout of this commit's RTL (timing
-models, routed check). The column of the change before the mend gives R043's
-working sign-off (commit 877e95d) for timing, area and power, and R049's
-bench runs of commit f711a74's RTL for fairness. Each fairness figure is the
-worst distance over the runs against its bound.
+The change's column comes from run R050 (`runs/r050_busy_port_credits.rst`):
+the whole sign-off of this commit's layout for timing, area, power and the
+workload figures, and the bench in the four-state simulator at the bench's
+seed and 8 to 30 further seeds of each test for fairness and the put rate
+of items 2 and 3, on this commit's RTL and with the same bench on release
+1.3's. Each fairness figure is the worst distance over the runs against its
+bound, and names the number of runs over B where there are any.
 
-| Target | Specification | Change 2, mended (R049) | Change 2 before the mend | Release 1.3 |
-|---|---|---|---|---|
-| Put rate, 300 one-put messages on one bank | 100% | 100%, 300 puts in 300 cycles | 100% | 57.39%, 518 cycles |
-| Ingress rate, the same stream | 100% | 100% | 100% | 62.11% |
-| Put and ingress rate, the workload run | 100% | 100%, 100% | 100%, 100% | 100%, 100% |
-| Grant return | at most 12 cycles | 9 | 9 | 9 |
-| RTS to CTS | at most 10 cycles | 7 | 7 | 7 |
-| DRR set A, 131071 beside seven of 4096, four-put windows | within B | 23,544 / 244,499 | 45,599 / 244,499 | 581,509 / 244,499 |
-| DRR set B, sixteen backlogged, windows of 7 to 27 puts (`ec2_drr_fewest_first`) | within B | 125,788 / 187,670 | 773,649 / 187,670 | 176,721 / 187,670 |
-| DRR set C, as B after other traffic, last puts of 1 or 2 bytes, bursts (`ec2_drr_fewest_first`) | within B | 127,857 / 187,670 | 390,494 / 187,670 | 382,044 / 187,670 |
-| DRR set D, twenty-four messages, quanta 7564 to 102253 (`ec2_drr_twenty_four`) | within B | 102,532 / 159,094 | 393,052 / 159,094 | 516,406 / 159,094 |
-| DRR set E, twenty-four messages, ten quantum writes (`ec2_drr_quantum_writes`) | within B | 231,834 / 186,344; 3 of 56 runs over B (open) | 484,898 / 202,371; 19 of 56 over | 1,034,105 / 184,904; 21 of 56 over |
-| DRR stress sets of 1 to 9 puts (`ec2_drr_stress_sets`, worst of 11 cases) | within B | 125,511 / 176,127 | 229,376 / 176,127 | 4,665,947 / 244,499 |
-| Setup at SS / FF | met at 1000 ps | +36.7 / +195.0 ps (timing models) | +52.6 / +201.7 ps | +48.7 / +211.2 ps |
-| Hold at SS / FF | +6 ps kept | +24.0 / +11.1 ps (timing models) | +32.0 / +8.3 ps | +27.0 / +10.1 ps |
-| Area | about 50,000 cells | 74,901 cells, 16,802.7 um2 synthesized with the macros | 70,892 logic cells, 11,018 um2 synthesized; 87,808 routed cells | 67,265, 10,351 um2; 90,241 |
-| Routed utilization | ceiling 60% | 60.3% (open) | 59.4% | 58.8% |
-| Spare cells | about 900, at most 2% | 932 in 116 groups | 932 in 116 groups | 906 in 114 groups |
+| Target | Specification | Change 2 (R050) | Release 1.3 |
+|---|---|---|---|
+| Put rate, 300 one-put messages on one bank (item 1) | 100% | 100%, 300 puts in 300 cycles | 57.39%, 518 cycles |
+| Ingress rate, the same stream | 100% | 100% | 62.11% |
+| Put rate, bursts drained one after another (`ec2_burst_drain`, 13 runs) | a put at every edge with bytes remaining | 0 idle edges | 1 idle edge (seed 3) |
+| Put and ingress rate, the workload run | 100% | 100%, 100% | 100%, 100% |
+| Grant return | at most 12 cycles | 9 | 9 |
+| RTS to CTS | at most 10 cycles | 7 | 7 |
+| DRR set A, 131071 beside seven of 4096, four-put windows | within B | 6,829 / 42,640 | 581,509 / 244,499; 38 of 38 runs over |
+| DRR set B, sixteen backlogged, windows of 7 to 27 puts (`ec2_drr_fewest_first`) | within B | 125,383 / 187,670 | 176,721 / 187,670 |
+| DRR set C, as B after other traffic, last puts of 1 or 2 bytes, bursts | within B | 128,836 / 187,670 | 382,044 / 187,670; 38 over |
+| DRR set D, twenty-four messages (`ec2_drr_twenty_four`) | within B | 102,941 / 159,094 | 516,406 / 159,094; 38 over |
+| DRR set E, ten quantum writes, windows of 0 to 6 puts (`ec2_drr_quantum_writes`, 56 runs) | within B | 130,398 / 182,174 | 1,034,105 / 184,904; 23 over |
+| DRR set E, windows of 0 to 24 puts (`ec2_drr_long_windows`, 34 runs, two top-ups) | within B | 128,943 / 181,743 | 388,185 / 193,590; 21 over |
+| DRR set E at 96 slots, windows of 0 to 24 puts (80 draws) | within B | 109,212 / 156,537 | 250,390 / 180,103; 22 draws over |
+| DRR stress sets of 1 to 9 puts (worst of 11 cases) | within B | 149,214 / 187,670 | 4,665,947 / 244,499 |
+| One-put visits (worst of 8 positions) | within B | 127,232 / 176,127 | 974,848 / 176,127 |
+| Setup at SS / TT / FF | met at 1000 ps | +53.2 / +153.1 / +201.2 ps | +48.7 / +160.7 / +211.2 ps |
+| Hold at SS / TT / FF | +6 ps kept | +24.4 / +15.9 / +9.8 ps | +27.0 / +17.0 / +10.1 ps |
+| Scan shift at 100 MHz | met | +5.46 ns setup | +5.43 ns setup |
+| Area | about 50,000 cells | 71,441 cells (70,093 logic cells), 16,539.0 um2 synthesized with the macros; 90,453 routed cells | 68,303 cells (67,265 logic cells), 15,854.8 um2; 90,241 |
+| Routed utilization | ceiling 60% | 59.97% (the check prints 60.0%) | 58.8% |
+| Spare cells | about 900, at most 2% | 932 in 116 groups | 906 in 114 groups |
+| Power on the workload at TT (estimate) | not a target | 80.70 mW | 80.95 mW |
+| Static IR drop | at most 3% per rail | 0.69% VDD (4.85 mV), 0.98% VSS (6.88 mV) (estimate) | 0.69% VDD, 0.98% VSS |
 
 ![Engineering change 2, routed](doc/images/routed_eco2.png)
 
-The picture shows the change's routed block before the mend (R042's layout,
-`make eco2-routed-picture`), wires coloured by layer and its 932 spare cells
-in black.
+The picture shows the change's routed block of R050 (`make
+eco2-routed-picture`), wires coloured by layer and its 932 spare cells in
+black.
 
-Open for the change: the routed utilization of the mended RTL (60.3%
-against 60%); set E's three runs over B; `sr5_drr_all_slots` and
-`sr5_drr_crowded` at some seeds other than the bench's; a new layout within
-its targets and its sign-off with the record of its figures (`tb/pending`
-lists the record and the rebuilt views), with gate simulation and mutants,
-neither of which has run on the mended RTL (its bench and coverage checks
-pass, R049); the release run of `rpe_eco2`, which with a
-clean-checkout `make signoff` that signs off all five configurations makes
-the release (the clean-checkout run at 9493d36 signed off the other four,
-R048). Releases 1.0 to 1.3 rebuild as released: the spare stage's new
-searches are 0 for the base. The rehearsal of a metal-only change (`make
-rehearsal`, `flow/rehearsal_edit.tcl`, `flow/spare_eco.tcl`,
-`tests/cases/rehearsal.*`) runs on the base at commit 1352fb4 and is not
-part of the change's build or of CI.
+Open for the change: its release, which is a clean-checkout `make signoff`
+that signs off all five configurations, the per-rail IR checks after it,
+and `signoff run signoff/rpe_eco2.toml --release` on that build (the
+clean-checkout run at 9493d36 signed off the other four, R048); the
+survivors of its mutants check, six of them in the change's arbiter and
+read-ahead, which no bench test tells apart yet (R050). Releases 1.0 to 1.3
+rebuild as released: the change's synthesis effort, the spare stage's new
+searches and the change's settings are its own, and the base rebuilt on this
+machine gives its committed fingerprint (R050). The rehearsal of a
+metal-only change (`make rehearsal`, `flow/rehearsal_edit.tcl`,
+`flow/spare_eco.tcl`, `tests/cases/rehearsal.*`) runs on the base at commit
+1352fb4 and is not part of the change's build or of CI.
 
 **Release 1.3 is commit 1352fb4, signed off by runs R035 and R036.** It is
 the ECO-ready base that goes to tape-out: release 1.2's grade (release 1.1's
@@ -267,6 +275,7 @@ team's synthesis, layout, simulation and equivalence tools, which
 | `make eco2-views` | engineering change 2: the patched copy (`eco/eco2.patch` on release 1.1's copy, at 1.000 ns) through the base's flow and spare stage with the change's settings (`flow/settings_eco2.tcl`), the GDS, the hand-off views, the spare map and the fingerprint, in `build/rpe_eco2` |
 | `make eco2-equiv`, `make eco2-equiv-placed` | the change's final and placed netlists, spares and scan chains included, proved equal to the patched RTL |
 | `make eco2-sim`, `make eco2-sim-four-state` | the change's bench in Verilator and in the simulator; `eco2-work` and `eco2-patch` make a working copy and write the patch back from it |
+| `make eco2-sim-slots96` | the runs of `eco/eco2_slots96_runs.txt` in the simulator on a copy of the patched sources at SLOTS = 96 (set E with long windows, the fewest-first, twenty-four, one-put rate and burst tests) |
 | `make rehearsal` | the rehearsal of a metal-only change on the base (`tests/cases/rehearsal.patch`): its bench on the changed and the released RTL, the resynthesis, the spare ECO stage on a scratch copy of the base, the scratch sign-off (`tests/cases/rehearsal.toml`, frozen, equiv, rtl and slack), the scan shift and the moved-net report |
 | `make mutant-equiv` | the mutant survivors 1 and 93 against the unmutated RTL with the equivalence tool; fails while either is not proved |
 | `make signoff` | a clean rebuild of release 1.0, release 1.1's ECO, the grade, the base and engineering change 2 to GDS, the whole sign-off of the five configurations (`rpe_eco2`, `rpe_1ghz`, `rpe_spares`, `rpe`, `rpe_eco1`) two at a time with the cores shared, and the project's own checks of all five. `SIGNOFF_CONFIGS` picks a subset, `SIGNOFF_PARALLEL` sets how many sign-offs run at once (2 by default, the number that was run and seen to fit in memory, R026). Its sign-off step passes only when every selected configuration ends SIGNOFF PASS, so an item open in `tb/pending` fails it, and the per-rail IR checks, which run after it, then fail unrun |
@@ -340,26 +349,31 @@ changes.
 
 ## Closed and open
 
-This section's figures come from run R049 (the bench of the present
-commit's patch in the four-state simulator and in Verilator, and three
-layouts of the mended RTL), from commit 877e95d (runs R040 to R043, the
-change before the mend) and from run R048 (the coverage check, and the
-clean-checkout `make signoff` of 9493d36) for engineering change 2, from
-commit 1352fb4 (runs R035 and R036)
-for release 1.3, and from commit aafb65c (runs R026 and R027) for release
-1.2, unless they name another run.
+This section's figures come from run R050 (the bench of the present
+commit's patch in the four-state simulator at 32 and 96 slots, its layout,
+its whole sign-off with the record of its figures, and CI on a clean clone
+of 24d39fd) for engineering change 2, from run R048 (the clean-checkout
+`make signoff` of 9493d36) for the other four configurations' latest
+sign-off, from commit 1352fb4 (runs R035 and R036) for release 1.3, and
+from commit aafb65c (runs R026 and R027) for release 1.2, unless they name
+another run.
 
-Closed for engineering change 2: the lock with its limits; the plan's section
-and its review E2-1 to E2-3; the put rate and ingress rate with one-put
-messages; the fairness bound of sets A to D and of the stress and one-put
-visit tests at every seed run, and the sign-off's bench and coverage checks
-on the mended RTL (R049); eight bench tests of the change, each
-failing on release 1.3's RTL but E2-3's, of which `ec2_drr_fewest_first`,
-`ec2_drr_twenty_four` and `ec2_drr_quantum_writes` also fail on the change
-before the mend (the last in the four-state simulator); the layout of the
-RTL before the mend (commit 3de02ff) at 59.4% routed utilization with 116
-spare groups, its own checks with their planted faults, and its working
-sign-off with the record of its figures (R043).
+Closed for engineering change 2: the lock with its limits; the plan's
+section and its review E2-1 to E2-3; the put rate and ingress rate with
+one-put messages (item 1); a put at every edge with bytes remaining while
+queues drain (item 2, `ec2_burst_drain`, 0 idle edges in 13 runs, against 15
+in 9 runs on the patch of ee62cd6); the fairness bound of sets A to E, the
+stress sets and the one-put visits at every seed run at 32 slots (144 runs),
+and of set E with windows of 0 to 24 puts at 96 slots (80 draws) (item 3);
+the sr5 share tests at the bench's seed and seeds 1 to 24; a layout within
+the floorplan check's ceiling (59.97%) in the base's outline, pins and pin
+order, with 932 spare cells in 116 groups, its own checks with their planted
+faults, and its whole sign-off with `--record` (`SIGNOFF PASS rpe_eco2: 31
+passed; not applicable: antenna, levels, record`), bench, coverage (100%
+lines, 99.80% branches), mutants (86.7%, 80% in control logic) and the
+gate-level bench among its checks; its views, spare map and fingerprint in
+`views/rpe_eco2/`; CI on a clean clone of 24d39fd with an empty home folder
+(35 min 54 s).
 
 Closed for release 1.3: the plan of the base (`doc/plan.rst`, section
 ECO-ready base) and its review, SP-1 to SP-5, each with its check or run in
@@ -416,53 +430,37 @@ the crowded read-ahead (f346f5a). The outline is frozen in
 
 Open:
 
-- The mended RTL of engineering change 2 routes at 60.3% of the core against
-  the floorplan check's ceiling of 60% (R049; the change before the mend:
-  59.4%, R043). It synthesizes to 16,802.7 um2 against 16,522.0 before the
-  mend; a first layout with the visited slot's comparison of puts and
-  deficit in the read choice routed at 60.5% with -9.5 ps of setup at SS.
-  Without the fill-in preference and the idle hold it synthesizes to
-  16,753.1 um2, yet its layout routed at 60.6% (+51.0 ps at SS), and
-  without the registered copy of each slot's deficit as well (16,695.6 um2)
-  at 60.6% again, so the spread between layouts is about 0.3 points and the
-  change needs a larger cut than the mend's own logic before it can be laid
-  out within its targets.
-- Set E (`drr/ec2_drr_quantum_writes`) is over B in 3 of 56 runs of the
-  mended RTL (test seed 16: 231,834 against 186,344; `drr` run seeds 12 and
-  23), each from a visit passed over or ended early (R049).
-- The bench's `sr5_drr_all_slots` fails at some seeds on every RTL run: in
-  its phase 3 a message of quantum 12,288 with 1000-byte windows has no puts
-  remaining for a few cycles early in the span, after a visit that used its
-  whole deficit and emptied its queue while the bench was still filling the
-  queues (mended RTL: `drr` seeds 4, 16 and 21; the change before the mend
-  at 2 seeds; release 1.3 at 3). `sr5_drr_crowded` fails at 2 seeds on the
-  mended RTL (one visit of one-put windows in two runs), 4 on the others.
-  At the bench's seeds the whole bench passes in Verilator and in the
-  four-state simulator (R049).
-- Engineering change 2 is not released and not signed off. A clean
-  checkout of 9493d36 ran `make signoff` of the five configurations (R048,
-  `runs/r048_clean_signoff_coverage_run.rst`): `rpe`, `rpe_eco1`,
-  `rpe_1ghz` and `rpe_spares` ended SIGNOFF PASS, and `rpe_eco2` ended
-  SIGNOFF FAIL with the change's failing `drr` run listed. `make signoff`
-  fails while any item of a configuration is open, since a sign-off step
-  passes only on SIGNOFF PASS, and the per-rail IR checks of the grade, the
-  base and the change, which run after that step, then fail unrun. No
-  release run of `rpe_eco2` has run. The bench runs at SLOTS = 32, since
-  the reference model fixes SLOTS at 32. A scratch build at 96 slots (R049)
-  keeps sets B and D within B on the mended RTL (124,807 against 187,670 and
-  95,388 against 149,937) and the put rate at 100%; set C has messages
-  without puts there on both RTLs and strays 255,702 on the mended one
-  (124,244 before the mend), and set E strays far over B on both (up to
-  837,652 mended, 335,724 before), because a ring of 4 windows of 1 to 7
-  puts holds less than a visit of the larger quanta (open). CI on a clean
-  clone of 8113ffa with an empty home folder passed in 33 min 32 s (R049),
-  over the 20 minutes that it aims at; the change's bench check took 28 min
-  of it.
+- Engineering change 2 is not released. Its whole sign-off with `--record`
+  passed in the working checkout (R050), but no clean-checkout `make
+  signoff` of the five configurations has run on its RTL, and no release
+  run of `rpe_eco2`. The last clean-checkout run, of 9493d36 (R048), signed
+  off `rpe`, `rpe_eco1`, `rpe_1ghz` and `rpe_spares` and failed `rpe_eco2`
+  on its `drr` run of that time. `make signoff` fails while any item of a
+  configuration is open, since a sign-off step passes only on SIGNOFF PASS,
+  and the per-rail IR checks, which run after that step, then fail unrun.
+- The change's routed utilization is 59.97% against the ceiling of 60%,
+  11 um2 of cell area below it; the layouts of its intermediate forms spread
+  over about 0.4 points (R050).
+- Mutants 20, 27, 28, 94, 96 and 104 of the change's sign-off survive in the
+  arbiter's `slot_occupied` and the segmenter's read-ahead (`visiting`,
+  `head_single`, `entry_parked`, `head_fourth`, `capped`): no bench test
+  tells them from the RTL yet (R050). The check passes (86.7% and 80%
+  against 85% and 70%), but each survivor wants a test.
+- The bench runs at SLOTS = 32; `make eco2-sim-slots96` runs a scratch copy
+  at 96 slots. There, sets B and C of `ec2_drr_fewest_first` cannot be kept
+  backlogged through queues of 4 windows (a message without puts for 36 to
+  124 edges at each of three seeds), so that test fails on every RTL,
+  although its judged intervals stay within B (R050). A draw of set E at
+  96 slots reported with send context 301 over B (147,126 against 142,340)
+  was not reproduced, since its seed is not known.
+- CI on a clean clone of 24d39fd took 35 min 54 s (R050), over the 20
+  minutes that it aims at; the change's bench check took 31 min of it.
 - The bench's reference model does not foresee a CTS for a closed context
   that waits in the CTS queue behind a CTS that waits for a slot, is passed
   by a SEND and finds the context open, which the interface specification
   allows. An intermediate form of the mend showed it in Verilator at
-  `random` seed 2 (R049); the final RTL passes that run.
+  `random` seed 2 (R049); R050's RTL passes that run in its sign-off's
+  bench.
 - Release 1.0, as handed off, has the fault P4: a message that takes a
   released slot can inherit up to 65,535 bytes of deficit and break the
   fairness bound. Release 1.1 fixes it.
