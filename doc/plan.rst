@@ -1164,10 +1164,10 @@ between two such passes. Should a write have made the class's quantum 16,384
 or more in between, that addition is dropped, so a changed quantum moves the
 deficit by less than 12,288 bytes. The credits clear with the deficit (free
 slot, reset, a pointer slot found empty), so no message is ever more than
-three puts ahead, within the carry term C. One credit a slot, as before,
-left the fill-ins of a round too few for 24 messages in a crowded buffer:
-a visit that ran dry at its start ended with up to 111,020 bytes carried,
-and the next visit put them out in one run over the bound (set E).
+three puts ahead, within the carry term C. One credit a slot leaves the
+fill-ins of a round too few for 24 messages in a crowded buffer: a visit that
+runs dry at its start then ends with up to 111,020 bytes carried, and the
+next visit puts them out in one run over the bound (set E, run R050).
 
 A pointer slot that holds no head, no prefetch entry and no window in the
 grant queue gives up its deficit when a pick moves on, since its granted
@@ -1185,8 +1185,8 @@ of up to 4,095 can follow, so the deficit stays at or below 262,141, within
 its 18-bit register. A charge that would go below 0 stops at 0: the stay
 threshold is registered from the quantum, so in the cycle after a write that
 lowers a quantum below 8,192 a new visit can stay on the old threshold and
-charge a put that its deficit does not cover, which wrapped the deficit to
-nearly 2^18 before.
+charge a put that its deficit does not cover, and the 18-bit deficit would
+otherwise wrap.
 
 The segmenter orders its reads from the arbiter's visit pointer, so a
 fill-in put never takes the visited slot's reads or its read-ahead rules,

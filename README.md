@@ -49,10 +49,12 @@ is `signoff/rpe_eco2.toml`.
 The change's column comes from run R050 (`runs/r050_busy_port_credits.rst`):
 the whole sign-off of this commit's layout for timing, area, power and the
 workload figures, and the bench in the four-state simulator at the bench's
-seed and 8 to 30 further seeds of each test for fairness and the put rate
-of items 2 and 3, on this commit's RTL and with the same bench on release
-1.3's. Each fairness figure is the worst distance over the runs against its
-bound, and names the number of runs over B where there are any.
+seed and 8 to 30 further seeds of each test for the put rates and the
+fairness. Release 1.3's column gives R035's sign-off for timing, area,
+power and the workload, R049's runs for the one-put stream, and R050's runs
+of its RTL with the same bench for the bursts and the fairness. Each
+fairness figure is the worst distance over the runs against its bound, and
+names the number of runs over B where there are any.
 
 | Target | Specification | Change 2 (R050) | Release 1.3 |
 |---|---|---|---|
