@@ -355,7 +355,10 @@ CI and the base
 ---------------
 
 ``.ci/run`` on a clean clone of 24d39fd with an empty home folder passed
-every step in 35 min 54 s, the change's bench check taking 1,871 s of it. The
+every step in 35 min 54 s, the change's bench check taking 1,871 s of it,
+and on a clean clone of d5de357 (the record, views and documents added)
+in 40 min 23 s, with four-state runs of other work on the machine beside
+it. The
 base rebuilt on this machine (``make spares-views``) gives its committed
 fingerprint exactly.
 

@@ -455,8 +455,9 @@ Open:
   although its judged intervals stay within B (R050). A draw of set E at
   96 slots reported with send context 301 over B (147,126 against 142,340)
   was not reproduced, since its seed is not known.
-- CI on a clean clone of 24d39fd took 35 min 54 s (R050), over the 20
-  minutes that it aims at; the change's bench check took 31 min of it.
+- CI on a clean clone of 24d39fd took 35 min 54 s, and of d5de357 40 min
+  23 s with other runs beside it (R050), over the 20 minutes that it aims
+  at; the change's bench check took 31 to 34 min of it.
 - The bench's reference model does not foresee a CTS for a closed context
   that waits in the CTS queue behind a CTS that waits for a slot, is passed
   by a SEND and finds the context open, which the interface specification
