@@ -362,6 +362,32 @@ it. The
 base rebuilt on this machine (``make spares-views``) gives its committed
 fingerprint exactly.
 
+Probes after the sign-off
+-------------------------
+
+Scratch copies of the RTL, each with one surviving mutant, ran the change's
+tests singly at seeds 1 to 6. A directed test (one message of quantum
+131071 with one-put windows beside seven of 4096 with two- or three-put
+windows, the large one in the first and then the last of the eight slots,
+8,000 edges each) failed on mutants 28 and 104 at every seed (407,255 to
+644,718 and 3.3 to 5.9 MB against 244,499) and passed on the RTL (7,560 to
+11,868 against 42,640). It is not in the bench, since the record holds this
+bench's figures. Mutants 20, 27 and 96 changed only the order of puts
+between messages and figures within B in the runs tried; 20 needs a slot
+index above 26, a reserved window and no fill-in candidate in one cycle. A
+mutated copy written as a reading of mutant 94 failed ``drr`` at the bench's
+seed, so the sign-off's mutant 94 is not that reading.
+
+``random`` at seed 4 fails on this RTL in the four-state simulator (not a
+seed of the bench): a CFG_READ of the closed-context CTS counter (0x011)
+returns 2 where the model allows exactly 1. A monitor on the send pipeline's
+closed-context count showed the second count from a CTS for send context
+276 accepted at edge 3227, held in the CTS queue for a slot, and counted at
+edge 3716, one edge after the clearing CFG_WR at 3715. The interface
+specification lets a CTS that waited in the CTS queue be counted after a
+clearing write accepted after it; the model does not. Release 1.3 and the
+patch of ee62cd6 pass seeds 3 to 6, and this RTL passes 3, 5 and 6.
+
 Not run
 -------
 

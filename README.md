@@ -447,7 +447,20 @@ Open:
   arbiter's `slot_occupied` and the segmenter's read-ahead (`visiting`,
   `head_single`, `entry_parked`, `head_fourth`, `capped`): no bench test
   tells them from the RTL yet (R050). The check passes (86.7% and 80%
-  against 85% and 70%), but each survivor wants a test.
+  against 85% and 70%), but each survivor wants a test. In scratch runs a
+  directed test of one message of quantum 131071 with one-put windows beside
+  seven of 4096 with two- or three-put windows, in a crowded buffer, failed
+  on mutants 28 and 104 (1.7 to 24 times B) and passed on the RTL; it is not
+  in the bench, whose figures the record holds. Mutants 20, 27 and 96 moved
+  only the order of puts between messages in the runs tried.
+- `random` at seed 4, not a seed of the bench, fails on the change's RTL in
+  the four-state simulator: a CFG_READ of the closed-context CTS counter
+  (0x011) returns 2 where the bench's model allows only 1. The CTS behind
+  the second count was accepted at edge 3227, waited in the CTS queue for a
+  slot and was counted at edge 3716, one edge after a clearing CFG_WR, which
+  the interface specification allows for a CTS that waited in the CTS queue;
+  the model does not foresee it. Release 1.3 and the patch of ee62cd6 pass
+  that seed (R050).
 - The bench runs at SLOTS = 32; `make eco2-sim-slots96` runs a scratch copy
   at 96 slots. There, sets B and C of `ec2_drr_fewest_first` cannot be kept
   backlogged through queues of 4 windows (a message without puts for 36 to
