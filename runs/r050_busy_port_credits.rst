@@ -76,10 +76,11 @@ Two more faults of the arbiter showed at 96 slots:
 Completion lane and area
 ------------------------
 
-With the change's flops the layout of the intermediate forms routed at
-60.7% of the core (default synthesis effort), and once at 60.5% with 2 to
-3 tracks of global-route overflow at x 136.2 to 137.4 um, y 72 to 99 um,
-where the flow stopped. The change's own lane gave the area back:
+With the change's flops a layout of an intermediate form routed at 60.7%
+of the core (default synthesis effort), and the next one, with the MSG_DONE
+output queue already gone, stopped at global routing with more overflow
+than the bound of 2 tracks, at x 136.2 to 137.4 um and y 72 to 99 um, east
+of the grant queue's column. The change's own lane gave the area back:
 
 - The MSG_DONE output queue (4 entries of 64 bits) is gone. A request taken
   from the request queue is held in the finish registers, which are the
@@ -93,8 +94,8 @@ where the flow stopped. The change's own lane gave the area back:
 - The change synthesizes at the high effort (``tools/tools.mk``).
 
 A synthesis without the rule that keeps every register (scratch, not
-committed) had shown 297 registers constant or unused, 166 of them in the
-completion queues, the corner station and the send pipeline's completion
+committed) had shown 297 registers constant or unused, 158 of them in the
+completion queues, the corner station and the send pipeline's GRANT output
 queue, which these changes remove.
 
 .. list-table::
